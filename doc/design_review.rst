@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below was shown
+with a failing case. The plan was corrected for every one, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - R1
+     - A's trailers 21 cycles ahead of B's with one-stub candidates: a third
+       A frame overwrites the headers of the crossing that is still being
+       refit, so round 2 reads the wrong pt bin and the ranker the wrong
+       output fields.
+     - high
+     - Headers and stub IDs are kept per frame until the crossing is
+       scheduled, and each merge carries a descriptor (tag) from the
+       pairing through its lane and the solver to the ranker.
+     - bench run ``test=skew`` (largest legal skew both ways, one-stub
+       candidates, 2 x LANES merges per crossing)
+   * - R2
+     - A and B share their only stub, every weighted hit lies in one
+       chamber, or all but one weight is zero: det = 0, the slope reads 0,
+       pt saturates and the merge ranks first.
+     - high
+     - The lane checks for two different radii with nonzero weight, the
+       solver compares det with DET_FLOOR, and such merges pass unrefit
+       with the higher-quality candidate's fields. Chi-square is formed
+       from an exact numerator and can't go negative.
+     - bench run ``test=degenerate``
+   * - R3
+     - Eight hits with w = 4096, r = +-500 to +-3500 and phi = 4r +- 1:
+       exact chi-square 32768, but a 24-bit reciprocal applied to
+       U - (Na T0 + Nb T1) gives -295,357 to +360,893.
+     - high
+     - The solver forms Nc = U det - Na T0 - Nb T1 exactly and divides it
+       by det with the division rule of the interface specification,
+       whose error bound is stated there.
+     - bench run ``test=degenerate`` checks every refit against the exact
+       quotient within the bound, this case included
+   * - R4
+     - Crossings 22 cycles apart: a ranker bank cleared at frame close
+       loses words 2 to 4 of the crossing two before; some spacings need
+       three insertions in one cycle.
+     - medium
+     - Words move to a four-word output register in cycle 43; each bank
+       has its own insertion path for three insertions a cycle.
+     - bench run ``test=workload`` at 22-cycle spacing, word by word
+   * - R5
+     - Both trailers at cycle 0 with B's last candidate completing at
+       cycle -1 as merge 0: the slot is written after lane 0 reads it, and
+       cycle 1 holds more logic than a period.
+     - high
+     - The last stub is flagged in its tag, stub IDs are compared as they
+       arrive, pairs form at completion, and a read of a queued slot is
+       forwarded.
+     - bench run ``test=lastcand``
+   * - R6
+     - A core reset released between the trailers of a crossing, or a
+       frame lost on one link, pairs every later frame with the wrong
+       partner when frames pair by arrival order.
+     - critical
+     - Frames pair by bx; each stream is ignored after a core reset up to
+       and including its first trailer; unpaired frames are discarded and
+       counted.
+     - bench runs ``test=pairing_reset`` and ``test=errors`` (dropped
+       frame)
+   * - R7
+     - The estimates gave 56,000 cells with three lanes, and with six
+       candidates a frame four lanes could never show two refits per lane.
+     - medium
+     - Eight candidates a frame, merges beyond 2 x LANES pass unrefit,
+       LANES is set by the first synthesis, and the workload carries
+       2 x LANES merges per crossing.
+     - bench runs ``test=workload`` (FIGURE lines) and ``test=overflow``
+   * - R8
+     - A 163.0 um die reserves 848 of 2,547 M7 tracks, one short of a
+       third, and a mirrored copy moves the bands.
+     - high
+     - The die width is a whole number of 48-track periods and the
+       reserved band is tracks 16 to 31 of each period, which maps onto
+       itself under mirroring.
+     - the M7 reservation check on the routed layout and on the abstract
+   * - R9
+     - Lane 2's round-2 read at cycle 15 leaves no spare cycle before the
+       output at 44.
+     - medium
+     - The schedule was corrected and the first product stage is fed from
+       the table output.
+     - bench FIGURE lines ``output_latency_min_cycles`` and
+       ``output_latency_max_cycles``, and placed timing at SS of the lane
+       and solver stages

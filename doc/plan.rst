@@ -1,0 +1,216 @@
+Implementation plan
+===================
+
+The overlap refit unit merges the candidates that the barrel finder (A) and
+the endcap finder (B) both built from shared stubs, refits each merge over
+the union of its stubs, and ranks the muons of each bunch crossing. It runs
+on clk_core at 881.7 MHz, 22 cycles per bunch crossing, and sends every
+crossing exactly 44 cycles after its later trailer. It is one flat block on
+ASAP7 with M8 and M9 removed from the stack, handed over as GDS, a LEF
+abstract, Liberty views and a netlist. The processor holds two copies, one
+per overlap ring.
+
+Behaviour at the ports, the register map and the fit arithmetic are given in
+the interface specification. This document gives the structure, schedule,
+clocking and floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - finder input, x2
+     - finder_input
+     - input register, frame decoder, candidate assembler, candidate table
+       of the live frames, slot write to the stub buffer
+   * - stub buffer, x2
+     - stub_buffer, sram_64x256
+     - one 256-bit slot a candidate at {frame number mod 8, candidate};
+       two-entry write queue with read forwarding
+   * - duplicate matcher
+     - dup_matcher
+     - stub ID compares as stubs arrive, share matrix, pairing at
+       completion, frame pairing by bx, crossing record, lane schedule,
+       insertion of unmerged candidates
+   * - refit lane, x LANES
+     - refit_lane, sram_256x32 x 2
+     - one hit a cycle from its geometry and weight tables, products in
+       four stages, six exact accumulators, radius check
+   * - fit solver
+     - fit_solver
+     - exact det and numerators, normalized divisions, 12 stages, one refit
+       a cycle
+   * - ranking network
+     - rank_network
+     - two banks of a sorted top four with three insertions a cycle, output
+       register of four words
+   * - APB and registers
+     - apb_slave, core_regs
+     - APB3 completer on pclk, four-phase crossing to clk_core, registers,
+       counters and table access
+   * - wrappers
+     - clock_gate, sync_cell, reset_sync, sram_*
+     - the only modules that instantiate kit cells or macros
+
+The SRAM count is 2 + 2 x LANES. LANES is set by the first synthesis (see
+Size).
+
+Schedule
+--------
+
+Cycle 0 is the cycle in which the later trailer of a crossing is on the
+input port. The table is for LANES = 3; with two lanes the lane-2 rows are
+absent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - -1
+     - last stub of the later frame on the port, at the latest
+   * - 0
+     - that stub is compared in the input register; the trailer is on the
+       port
+   * - 1
+     - the last completion is paired, the frame pair is decided by bx, and
+       the crossing record is registered; the last slot is written
+   * - 2 to 9
+     - unmerged candidates A_i and B_i are inserted in the ranker in
+       cycle 2 + i
+   * - 2, 3, 4
+     - round-1 stub reads of lanes 0, 1, 2 (both buffers at once, one lane a
+       cycle)
+   * - 13, 14, 15
+     - round-2 stub reads
+   * - T+1
+     - lane start: slots and descriptor captured
+   * - T+2 to T+9
+     - table reads for hits 0 to 7
+   * - T+10 to T+13
+     - products of the last hit, the first stage fed from the table output
+   * - T+14
+     - last accumulate
+   * - 30 to 41
+     - solver stages of the last refit (lane 2, round 2)
+   * - 42
+     - last result inserted in the ranker
+   * - 43
+     - four words loaded into the output register
+   * - 44 to 47
+     - the four words on mu_data, mu_last with the fourth
+
+The lanes of the next crossing start no earlier than cycle 24, after the
+round-2 reads of this one. A completed candidate is written in the next
+cycle unless a read burst holds the buffer port; a candidate completes at
+most every second cycle, so two queue entries suffice.
+
+Arithmetic
+----------
+
+Weights are 16 bits unsigned, radii and phi 16 bits signed. The exact sums
+need at most the following widths, for eight hits at full scale:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - bound
+     - bits
+   * - S0
+     - 8 x 65535
+     - 19 unsigned
+   * - S1, T0
+     - 8 x 65535 x 2^15
+     - 35 signed
+   * - S2, U
+     - 8 x 65535 x 2^30
+     - 49 unsigned
+   * - T1
+     - 8 x 65535 x 2^30
+     - 50 signed
+
+The solver forms det, Na, Nb and Nc exactly, so the only rounding is the
+final division with a 24-bit normalized divisor. This costs wide products
+(Nc needs three products of about 50 x 70 bits) but removes the
+cancellation on bent tracks that a reciprocal applied to
+U - (Na T0 + Nb T1) suffers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - clk_core
+     - 1.134 ns, setup uncertainty 34 ps, hold 8 ps
+     - 10 ns
+   * - pclk
+     - 10 ns, asynchronous to clk_core, setup uncertainty 300 ps, hold 8 ps
+     - 10 ns
+
+OCV is 5% on cells and nets and 10% on the SRAMs, whose Liberty is typical
+only, so timing through the SRAMs is an estimate. Each domain has a reset
+synchronizer that asserts asynchronously and releases after two edges;
+every other flip-flop resets synchronously, because ASAP7 has no scan flop
+with an asynchronous reset. The APB crossing is a four-phase request and
+acknowledge whose address and data are held stable while the request is
+up, so only the request and the acknowledge are synchronized.
+
+Clock gates stop each lane, the solver and the ranker banks when idle;
+their test enable is scan_en. Full scan uses muxed-D flops in 16 chains,
+15 on clk_core and one on pclk, never mixed, so no lockup latches are
+needed. Reset synchronizer flops are not scanned, and scan_mode passes the
+reset pins straight to the logic.
+
+Physical plan
+-------------
+
+*Stack.* The technology set-up is derived at build time from the installed
+ASAP7 platform by removing M8, M9, V7, V8 and V9, with every via and via
+rule that uses them, from the technology LEF, the RC settings, the
+extraction rules and the track file. A second script compares the result
+with the platform and fails on any other difference. Signals route on M2
+to M7.
+
+*Outline.* The die is 1.5 times as wide as it is tall, and its width is a
+whole number of 48-track M7 periods (3.072 um). The core is sized so that
+the standard cells after scan replacement fill 52% of the core less the
+macros.
+
+*Floorplan.* Stub buffer A stands at the west edge and B at the east edge,
+level with the lanes, with their pin edges facing the centre. Each lane is
+a column under its own pair of tables along the north edge, the two
+tables' pin edges facing the lane between them. The solver lies below the
+lanes, and the ranker and output registers along the south edge. Pins are
+on M4 on the west and east edges and on M5 on the north and south edges.
+
+*M7 reservation.* In each period of 48 M7 tracks counted from the die's
+west edge, tracks 16 to 31 are reserved for chip nets, as bands that run
+unbroken from the south edge to the north edge. Because the width is a
+whole number of periods, exactly a third of the tracks is reserved, and
+the band maps onto itself when a copy is mirrored. No block wire, via, pin,
+strap or fill touches a reserved track, and the LEF abstract leaves exactly
+these bands free.
+
+*Power grid.* M1 rails, M6 straps (horizontal) and M7 straps (vertical,
+between the reserved bands), each on at most 20% of its layer's tracks. The
+SRAM supply pins on M4 join the M7 straps above them by via stacks. The
+supply enters at both ends of every M6 and M7 strap, where the chip's grid
+meets the block, and sign-off feeds it there. Static drop must stay at or
+under 3% per rail with 2 mW per SRAM.
+
+*Clocks.* clk_core enters on the north edge near the middle and is
+buffered to the centre. SRAM clock pins are hung on the register tree after
+it is built, so that they are not clocked early. The pclk tree stays in the
+north strip.
+
+*Threshold voltage.* LVT is the base flavour; SLVT goes only where LVT
+misses, on at most 28% of cells.
