@@ -1,0 +1,294 @@
+module finder_input (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         in_valid,
+    input  wire [71:0]  in_data,
+    output wire         stub_valid,
+    output wire [15:0]  stub_id,
+    output wire [2:0]   stub_candidate,
+    output wire         complete_valid,
+    output wire [2:0]   complete_candidate,
+    output wire         trailer_valid,
+    output wire [11:0]  trailer_bx,
+    output wire         format_error,
+    input  wire         frame_wait,
+    input  wire         has_waiting,
+    input  wire         capture,
+    output wire [511:0] partner_ids,
+    output wire [31:0]  partner_id_valid,
+    output wire [7:0]   partner_complete,
+    output reg  [311:0] crossing_headers,
+    output reg  [23:0]  crossing_counts,
+    output reg  [7:0]   crossing_complete,
+    output reg  [1:0]   crossing_frame,
+    output reg          write_enable,
+    output reg  [5:0]   write_address,
+    output wire [255:0] write_data
+);
+
+    reg          word_valid;
+    reg  [66:0]  word;
+    reg          locked;
+    reg          open;
+    reg          skip;
+    reg  [3:0]   header_count;
+    reg  [2:0]   candidate;
+    reg  [2:0]   position;
+    reg          open_bank;
+    reg  [1:0]   bank_frame_0;
+    reg  [1:0]   bank_frame_1;
+    reg  [255:0] slot;
+    reg  [511:0] ids_0;
+    reg  [511:0] ids_1;
+    reg  [31:0]  id_valid_0;
+    reg  [31:0]  id_valid_1;
+    reg  [311:0] headers_0;
+    reg  [311:0] headers_1;
+    reg  [23:0]  counts_0;
+    reg  [23:0]  counts_1;
+    reg  [7:0]   complete_0;
+    reg  [7:0]   complete_1;
+
+    wire         taken;
+    wire [1:0]   word_type;
+    wire         word_last;
+    wire [63:0]  payload;
+    wire         is_reserved;
+    wire         is_header;
+    wire         is_stub;
+    wire         is_trailer;
+    wire         header_last;
+    wire         header_beyond;
+    wire         header_accept;
+    wire         stub_orphan;
+    wire         stub_take;
+    wire         stub_store;
+    wire         stub_extra;
+    wire         completes;
+    wire [2:0]   stored;
+    wire [4:0]   stub_slot;
+    wire [1:0]   open_frame;
+    wire [1:0]   waiting_frame;
+    wire         clear_0;
+    wire         clear_1;
+    wire         crossing_bank;
+
+    // input register
+    always @(posedge clk) begin
+        if (!rst_n)
+            word_valid <= 1'b0;
+        else
+            word_valid <= in_valid;
+    end
+
+    always @(posedge clk) begin
+        if (in_valid)
+            word <= in_data[66:0];
+    end
+
+    // frame decoder
+    assign word_type = word[65:64];
+    assign word_last = word[66];
+    assign payload = word[63:0];
+
+    // each stream is ignored up to and including its first trailer after reset
+    assign taken = word_valid & locked;
+
+    assign is_reserved = taken & (word_type == 2'd0);
+    assign is_header = taken & (word_type == 2'd1);
+    assign is_stub = taken & (word_type == 2'd2);
+    assign is_trailer = taken & (word_type == 2'd3);
+
+    assign header_last = is_header & word_last;
+    assign header_beyond = is_header & ~word_last & header_count[3];
+    assign header_accept = is_header & ~word_last & ~header_count[3];
+    assign stub_orphan = is_stub & ~skip & ~open;
+    assign stub_take = is_stub & ~skip & open;
+    assign stub_store = stub_take & ~position[2];
+    assign stub_extra = stub_take & position[2];
+    assign completes = stub_take & word_last;
+    assign stored = stub_store ? position + 3'd1 : 3'd4;
+
+    assign format_error = is_reserved | header_last | header_beyond | (header_accept & open) | stub_orphan | stub_extra | (is_trailer & open);
+
+    assign stub_valid = stub_store;
+    assign stub_id = payload[47:32];
+    assign stub_candidate = candidate;
+    assign complete_valid = completes;
+    assign complete_candidate = candidate;
+    assign trailer_valid = is_trailer;
+    assign trailer_bx = payload[11:0];
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            locked <= 1'b0;
+        else if (word_valid & (word_type == 2'd3))
+            locked <= 1'b1;
+    end
+
+    // candidate assembler
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open <= 1'b0;
+            skip <= 1'b0;
+            header_count <= 4'd0;
+            candidate <= 3'd0;
+            position <= 3'd0;
+        end else begin
+            if (header_accept) begin
+                open <= 1'b1;
+                candidate <= header_count[2:0];
+                header_count <= header_count + 4'd1;
+                position <= 3'd0;
+            end else if (header_last | header_beyond | completes | is_trailer) begin
+                open <= 1'b0;
+            end
+
+            if (stub_store)
+                position <= position + 3'd1;
+
+            if (header_beyond)
+                skip <= 1'b1;
+            else if (header_accept | is_trailer)
+                skip <= 1'b0;
+
+            if (is_trailer)
+                header_count <= 4'd0;
+        end
+    end
+
+    genvar index;
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_slot
+            always @(posedge clk) begin
+                if (header_accept)
+                    slot[64*index +: 64] <= 64'd0;
+                else if (stub_store & (position[1:0] == index))
+                    slot[64*index +: 64] <= payload;
+            end
+        end
+    endgenerate
+
+    // slot write in the cycle after completion
+    always @(posedge clk) begin
+        if (!rst_n)
+            write_enable <= 1'b0;
+        else
+            write_enable <= completes;
+    end
+
+    always @(posedge clk) begin
+        if (completes)
+            write_address <= {1'b0, open_frame, candidate};
+    end
+
+    assign write_data = slot;
+
+    // frame areas of the stub buffer
+    assign open_frame = open_bank ? bank_frame_1 : bank_frame_0;
+    assign waiting_frame = open_bank ? bank_frame_0 : bank_frame_1;
+    assign crossing_bank = is_trailer ? open_bank : ~open_bank;
+
+    // Three frame areas are in use at most: the open frame, the waiting one
+    // and the one whose slots the lanes read, so 0 to 2 cover every case.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            open_bank <= 1'b0;
+            bank_frame_0 <= 2'd0;
+            bank_frame_1 <= 2'd2;
+            crossing_frame <= 2'd1;
+        end else begin
+            if (is_trailer & frame_wait) begin
+                open_bank <= ~open_bank;
+                if (open_bank)
+                    bank_frame_0 <= 2'd3 - open_frame - crossing_frame;
+                else
+                    bank_frame_1 <= 2'd3 - open_frame - crossing_frame;
+            end else if (is_trailer & capture) begin
+                if (open_bank)
+                    bank_frame_1 <= crossing_frame;
+                else
+                    bank_frame_0 <= crossing_frame;
+            end
+
+            if (capture)
+                crossing_frame <= is_trailer ? open_frame : waiting_frame;
+        end
+    end
+
+    // candidate table
+    assign clear_0 = is_trailer & (open_bank ^ ~frame_wait);
+    assign clear_1 = is_trailer & (open_bank ^ frame_wait);
+    assign stub_slot = {candidate, position[1:0]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            id_valid_0 <= 32'd0;
+            id_valid_1 <= 32'd0;
+            complete_0 <= 8'd0;
+            complete_1 <= 8'd0;
+        end else begin
+            if (clear_0) begin
+                id_valid_0 <= 32'd0;
+                complete_0 <= 8'd0;
+            end
+            if (clear_1) begin
+                id_valid_1 <= 32'd0;
+                complete_1 <= 8'd0;
+            end
+            if (stub_store & ~open_bank)
+                id_valid_0[stub_slot] <= 1'b1;
+            if (stub_store & open_bank)
+                id_valid_1[stub_slot] <= 1'b1;
+            if (completes & ~open_bank)
+                complete_0[candidate] <= 1'b1;
+            if (completes & open_bank)
+                complete_1[candidate] <= 1'b1;
+        end
+    end
+
+    generate
+        for (index = 0; index < 32; index = index + 1) begin : g_id
+            always @(posedge clk) begin
+                if (stub_store & ~open_bank & (stub_slot == index))
+                    ids_0[16*index +: 16] <= payload[47:32];
+                if (stub_store & open_bank & (stub_slot == index))
+                    ids_1[16*index +: 16] <= payload[47:32];
+            end
+        end
+
+        for (index = 0; index < 8; index = index + 1) begin : g_candidate
+            always @(posedge clk) begin
+                if (header_accept & ~open_bank & (header_count[2:0] == index))
+                    headers_0[39*index +: 39] <= payload[38:0];
+                if (header_accept & open_bank & (header_count[2:0] == index))
+                    headers_1[39*index +: 39] <= payload[38:0];
+                if (completes & ~open_bank & (candidate == index))
+                    counts_0[3*index +: 3] <= stored;
+                if (completes & open_bank & (candidate == index))
+                    counts_1[3*index +: 3] <= stored;
+            end
+        end
+    endgenerate
+
+    // frame of this stream in the partner pair
+    assign partner_ids = (has_waiting ^ open_bank) ? ids_1 : ids_0;
+    assign partner_id_valid = (has_waiting ^ open_bank) ? id_valid_1 : id_valid_0;
+    assign partner_complete = (has_waiting ^ open_bank) ? complete_1 : complete_0;
+
+    // frame of the crossing, held while its schedule runs
+    always @(posedge clk) begin
+        if (!rst_n)
+            crossing_complete <= 8'd0;
+        else if (capture)
+            crossing_complete <= crossing_bank ? complete_1 : complete_0;
+    end
+
+    always @(posedge clk) begin
+        if (capture) begin
+            crossing_headers <= crossing_bank ? headers_1 : headers_0;
+            crossing_counts <= crossing_bank ? counts_1 : counts_0;
+        end
+    end
+
+endmodule
