@@ -1,0 +1,1103 @@
+module overlap_refit_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import refit_model_pkg::*;
+  import finder_traffic_pkg::*;
+
+  localparam logic [15:0] ID_ADDRESS        = 16'h0000;
+  localparam logic [15:0] CONFIG_ADDRESS    = 16'h0004;
+  localparam logic [15:0] DET_FLOOR_ADDRESS = 16'h0008;
+  localparam logic [15:0] COUNTER_ADDRESS   = 16'h0010;
+  localparam logic [31:0] ID_VALUE          = 32'h4F52_0001;
+
+  logic        clk_core = 0;
+  logic        core_rst_n = 0;
+  logic        pclk = 0;
+  logic        presetn = 0;
+  logic        apb_psel = 0;
+  logic        apb_penable = 0;
+  logic        apb_pwrite = 0;
+  logic [15:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  logic        scan_en = 0;
+  logic        scan_mode = 0;
+  logic [15:0] scan_in = 0;
+  wire  [15:0] scan_out;
+  logic        fa_valid = 0;
+  logic [71:0] fa_data = 0;
+  logic        fb_valid = 0;
+  logic [71:0] fb_data = 0;
+  wire         mu_valid;
+  wire         mu_last;
+  wire  [63:0] mu_data;
+
+  overlap_refit dut (
+    .clk_core   (clk_core),
+    .core_rst_n (core_rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .fa_valid   (fa_valid),
+    .fa_data    (fa_data),
+    .fb_valid   (fb_valid),
+    .fb_data    (fb_data),
+    .mu_valid   (mu_valid),
+    .mu_last    (mu_last),
+    .mu_data    (mu_data)
+  );
+
+  // clocks
+  real core_period = 1.134;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.134;
+    forever begin
+      #(core_period / 2) clk_core = 1;
+      #(core_period / 2) clk_core = 0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #5 pclk = 1;
+      #5 pclk = 0;
+    end
+  end
+
+  // verdict
+  refit_model    model;
+  finder_traffic traffic;
+  string         test_name = "workload";
+  int            errors = 0;
+  int            lanes = 3;
+  bit            finished = 0;
+
+  function automatic void fail(string message);
+    if (finished) return;
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors + traffic.problems >= 20) finish_run();
+  endfunction
+
+  // Processes still run in the time step of $finish, so the verdict is printed once.
+  function automatic void finish_run();
+    int total = errors + traffic.problems;
+    if (finished) return;
+    finished = 1;
+    if (model.table_misses != 0)
+      $display("ERROR: %0d refits read table entries that the bench never loaded", model.table_misses);
+    if (total == 0 && model.table_misses == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", total, test_name);
+    $finish;
+  endfunction
+
+  initial begin
+    #400_000;
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // finder streams and core reset
+  real core_fall_time = -1000;
+  bit  core_fall_pready = 0;
+
+  always @(negedge clk_core) begin
+    logic [72:0] next_a;
+    logic [72:0] next_b;
+    bit          reset_change;
+    bit          reset_level;
+    traffic.next_slot(next_a, next_b, reset_change, reset_level);
+    if (reset_change) begin
+      core_rst_n = reset_level;
+      if (!reset_level) begin
+        core_fall_time = $realtime;
+        core_fall_pready = apb_pready === 1'b1;
+      end
+    end
+    {fa_valid, fa_data} = next_a;
+    {fb_valid, fb_data} = next_b;
+  end
+
+  // core checker
+  int             core_reset_edges = 0;
+  bit             core_judging = 0;
+  bit             output_open = 0;
+  crossing_record output_crossing;
+  int             output_refit_words;
+  int             output_highest_refit_pt;
+  logic [63:0]    seen_words [$];
+  int             measure_from = 1 << 30;
+  int             measure_to = -1;
+  int             latency_min = 1 << 30;
+  int             latency_max = -1;
+  int             measured_crossings = 0;
+  int             measured_refits = 0;
+
+  always @(negedge clk_core) begin
+    #(core_period / 4);
+    core_sample();
+  end
+
+  function automatic string describe(logic valid, logic last, logic [63:0] data);
+    return $sformatf("valid %b last %b data %016h (pt %0d q %0d merged %b refit %b source %b chi %0d phi %04h)",
+                     valid, last, data, data[8:0], data[38:35], data[39], data[40], data[41], data[57:42], data[34:19]);
+  endfunction
+
+  function automatic void core_sample();
+    int          this_edge = model.edge_count;
+    logic [65:0] expected;
+    logic [65:0] seen;
+
+    model.step(core_rst_n === 1'b1, fa_valid === 1'b1, fa_data, fb_valid === 1'b1, fb_data);
+    expected = {model.expect_valid, model.expect_last, model.expect_data};
+    seen = {mu_valid, mu_last, mu_data};
+    // A start from an unknown state is judged once the reset has passed its synchronizer and every register.
+    if (core_reset_edges >= 4) core_judging = 1;
+    if (core_rst_n !== 1'b1) begin
+      core_reset_edges++;
+      output_open = 0;
+    end
+    if (traffic.problems != 0 && errors + traffic.problems >= 20) finish_run();
+    if (!core_judging) return;
+
+    if (seen !== expected && !(model.expect_may_be_zero && seen === 66'd0))
+      fail($sformatf("output mismatch at edge %0d: expected %s, seen %s", this_edge,
+                     describe(expected[65], expected[64], expected[63:0]), describe(seen[65], seen[64], seen[63:0])));
+    if (model.expect_word != null && model.expect_word.refit && mu_valid === 1'b1 && mu_data[40] === 1'b1)
+      check_bounds(model.expect_word, mu_data, this_edge);
+    if (scan_out !== 16'd0) fail($sformatf("scan_out is %h in functional operation at edge %0d", scan_out, this_edge));
+
+    // words and figures
+    if (mu_valid === 1'b1) begin
+      seen_words.push_back(mu_data);
+      if (!output_open) begin
+        output_open = 1;
+        output_refit_words = 0;
+        output_highest_refit_pt = 0;
+        output_crossing = null;
+        if (model.scheduled.size() != 0) output_crossing = model.scheduled.pop_front();
+        if (output_crossing != null && output_crossing.reference >= measure_from && output_crossing.reference <= measure_to) begin
+          int latency = this_edge - output_crossing.reference;
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+        end
+      end
+      if (mu_data[40] === 1'b1) begin
+        output_refit_words++;
+        if (mu_data[8:0] > output_highest_refit_pt) output_highest_refit_pt = mu_data[8:0];
+      end
+      if (mu_last === 1'b1) begin
+        output_open = 0;
+        if (output_crossing != null && output_crossing.reference >= measure_from && output_crossing.reference <= measure_to)
+          tally_refits();
+      end
+    end
+  endfunction
+
+  // Only four words leave per crossing, so refits beyond four are shown by ranking: when all four words are refits
+  // whose pt is below every header pt of the crossing, no unmerged candidate and no unrefit merge can exist, and
+  // every candidate of A was refit.
+  function automatic void tally_refits();
+    int refits = output_refit_words;
+    if (output_refit_words == 4 && output_highest_refit_pt < output_crossing.lowest_header_pt
+        && output_crossing.candidates_a == output_crossing.candidates_b)
+      refits = output_crossing.candidates_a;
+    measured_crossings++;
+    measured_refits += refits;
+  endfunction
+
+  function automatic void check_bounds(word_record expected, logic [63:0] data, int this_edge);
+    fit_record          fit = expected.fit;
+    wide_t              slope = fit.slope_numerator < 0 ? -fit.slope_numerator : fit.slope_numerator;
+    logic signed [15:0] intercept = data[34:19] - expected.a_phi;
+    wide_t              seen_intercept = intercept;
+    wide_t              seen_pt = {151'd0, data[8:0]};
+    wide_t              seen_chi = {144'd0, data[57:42]};
+    bit                 pt_ok;
+
+    pt_ok = fit.slope_numerator == 0 ? data[8:0] == 9'd511 : refit_model::within_bound(seen_pt, fit.det * 4096, slope, 511);
+    if (!pt_ok)
+      fail($sformatf("refit pt %0d at edge %0d is outside the bound of 4096 det / |Nb| = %0d / %0d",
+                     data[8:0], this_edge, fit.det * 4096, slope));
+    if (!refit_model::within_bound(seen_chi, fit.chi_numerator, fit.det, 65535))
+      fail($sformatf("refit chi-square %0d at edge %0d is outside the bound of Nc / det = %0d / %0d",
+                     data[57:42], this_edge, fit.chi_numerator, fit.det));
+    if (!refit_model::within_bound(seen_intercept, fit.intercept_numerator, fit.det, 32767))
+      fail($sformatf("refit intercept %0d at edge %0d is outside the bound of Na / det = %0d / %0d",
+                     intercept, this_edge, fit.intercept_numerator, fit.det));
+    if (data[9] !== (fit.slope_numerator < 0))
+      fail($sformatf("refit charge %b at edge %0d does not follow the sign of Nb = %0d", data[9], this_edge, fit.slope_numerator));
+  endfunction
+
+  // APB monitor
+  int  presetn_samples = 0;
+  bit  apb_judging = 0;
+  real presetn_fall_time = -1000;
+  real presetn_rise_time = -1000;
+
+  always @(negedge pclk) begin
+    #2.5;
+    apb_sample();
+  end
+
+  function automatic bit in_apb_reset();
+    return presetn !== 1'b1 || $realtime < presetn_rise_time + 15.0;
+  endfunction
+
+  function automatic void apb_sample();
+    if (presetn_samples >= 3) apb_judging = 1;
+    if (presetn !== 1'b1) presetn_samples++;
+    if (!apb_judging) return;
+    if (apb_pready !== 1'b0 && apb_pready !== 1'b1) fail("apb_pready is unknown");
+    if (apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1))
+      fail("apb_pready is 1 outside the access phase");
+    if (apb_pready !== 1'b1 && (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_prdata %h or apb_pslverr %b not 0 outside the last cycle of an access", apb_prdata, apb_pslverr));
+    if (apb_pready === 1'b1 && apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
+      fail($sformatf("apb_prdata %h with PSLVERR", apb_prdata));
+    // The first sample after presetn falls may still show the old cycle.
+    if (apb_pready === 1'b1 && in_apb_reset() && $realtime > presetn_fall_time + 5.0)
+      fail("apb_pready during the APB reset or in the two cycles after it");
+  endfunction
+
+  // One process serves every APB transfer, which keeps the call sites that Verilator inlines small.
+  logic [48:0] apb_requests [$];
+  logic [31:0] apb_result_data [int];
+  bit          apb_result_error [int];
+  int          apb_posted = 0;
+  int          apb_completed = 0;
+  int          apb_phase = 0;
+  bit          apb_abandon = 0;
+  int          last_cycles;
+  real         last_end_time;
+  bit          last_dropped;
+
+  initial begin
+    forever begin
+      @(negedge pclk);
+      #0.1;
+      while (apb_requests.size() != 0) begin
+        automatic logic [48:0] request = apb_requests.pop_front();
+        automatic int          cycles = 0;
+        automatic bit          late = 0;
+        apb_psel = 1;
+        apb_penable = 0;
+        {apb_paddr, apb_pwrite, apb_pwdata} = request;
+        if (!apb_pwrite) apb_pwdata = traffic.random64();
+        apb_phase = 1;
+        last_dropped = 0;
+        @(negedge pclk);
+        #0.1;
+        apb_penable = 1;
+        apb_phase = 2;
+        forever begin
+          #2.4;
+          cycles++;
+          // A transfer held through the APB reset is served after it, so the bound counts from there.
+          if (in_apb_reset()) cycles = 0;
+          if (apb_pready === 1'b1) break;
+          if (apb_abandon && presetn !== 1'b1) begin
+            last_dropped = 1;
+            break;
+          end
+          if (cycles >= 16 && !late) begin
+            late = 1;
+            fail($sformatf("no apb_pready within 16 pclk cycles of the access phase (address %h)", apb_paddr));
+          end
+          if (cycles > 200) begin
+            fail("APB transfer hung");
+            finish_run();
+          end
+          @(negedge pclk);
+          #0.1;
+        end
+        apb_result_data[apb_completed] = apb_prdata;
+        apb_result_error[apb_completed] = apb_pslverr === 1'b1;
+        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr is unknown in the last cycle");
+        last_cycles = cycles;
+        last_end_time = $realtime + 2.5;
+        @(negedge pclk);
+        #0.1;
+        apb_completed++;
+        if (apb_requests.size() == 0) begin
+          apb_psel = 0;
+          apb_penable = 0;
+          apb_pwrite = 0;
+          apb_phase = 0;
+        end
+      end
+    end
+  end
+
+  function automatic int apb_post(logic [15:0] address, bit write, logic [31:0] data);
+    apb_requests.push_back({address, write, data});
+    apb_posted++;
+    return apb_posted - 1;
+  endfunction
+
+  task automatic apb_transfer(input logic [15:0] address, input bit write, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error);
+    int ticket = apb_post(address, write, data);
+    wait (apb_completed > ticket);
+    read_data = apb_result_data[ticket];
+    error = apb_result_error[ticket];
+  endtask
+
+  task automatic apb_write(logic [15:0] address, logic [31:0] data, bit expect_error);
+    logic [31:0] read_data;
+    bit          error;
+    apb_transfer(address, 1, data, read_data, error);
+    if (error !== expect_error)
+      fail($sformatf("write of %h to %h: PSLVERR %b, expected %b", data, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] data, input bit expect_error);
+    bit error;
+    apb_transfer(address, 0, 0, data, error);
+    if (error !== expect_error)
+      fail($sformatf("read of %h: PSLVERR %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(logic [15:0] address, logic [31:0] value);
+    logic [31:0] data;
+    apb_read(address, data, 0);
+    if (data !== value) fail($sformatf("read of %h gave %h, expected %h", address, data, value));
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(negedge pclk);
+  endtask
+
+  task automatic reset_apb(int cycles);
+    @(negedge pclk);
+    presetn = 0;
+    presetn_fall_time = $realtime;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1;
+    presetn_rise_time = $realtime;
+  endtask
+
+  task automatic wait_idle(int extra);
+    while (!traffic.idle()) @(negedge clk_core);
+    repeat (extra) @(negedge clk_core);
+    @(negedge pclk);
+  endtask
+
+  // registers and tables
+  task automatic write_det_floor(logic [31:0] value);
+    apb_write(DET_FLOOR_ADDRESS, value, 0);
+    model.det_floor = value;
+  endtask
+
+  // Reads once and then clears by a write, so that the check holds whether or not a read also clears.
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    $display("%s: crossings %0d, unpaired %0d, dropped %0d, format %0d, overflow %0d, degenerate %0d", where,
+             model.counters[CROSSINGS], model.counters[UNPAIRED], model.counters[DROPPED], model.counters[FORMAT],
+             model.counters[OVERFLOW], model.counters[DEGENERATE]);
+    for (int i = 0; i < 6; i++) begin
+      apb_read(COUNTER_ADDRESS + 16'(4 * i), value, 0);
+      if (value !== model.counters[i])
+        fail($sformatf("%s: counter at %h reads %0d, model %0d", where, COUNTER_ADDRESS + 16'(4 * i), value, model.counters[i]));
+      apb_write(COUNTER_ADDRESS + 16'(4 * i), traffic.random64(), 0);
+      model.clear_counter(i);
+    end
+  endtask
+
+  task automatic table_write(int table_index, int lane, int entry, logic [31:0] value);
+    apb_write(finder_traffic::table_address(table_index, lane, entry), value, 0);
+    traffic.table_written(table_index, lane, entry, value);
+  endtask
+
+  task automatic table_write_all(int table_index, int entry, logic [31:0] value);
+    for (int lane = 0; lane < lanes; lane++) table_write(table_index, lane, entry, value);
+  endtask
+
+  task automatic table_check(int table_index, int lane, int entry);
+    logic [31:0] data;
+    apb_read(finder_traffic::table_address(table_index, lane, entry), data, 0);
+    traffic.table_read(table_index, lane, entry, data);
+  endtask
+
+  // The specification leaves open whether this write takes effect, so both values are accepted afterwards.
+  task automatic undecided_write(int table_index, int lane, int entry, logic [31:0] value, output bit error);
+    logic [31:0] data;
+    apb_transfer(finder_traffic::table_address(table_index, lane, entry), 1, value, data, error);
+    traffic.table_undecided(table_index, lane, entry, value);
+  endtask
+
+  task automatic load_tables(int chambers, int radius_low, int radius_high, int alignment_span, int weight_low,
+                             int weight_high, int pt_bins [$], int zero_percent);
+    int          tables [$];
+    int          entries [$];
+    logic [31:0] values [$];
+    traffic.table_profile(chambers, radius_low, radius_high, alignment_span, weight_low, weight_high, pt_bins,
+                          zero_percent, tables, entries, values);
+    foreach (tables[i]) table_write_all(tables[i], entries[i], values[i]);
+  endtask
+
+  // sustained workload
+  task automatic run_workload();
+    int crossings = 120;
+    int pt_bins [$] = '{7};
+    int base;
+    int transfers = 0;
+
+    load_tables(32, -600, 600, 200, 256, 4095, pt_bins, 0);
+    base = traffic.first_free_both() + 30;
+    for (int k = 0; k < crossings; k++) begin
+      int bx = traffic.next_bx();
+      traffic.workload_frames(2 * lanes);
+      traffic.send_at(bx, bx, base + 22 * k, base + 22 * k + 3, LATE_LAYOUT);
+      if (k == 2) measure_from = traffic.last_reference;
+    end
+    measure_to = traffic.last_reference;
+
+    // table rewrites under full load
+    while (traffic.drive_count < traffic.last_reference) begin
+      int lane = traffic.pick(0, lanes - 1);
+      int entry = traffic.pick(0, 31);
+      if (traffic.pick(0, 1)) table_write(GEOMETRY, lane, entry, traffic.shadow_value[GEOMETRY][lane][entry]);
+      else table_check(WEIGHT, lane, finder_traffic::weight_entry(traffic.pick(0, 3), 7 * 64, traffic.pick(0, 7)));
+      transfers++;
+    end
+
+    wait_idle(10);
+    traffic.expect_counts("workload", crossings, 0, 0, 0, 0, 0);
+    check_counters("workload");
+    $display("workload: %0d crossings, %0d APB transfers during the traffic", crossings, transfers);
+    if (measured_crossings == 0) fail("workload: no crossing was measured");
+    $display("FIGURE refits_per_lane_per_crossing %0.3f", real'(measured_refits) / measured_crossings / lanes);
+    $display("FIGURE output_latency_min_cycles %0d", latency_min);
+    $display("FIGURE output_latency_max_cycles %0d", latency_max);
+    // Slot s is driven at the falling edge that ends period s + 1.
+    $display("FIGURE sustained_from_ns %0.1f", (base + 1) * core_period);
+    $display("FIGURE sustained_to_ns %0.1f", (measure_to + 48) * core_period);
+  endtask
+
+  // random traffic, extreme on even seeds
+  task automatic run_random(int seed);
+    bit extreme = seed % 2 == 0;
+    int pt_bins [$] = '{1, 4, 7};
+    int crossings = 110;
+
+    if (extreme) load_tables(32, -32768, 32760, 32767, 0, 65535, pt_bins, 15);
+    else load_tables(32, -3000, 3000, 2000, 1, 9000, pt_bins, 10);
+    if (extreme) write_det_floor(traffic.pick(0, 1 << 20));
+
+    for (int k = 0; k < crossings; k++) begin
+      traffic.random_frames(extreme, 32, pt_bins);
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-21, 21), traffic.pick(0, 2) == 0 ? traffic.pick(0, 25) : 0,
+                            RANDOM_LAYOUT);
+      if (k % 25 == 24) begin
+        wait_idle(0);
+        check_counters($sformatf("random after crossing %0d", k));
+      end
+    end
+  endtask
+
+  // largest legal skew, both ways
+  task automatic run_skew();
+    int pt_bins [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int candidates = 2 * lanes;
+    int two = 21 - 2 * candidates < candidates ? 21 - 2 * candidates : candidates;
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+
+    for (int direction = 0; direction < 2; direction++) begin
+      int base = traffic.first_free_both() + 50;
+      for (int k = 0; k < 12; k++) begin
+        int bx = traffic.next_bx();
+        traffic.merged_frames(candidates, k % 2 == 1 ? two : 0, 30);
+        if (direction == 0) traffic.send_at(bx, bx, base + 22 * k, base + 22 * k + 21, RANDOM_LAYOUT);
+        else traffic.send_at(bx, bx, base + 22 * k + 21, base + 22 * k, RANDOM_LAYOUT);
+      end
+      wait_idle(0);
+      traffic.expect_counts("skew", 12, 0, 0, 0, 0, -1);
+      check_counters(direction == 0 ? "skew, A ahead" : "skew, B ahead");
+    end
+  endtask
+
+  // last candidates over stale slots
+  task automatic run_last();
+    int pt_bins [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int base;
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+    base = traffic.first_free_both() + 40;
+    for (int k = 0; k < 24; k++) begin
+      int bx = traffic.next_bx();
+      traffic.last_frames(k);
+      traffic.send_at(bx, bx, base + 24 * k, base + 24 * k, LATE_LAYOUT);
+    end
+    wait_idle(0);
+    traffic.expect_counts("last candidates", 24, 0, 0, 0, 0, -1);
+    check_counters("last candidates");
+  endtask
+
+  // one crossing and its words
+  task automatic send_and_capture(output logic [63:0] words [4]);
+    seen_words.delete();
+    traffic.send_crossing(traffic.next_bx(), traffic.pick(-3, 3), 0, RANDOM_LAYOUT);
+    wait_idle(0);
+    for (int i = 0; i < 4; i++) words[i] = i < seen_words.size() ? seen_words[i] : 64'hDEAD_DEAD_DEAD_DEAD;
+    if (seen_words.size() != 4) fail($sformatf("a crossing sent %0d words", seen_words.size()));
+  endtask
+
+  // degenerate fits and limits
+  task automatic run_degenerate();
+    int          radii [15] = '{-3500, -2500, -1500, -500, 500, 1500, 2500, 3500, 777, 777, 777, 30000, 30010, 10, 20};
+    logic [63:0] words [4];
+    int          a_phi;
+    wide_t       weights [8];
+    wide_t       radius_values [8];
+    wide_t       phi_values [8];
+    fit_record   fit;
+
+    // eight-hit case, model only
+    for (int h = 0; h < 8; h++) begin
+      weights[h] = 4096;
+      radius_values[h] = -3500 + 1000 * h;
+      phi_values[h] = 4 * (-3500 + 1000 * h) + ((h == 0 || h == 3 || h == 4 || h == 7) ? 1 : -1);
+    end
+    fit = refit_model::fit_hits(8, weights, radius_values, phi_values, 1);
+    if (fit.degenerate || fit.chi_square != 16'd32768 || fit.intercept != 0 || fit.pt != 9'd511
+        || fit.chi_numerator != fit.det * 32768)
+      fail($sformatf("model: eight-hit cancellation case gives chi-square %0d, intercept %0d, pt %0d",
+                     fit.chi_square, fit.intercept, fit.pt));
+
+    for (int chamber = 0; chamber < 15; chamber++)
+      table_write_all(GEOMETRY, chamber, {16'(traffic.pick(-900, 900)), 16'(radii[chamber])});
+    for (int quality = 0; quality < 8; quality++) begin
+      table_write_all(WEIGHT, finder_traffic::weight_entry(0, 64, quality), {16'(traffic.pick(0, 65535)), 16'd4096});
+      table_write_all(WEIGHT, finder_traffic::weight_entry(1, 64, quality), {16'(traffic.pick(0, 65535)), 16'd0});
+      table_write_all(WEIGHT, finder_traffic::weight_entry(2, 64, quality), {16'(traffic.pick(0, 65535)), 16'd3});
+      table_write_all(WEIGHT, finder_traffic::weight_entry(3, 64, quality), {16'(traffic.pick(0, 65535)), 16'd65535});
+    end
+
+    // three degenerate merges
+    for (int which = 0; which < 3; which++) begin
+      a_phi = traffic.degenerate_frames(which);
+      send_and_capture(words);
+      if (words[0][40:39] !== 2'b01 || words[0][41] !== (which == 0) || words[0][8:0] !== (which == 0 ? 90 : 100 + which))
+        fail($sformatf("degenerate case %0d: word %h is not the unrefit merge with the better header", which, words[0]));
+    end
+    wait_idle(0);
+    traffic.expect_counts("degenerate fits", 3, 0, 0, 0, 0, 3);
+    check_counters("degenerate fits");
+
+    // det 900 around DET_FLOOR
+    for (int step = 0; step < 3; step++) begin
+      write_det_floor(901 - step);
+      a_phi = traffic.degenerate_frames(3);
+      send_and_capture(words);
+      if ((words[0][40:39] === 2'b11) !== (step != 0))
+        fail($sformatf("det 900 with DET_FLOOR %0d: word %h", 901 - step, words[0]));
+    end
+    wait_idle(0);
+    traffic.expect_counts("det floor", 3, 0, 0, 0, 0, 1);
+    check_counters("det floor");
+
+    // DET_FLOOR 0 with equal radii
+    write_det_floor(0);
+    a_phi = traffic.degenerate_frames(4);
+    send_and_capture(words);
+    if (words[0][40:39] !== 2'b01) fail($sformatf("equal radii with DET_FLOOR 0: word %h was refit", words[0]));
+    write_det_floor(1);
+    wait_idle(0);
+    traffic.expect_counts("det floor 0", 1, 0, 0, 0, 0, 1);
+    check_counters("det floor 0");
+
+    // chi-square cancellation
+    a_phi = traffic.degenerate_frames(5);
+    send_and_capture(words);
+    if (words[0] !== {traffic.bx_serial[5:0], 16'd32768, 1'b0, 1'b1, 1'b1, 4'd11, 16'(a_phi), 9'd123, 1'b0, 9'd511})
+      fail($sformatf("cancellation case: word %h, expected chi-square 32768, pt 511, phi %04h", words[0], a_phi));
+
+    // flat and falling tracks
+    a_phi = traffic.degenerate_frames(6);
+    send_and_capture(words);
+    if (words[0][40] !== 1'b1 || words[0][8:0] !== 9'd511 || words[0][9] !== 1'b0)
+      fail($sformatf("flat track: word %h, expected pt 511 and charge 0", words[0]));
+    a_phi = traffic.degenerate_frames(7);
+    send_and_capture(words);
+    if (words[0][40] !== 1'b1 || words[0][9] !== 1'b1 || words[0][8:0] !== 9'd170)
+      fail($sformatf("falling track: word %h, expected pt 170 and charge 1", words[0]));
+
+    // quotients at their limits
+    a_phi = traffic.degenerate_frames(8);
+    send_and_capture(words);
+    if (words[0][40] !== 1'b1 || 16'(words[0][34:19] - 16'(a_phi)) !== 16'h8001)
+      fail($sformatf("intercept limit: word %h, expected a = -32767", words[0]));
+    a_phi = traffic.degenerate_frames(9);
+    send_and_capture(words);
+    if (words[0][40] !== 1'b1 || words[0][57:42] !== 16'hFFFF)
+      fail($sformatf("chi-square limit: word %h, expected 65535", words[0]));
+    a_phi = traffic.degenerate_frames(10);
+    send_and_capture(words);
+    if (words[0][40] !== 1'b1 || words[0][8:0] !== 9'd511 || words[0][9] !== 1'b0)
+      fail($sformatf("small slope: word %h, expected pt 511", words[0]));
+    wait_idle(0);
+    traffic.expect_counts("quotient limits", 6, 0, 0, 0, 0, 0);
+    check_counters("quotient limits");
+  endtask
+
+  // eight merges in one crossing
+  task automatic run_overflow();
+    int pt_bins [$] = '{1, 7};
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+    for (int k = 0; k < 4; k++) begin
+      traffic.overflow_frames(k);
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-15, 15), 0, RANDOM_LAYOUT);
+    end
+    wait_idle(0);
+    traffic.expect_counts("overflow", 4, 0, 0, 0, 4 * (8 - 2 * lanes), -1);
+    check_counters("overflow");
+  endtask
+
+  // contract and format errors
+  task automatic run_errors();
+    int pt_bins [$] = '{1};
+    int format_counts [5] = '{2, 4, 5, 2, 0};
+    int base;
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+
+    // format error sections
+    for (int section = 0; section < 5; section++) begin
+      int merges = section == 3 ? 7 : section == 4 ? 8 : 0;
+      traffic.error_frames(section);
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-8, 8), 0, RANDOM_LAYOUT);
+      wait_idle(0);
+      traffic.expect_counts($sformatf("format section %0d", section), 1, 0, 0, format_counts[section],
+                            merges > 2 * lanes ? merges - 2 * lanes : 0, -1);
+      check_counters($sformatf("format section %0d", section));
+    end
+
+    // two errors, one edge
+    base = traffic.first_free_both() + 5;
+    traffic.put_slot(0, base, {1'b1, traffic.reserved_word()});
+    traffic.put_slot(1, base, {1'b1, traffic.reserved_word()});
+    traffic.plain_frames(1);
+    traffic.send_crossing(traffic.next_bx(), 0, 0, RANDOM_LAYOUT);
+    wait_idle(0);
+    traffic.expect_counts("two errors at one edge", 1, 0, 0, 2, 0, 0);
+    check_counters("two errors at one edge");
+
+    // frames missing on one stream
+    for (int k = 0; k < 6; k++) begin
+      int bx = traffic.next_bx();
+      traffic.plain_frames(2);
+      if (k == 1 || k == 3) begin
+        int stream = k == 1 ? 0 : 1;
+        traffic.frame_words[1 - stream].delete();
+        traffic.place_frame(stream, finder_traffic::max2(traffic.first_free(stream), traffic.last_reference + 8), bx,
+                            RANDOM_LAYOUT);
+        traffic.last_reference = traffic.last_trailer[stream];
+      end else begin
+        traffic.send_crossing(bx, traffic.pick(-10, 10), 0, RANDOM_LAYOUT);
+      end
+    end
+    wait_idle(0);
+    traffic.expect_counts("missing frames", 4, 2, 0, 0, 0, -1);
+    check_counters("missing frames");
+
+    // bx mismatches
+    traffic.plain_frames(2);
+    base = finder_traffic::max2(traffic.first_free_both() + 12, traffic.last_reference + 22);
+    traffic.send_at(1002, 1003, base, base, RANDOM_LAYOUT);
+    traffic.plain_frames(2);
+    base = finder_traffic::max2(traffic.first_free_both() + 12, traffic.last_reference + 22);
+    traffic.send_at(1000, 1001, base, base + 5, RANDOM_LAYOUT);
+    traffic.plain_frames(2);
+    traffic.send_crossing(traffic.next_bx(), 3, 0, RANDOM_LAYOUT);
+    wait_idle(0);
+    traffic.expect_counts("bx mismatch", 1, 4, 0, 0, 0, -1);
+    check_counters("bx mismatch");
+
+    // crossings 21 and 22 apart
+    for (int gap = 21; gap <= 22; gap++) begin
+      int bx = traffic.next_bx();
+      traffic.plain_frames(2);
+      base = finder_traffic::max2(traffic.first_free_both() + 12, traffic.last_reference + 22);
+      traffic.send_at(bx, bx, base, base + 21, EARLY_LAYOUT);
+      bx = traffic.next_bx();
+      traffic.plain_frames(1);
+      traffic.send_at(bx, bx, base + 21 + gap, base + 21 + gap, LATE_LAYOUT);
+    end
+    // trailers of one stream 12 apart
+    for (int k = 0; k < 2; k++) begin
+      int bx = traffic.next_bx();
+      traffic.plain_frames(1);
+      base = k == 0 ? finder_traffic::max2(traffic.first_free_both() + 8, traffic.last_reference + 22) : base + 12;
+      traffic.send_at(bx, bx, base, base + 2, LATE_LAYOUT);
+    end
+    wait_idle(0);
+    traffic.expect_counts("spacing", 4, 0, 2, 0, 0, -1);
+    check_counters("spacing");
+
+    // FORMAT stops at 0xFFFF
+    base = traffic.first_free_both() + 4;
+    for (int i = 0; i < 32800; i++) begin
+      traffic.put_slot(0, base + i, {1'b1, traffic.reserved_word()});
+      traffic.put_slot(1, base + i, {1'b1, traffic.reserved_word()});
+    end
+    traffic.plain_frames(2);
+    traffic.send_crossing(traffic.next_bx(), 0, 0, RANDOM_LAYOUT);
+    wait_idle(0);
+    traffic.expect_counts("saturation", 1, 0, 0, 65535, 0, -1);
+    check_counters("saturation");
+    apb_expect(COUNTER_ADDRESS + 16'(4 * FORMAT), 0);
+  endtask
+
+  // register map and transfers
+  task automatic run_apb();
+    int          pt_bins [$] = '{1};
+    logic [31:0] value;
+    logic [15:0] unmapped [$] = '{16'h000C, 16'h0028, 16'h002C, 16'h0040, 16'h0100, 16'h1000, 16'h3FFC, 16'h6000, 16'h7FFC,
+                                  16'h8000, 16'hC000, 16'hFFFC};
+    logic [15:0] misaligned [$] = '{16'h0001, 16'h0009, 16'h000A, 16'h0013, 16'h4002, 16'h4401, 16'h5003, 16'h53FE};
+    logic [31:0] patterns [$] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000, 32'h8000_0001};
+    int          entries [$] = '{0, 1, 128, 254, 255};
+    int          tickets [$];
+
+    // reset values
+    apb_expect(ID_ADDRESS, ID_VALUE);
+    apb_expect(CONFIG_ADDRESS, 32'(lanes));
+    apb_expect(DET_FLOOR_ADDRESS, 32'd1);
+    for (int i = 0; i < 6; i++) apb_expect(COUNTER_ADDRESS + 16'(4 * i), 0);
+
+    // DET_FLOOR holds all 32 bits
+    foreach (patterns[i]) begin
+      write_det_floor(patterns[i]);
+      apb_expect(DET_FLOOR_ADDRESS, patterns[i]);
+    end
+    write_det_floor(1);
+
+    // every lane keeps its own copy
+    for (int lane = 0; lane < lanes; lane++) begin
+      foreach (entries[i]) begin
+        table_write(GEOMETRY, lane, entries[i], traffic.random64());
+        table_write(WEIGHT, lane, entries[i], traffic.random64());
+      end
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      foreach (entries[i]) begin
+        table_check(GEOMETRY, lane, entries[i]);
+        table_check(WEIGHT, lane, entries[i]);
+      end
+    end
+
+    // unmapped, misaligned, lanes beyond LANES, writes of read-only registers
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], value, 1);
+      apb_write(unmapped[i], traffic.random64(), 1);
+    end
+    foreach (misaligned[i]) begin
+      apb_read(misaligned[i], value, 1);
+      apb_write(misaligned[i], traffic.random64(), 1);
+    end
+    for (int lane = lanes; lane < 4; lane++) begin
+      apb_read(finder_traffic::table_address(GEOMETRY, lane, 0), value, 1);
+      apb_write(finder_traffic::table_address(GEOMETRY, lane, 5), traffic.random64(), 1);
+      apb_read(finder_traffic::table_address(WEIGHT, lane, 255), value, 1);
+      apb_write(finder_traffic::table_address(WEIGHT, lane, 7), traffic.random64(), 1);
+    end
+    apb_write(ID_ADDRESS, 32'h1234_5678, 1);
+    apb_write(CONFIG_ADDRESS, 32'h7, 1);
+
+    // none of them had an effect
+    apb_expect(ID_ADDRESS, ID_VALUE);
+    apb_expect(CONFIG_ADDRESS, 32'(lanes));
+    apb_expect(DET_FLOOR_ADDRESS, 32'd1);
+    for (int lane = 0; lane < lanes; lane++) begin
+      foreach (entries[i]) begin
+        table_check(GEOMETRY, lane, entries[i]);
+        table_check(WEIGHT, lane, entries[i]);
+      end
+    end
+
+    // counters after traffic, then cleared
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+    for (int k = 0; k < 6; k++) begin
+      traffic.plain_frames(traffic.pick(1, 8));
+      if (k == 2) traffic.add_word(0, traffic.reserved_word());
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-21, 21), 0, RANDOM_LAYOUT);
+    end
+    wait_idle(0);
+    check_counters("apb counters");
+    for (int i = 0; i < 6; i++) apb_expect(COUNTER_ADDRESS + 16'(4 * i), 0);
+
+    // Entries in use only get the value they hold, so the refits stay determined.
+    for (int k = 0; k < 40; k++) begin
+      traffic.plain_frames(traffic.pick(1, 6));
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-21, 21), traffic.pick(0, 5), RANDOM_LAYOUT);
+    end
+    while (traffic.drive_count < traffic.last_reference) begin
+      int lane = traffic.pick(0, lanes - 1);
+      int entry = traffic.pick(0, 23);
+      case (traffic.pick(0, 4))
+        0: table_write(GEOMETRY, lane, entry, traffic.shadow_value[GEOMETRY][lane][entry]);
+        1: table_write(GEOMETRY, lane, traffic.pick(100, 255), traffic.random64());
+        2: table_write(WEIGHT, lane, finder_traffic::weight_entry(traffic.pick(0, 3), traffic.pick(0, 511) & ~9'h40,
+                                                                traffic.pick(0, 7)), traffic.random64());
+        3: table_check(GEOMETRY, lane, entry);
+        default: table_check(WEIGHT, lane, finder_traffic::weight_entry(traffic.pick(0, 3), 64, traffic.pick(0, 7)));
+      endcase
+    end
+    wait_idle(0);
+    check_counters("table traffic");
+    for (int lane = 0; lane < lanes; lane++)
+      for (int entry = 100; entry < 256; entry += 17) table_check(GEOMETRY, lane, entry);
+
+    // back-to-back transfers
+    tickets.push_back(apb_post(DET_FLOOR_ADDRESS, 1, 32'h0000_0777));
+    tickets.push_back(apb_post(DET_FLOOR_ADDRESS, 0, 0));
+    tickets.push_back(apb_post(finder_traffic::table_address(WEIGHT, lanes - 1, 200), 1, 32'h1357_9BDF));
+    tickets.push_back(apb_post(finder_traffic::table_address(WEIGHT, lanes - 1, 200), 0, 0));
+    tickets.push_back(apb_post(16'h0030, 0, 0));
+    tickets.push_back(apb_post(ID_ADDRESS, 0, 0));
+    wait (apb_completed > tickets[5]);
+    if (apb_result_error[tickets[0]] || apb_result_error[tickets[1]] || apb_result_data[tickets[1]] !== 32'h777)
+      fail("back-to-back write and read of DET_FLOOR");
+    if (apb_result_error[tickets[2]] || apb_result_error[tickets[3]] || apb_result_data[tickets[3]] !== 32'h1357_9BDF)
+      fail("back-to-back write and read of a weight entry");
+    if (!apb_result_error[tickets[4]] || apb_result_data[tickets[5]] !== ID_VALUE || apb_result_error[tickets[5]])
+      fail("back-to-back error and read");
+    model.det_floor = 32'h777;
+    traffic.table_written(WEIGHT, lanes - 1, 200, 32'h1357_9BDF);
+    write_det_floor(1);
+  endtask
+
+  // traffic for the reset runs
+  task automatic queue_traffic(int crossings);
+    for (int k = 0; k < crossings; k++) begin
+      traffic.plain_frames(traffic.pick(1, 5));
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-21, 21), traffic.pick(0, 12), RANDOM_LAYOUT);
+    end
+  endtask
+
+  // resets in mid-traffic
+  task automatic run_resets();
+    int          pt_bins [$] = '{1};
+    logic [31:0] data;
+    bit          error;
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+    for (int entry = 200; entry < 240; entry++) table_write_all(GEOMETRY, entry, traffic.random64());
+    write_det_floor(32'h55);
+
+    // core reset before a trailer
+    queue_traffic(10);
+    begin
+      int trailer = traffic.trailer_history[0][traffic.trailer_history[0].size() - 6];
+      traffic.plan_core_reset(trailer - 4, 4);
+    end
+    wait_idle(0);
+    apb_expect(DET_FLOOR_ADDRESS, 32'd1);
+    check_counters("core reset alone");
+
+    // core reset during output
+    queue_traffic(6);
+    traffic.plan_core_reset(traffic.reference_history[traffic.reference_history.size() - 4] + 45, 4);
+    wait_idle(0);
+    check_counters("core reset in the output");
+
+    // APB reset, idle and setup
+    write_det_floor(32'h66);
+    queue_traffic(30);
+    pclk_cycles(5);
+    reset_apb(4);
+    apb_expect(DET_FLOOR_ADDRESS, 32'h66);
+    fork
+      apb_write(DET_FLOOR_ADDRESS, 32'h77, 0);
+      begin
+        wait (apb_phase == 1);
+        reset_apb(4);
+      end
+    join
+    model.det_floor = 32'h77;
+    apb_expect(DET_FLOOR_ADDRESS, 32'h77);
+
+    // APB reset, transfer held
+    fork
+      apb_transfer(finder_traffic::table_address(GEOMETRY, 0, 200), 1, 32'hCAFE_0001, data, error);
+      begin
+        wait (apb_phase == 2);
+        reset_apb(4);
+      end
+    join
+    if (error) fail("a write held through the APB reset got PSLVERR");
+    traffic.table_written(GEOMETRY, 0, 200, 32'hCAFE_0001);
+    table_check(GEOMETRY, 0, 200);
+
+    // APB reset, transfer given up
+    apb_abandon = 1;
+    fork
+      undecided_write(GEOMETRY, lanes - 1, 201, 32'hCAFE_0002, error);
+      begin
+        wait (apb_phase == 2);
+        reset_apb(5);
+        void'(apb_post(finder_traffic::table_address(GEOMETRY, lanes - 1, 201), 0, 0));
+      end
+    join
+    apb_abandon = 0;
+    if (!last_dropped) fail("the transfer to give up ended before the APB reset");
+    wait (apb_completed == apb_posted);
+    if (apb_result_error[apb_posted - 1]) fail("an access in the first cycle after the APB reset got PSLVERR");
+    traffic.table_read(GEOMETRY, lanes - 1, 201, apb_result_data[apb_posted - 1]);
+    wait_idle(0);
+    apb_expect(DET_FLOOR_ADDRESS, 32'h77);
+    check_counters("APB reset alone");
+
+    // core reset during transfers
+    queue_traffic(16);
+    for (int phase = 1; phase <= 2; phase++) begin
+      fork
+        undecided_write(GEOMETRY, 0, 210 + phase, 32'hBEEF_0000 + phase, error);
+        begin
+          wait (apb_phase == phase);
+          #0.5;
+          traffic.plan_core_reset(traffic.drive_count + 2, 4);
+        end
+      join
+      if (last_end_time > core_fall_time + 20.5)
+        fail($sformatf("an access at a core reset in phase %0d ended %0.1f ns after it", phase, last_end_time - core_fall_time));
+      if (!error && !core_fall_pready)
+        fail($sformatf("an access at a core reset in phase %0d completed without PSLVERR", phase));
+      if (phase == 1 && last_cycles != 1)
+        fail($sformatf("an access whose setup met the core reset took %0d access cycles", last_cycles));
+      pclk_cycles(4);
+      table_check(GEOMETRY, 0, 210 + phase);
+    end
+
+    // accesses during core reset
+    begin
+      logic [31:0] old_value = traffic.shadow_value[GEOMETRY][0][220];
+      traffic.plan_core_reset(traffic.drive_count + 2, 120);
+      pclk_cycles(4);
+      apb_transfer(finder_traffic::table_address(GEOMETRY, 0, 220), 1, 32'hD00D_0001, data, error);
+      if (!error || last_cycles != 1) fail($sformatf("a write during the core reset: PSLVERR %b after %0d cycles", error, last_cycles));
+      apb_transfer(ID_ADDRESS, 0, 0, data, error);
+      if (!error || last_cycles != 1 || data !== 0)
+        fail($sformatf("a read during the core reset: PSLVERR %b data %h after %0d cycles", error, data, last_cycles));
+      while (core_rst_n !== 1'b1) @(negedge pclk);
+      apb_transfer(finder_traffic::table_address(GEOMETRY, 0, 220), 1, 32'hD00D_0002, data, error);
+      // The access right after the release may still meet the second pclk edge after it, so both outcomes pass,
+      // each with its own effect on the entry.
+      if (error && last_cycles != 1) fail("an access refused after the core reset did not end in its first cycle");
+      if (!error) traffic.table_written(GEOMETRY, 0, 220, 32'hD00D_0002);
+      table_check(GEOMETRY, 0, 220);
+      if (error && traffic.shadow_value[GEOMETRY][0][220] !== old_value) fail("a refused write changed its entry");
+    end
+    wait_idle(0);
+    apb_expect(DET_FLOOR_ADDRESS, 32'd1);
+    check_counters("core reset and APB");
+
+    // both resets together
+    write_det_floor(32'h99);
+    queue_traffic(12);
+    repeat (100) @(negedge clk_core);
+    fork
+      undecided_write(GEOMETRY, 0, 230, 32'hF00D_0001, error);
+      begin
+        wait (apb_phase == 2);
+        traffic.plan_core_reset(traffic.drive_count + 2, 4);
+        reset_apb(4);
+        void'(apb_post(DET_FLOOR_ADDRESS, 0, 0));
+      end
+    join
+    wait (apb_completed == apb_posted);
+    if (apb_result_error[apb_posted - 1] || apb_result_data[apb_posted - 1] !== 32'd1)
+      fail($sformatf("DET_FLOOR right after both resets reads %h", apb_result_data[apb_posted - 1]));
+    table_check(GEOMETRY, 0, 230);
+    for (int lane = 0; lane < lanes; lane++) table_check(GEOMETRY, lane, 3);
+    wait_idle(0);
+    check_counters("both resets");
+  endtask
+
+  // release between two trailers
+  task automatic run_between();
+    int pt_bins [$] = '{1};
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+    for (int variant = 0; variant < 6; variant++) begin
+      int skew = variant < 3 ? -10 : 10;
+      int first_trailer;
+      int release_slot;
+      queue_traffic(3);
+      traffic.plain_frames(3);
+      traffic.send_crossing(traffic.next_bx(), skew, 4, RANDOM_LAYOUT);
+      first_trailer = traffic.last_reference - 10;
+      // The earlier trailer lands at the second, third or fourth edge after the release.
+      release_slot = first_trailer - 1 - variant % 3;
+      traffic.plan_core_reset(release_slot - 4, 4);
+      queue_traffic(4);
+      wait_idle(0);
+      check_counters($sformatf("release between trailers, variant %0d", variant));
+    end
+  endtask
+
+  // startup
+  initial begin
+    automatic int seed = 1;
+    logic [31:0]  data;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new(3);
+    traffic = new(model, seed);
+
+    // both resets from power-up
+    traffic.core_reset_plan[40] = 1;
+    repeat (6) @(negedge pclk);
+    presetn = 1;
+    presetn_rise_time = $realtime;
+    pclk_cycles(4);
+
+    apb_expect(ID_ADDRESS, ID_VALUE);
+    apb_read(CONFIG_ADDRESS, data, 0);
+    lanes = data[2:0];
+    if (data[31:3] !== 0 || lanes < 2 || lanes > 4) begin
+      fail($sformatf("CONFIG reads %h", data));
+      finish_run();
+    end
+    model.lanes = lanes;
+    traffic.lanes = lanes;
+
+    // Each stream is ignored up to its first trailer after the reset.
+    traffic.place_frame(0, traffic.first_free(0) + 1, 0, EARLY_LAYOUT);
+    traffic.place_frame(1, traffic.first_free(1) + 1, 0, EARLY_LAYOUT);
+    $display("run %s, seed %0d, %0d lanes, clk_core period %0.3f ns", test_name, seed, lanes, core_period);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random(seed);
+      "skew": run_skew();
+      "last": run_last();
+      "degenerate": run_degenerate();
+      "overflow": run_overflow();
+      "errors": run_errors();
+      "apb": run_apb();
+      "resets": run_resets();
+      "between": run_between();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    wait_idle(20);
+    check_counters("end of run");
+    finish_run();
+  end
+
+endmodule
