@@ -175,14 +175,17 @@ When a trailer of stream S is sampled:
   frames);
 - otherwise the frame of S becomes waiting.
 
-When trailers of both streams are sampled at the same edge, the two frames
-form a crossing if their bx are equal, and both are discarded otherwise.
+When trailers of both streams are sampled at the same edge, a frame that
+was already waiting is discarded first. The two new frames then form a
+crossing if their bx are equal, and both are discarded otherwise.
 Every discarded frame adds one to the UNPAIRED counter and has no output.
 
 The *reference* of a crossing is the edge at which its later trailer is
 sampled (edge 0 of the crossing). A crossing whose reference is less than 22
 edges after the reference of the previous crossing that was scheduled is
-dropped: it has no output and adds one to the DROPPED counter. All other
+dropped: it has no output and adds one to the DROPPED counter. A core
+reset clears the reference of the previous crossing, so the first crossing
+after a reset is never dropped. All other
 crossings are scheduled, add one to the CROSSINGS counter, and produce an
 output.
 
@@ -207,6 +210,11 @@ crossing is compared exactly in this way. After a discarded frame (outside
 the contract) the comparisons made against the discarded frame are lost and
 are not made again, so some duplicates of the next crossing may be missed.
 
+Merges are formed between the two frames that are partners. Whenever
+the partner of a frame changes because a frame is discarded, the merges
+made so far are dissolved and merge numbering starts again at 0, so only
+merges between the two frames of the crossing reach the output.
+
 Pairs of candidates (merges) form in completion order. Candidates that
 complete at the same edge are taken A first. Each candidate, when its turn
 comes, is merged with the lowest-numbered candidate of the other frame that
@@ -217,8 +225,8 @@ a stub with it. If there is none, it stays unmerged. Merges are numbered k = 0,
 Refit
 -----
 
-Merges 0 to 2 x LANES - 1 of a crossing are refit (LANES is 3 in this
-release, so six merges). Each merge is fitted over up to eight hits: the
+Merges 0 to 2 x LANES - 1 of a crossing are refit (LANES is 2 in this
+release, so four merges; the CONFIG register gives it). Each merge is fitted over up to eight hits: the
 stubs of its A candidate (hits 0 to 3) and those of its B candidate
 (hits 4 to 7). A stub of B whose stub ID equals that of a stub of the A
 candidate is not used, so a shared stub counts once. A missing stub is not
@@ -527,12 +535,14 @@ until the second rising edge of pclk after core_rst_n rises, every APB access
 completes in its first access cycle with PSLVERR and has no effect. An access
 that is waiting when core_rst_n falls completes with PSLVERR within two pclk
 cycles and is never replayed; if it was a table write, the entry holds
-either the old or the new value.
+either the old or the new value. After a core reset the core side takes
+no request until it has seen the request of the previous transfer low, so
+a request raised before the reset is never performed afterwards.
 
 *APB reset.* While presetn is 0, and until the second rising edge of pclk
 after it rises, apb_pready is 0, so a transfer presented then waits and is
-served once the reset ends. A table write that was waiting when presetn fell
-may or may not take effect. The core keeps refitting and sending crossings.
+served once the reset ends. A write of any register or table entry that
+was waiting when presetn fell may or may not take effect. The core keeps refitting and sending crossings.
 
 Test mode
 ---------

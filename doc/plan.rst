@@ -29,8 +29,8 @@ Units
        of the live frames, slot write to the stub buffer
    * - stub buffer, x2
      - stub_buffer, sram_64x256
-     - one 256-bit slot a candidate at {frame number mod 8, candidate};
-       two-entry write queue with read forwarding
+     - one 256-bit slot a candidate in the area of its frame; two-entry
+       write queue
    * - duplicate matcher
      - dup_matcher
      - stub ID compares as stubs arrive, share matrix, pairing at
@@ -58,6 +58,46 @@ Units
 
 The SRAM count is 2 + 2 x LANES. LANES is set by the first synthesis (see
 Size).
+
+Size
+----
+
+The first synthesis (flat, LVT at the slow corner, every module kept for
+counting) gave these cells with two lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - finder inputs, two
+     - 17,348
+   * - stub buffers, two, without macros
+     - 4,246
+   * - duplicate matcher
+     - 4,234
+   * - refit lanes, two, without macros
+     - 19,284
+   * - fit solver
+     - 50,634
+   * - ranking network
+     - 4,828
+   * - APB and registers
+     - 1,346
+   * - top, synchronizers and clock gates
+     - 788
+   * - total
+     - 102,708
+
+The solver is about four times the first estimate, because the exact
+numerators need about 17,000 partial-product bits. Two lanes come nearest
+the planned 50,000 cells (three would give about 112,000), so LANES is 2
+and the block has six SRAMs. The schedule below is written for three lanes;
+with two, the last refit leaves the solver one cycle early and waits in
+the ranker. Four lanes would move the last round-2 read to cycle 16 and
+need an 11-stage solver, which this design does not have, so LANES = 4
+does not meet the schedule (a bench run with four lanes loses the eighth
+refit).
 
 Schedule
 --------
@@ -107,7 +147,18 @@ absent.
 The lanes of the next crossing start no earlier than cycle 24, after the
 round-2 reads of this one. A completed candidate is written in the next
 cycle unless a read burst holds the buffer port; a candidate completes at
-most every second cycle, so two queue entries suffice.
+most every second cycle, so two queue entries suffice. All slots of a
+crossing are written by cycle 1 and the queue has emptied by then, so a
+lane never reads a queued slot and no forwarding path is needed.
+
+Each stream's stub buffer is split into areas of eight slots. A frame gets
+an area when it opens, and the area is freed when the frame is discarded
+or after the last round-2 read of its crossing. At most three frames of a
+stream are live at once (the one being read, the waiting one and the open
+one), so a frame being read is never overwritten, even when discarded
+frames follow each other closely. A slot address of frame number mod 8
+would fail there: seven bare trailers after a crossing bring the eighth
+frame onto the slots that round 2 still reads.
 
 Arithmetic
 ----------
@@ -162,7 +213,12 @@ synchronizer that asserts asynchronously and releases after two edges;
 every other flip-flop resets synchronously, because ASAP7 has no scan flop
 with an asynchronous reset. The APB crossing is a four-phase request and
 acknowledge whose address and data are held stable while the request is
-up, so only the request and the acknowledge are synchronized.
+up, so only the request and the acknowledge are synchronized. A core reset
+of the minimum length is shorter than a pclk period, so after it the core
+side takes no request until it has seen the request low; otherwise a
+request raised before the reset could be performed after it. The pclk
+side learns of a core reset through its own reset synchronizer on
+core_rst_n.
 
 Clock gates stop each lane, the solver and the ranker banks when idle;
 their test enable is scan_en. Full scan uses muxed-D flops in 16 chains,
