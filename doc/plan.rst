@@ -73,19 +73,19 @@ counting) gave these cells with two lanes:
    * - finder inputs, two
      - 17,348
    * - stub buffers, two, without macros
-     - 4,246
+     - 4,249
    * - duplicate matcher
      - 4,234
    * - refit lanes, two, without macros
-     - 19,284
+     - 19,285
    * - fit solver
-     - 50,634
+     - 51,054
    * - ranking network
      - 4,828
    * - APB and registers
-     - 1,346
+     - 1,311
    * - top, synchronizers and clock gates
-     - 788
+     - 399
    * - total
      - 102,708
 
