@@ -7,6 +7,7 @@ module reset_sync (
 
     reg stage1;
     reg stage2;
+    wire functional_mode;
 
     always @(posedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
@@ -18,7 +19,20 @@ module reset_sync (
         end
     end
 
-    // test mode bypass, so that scan controls the reset from its pin
-    assign rst_out_n = scan_mode ? rst_in_n : stage2;
+    // test mode bypass, so that scan controls the reset from its pin. The mux is
+    // built from kit cells kept through synthesis, because a mux that synthesis
+    // folds into the reset logic leaves a path from the raw pin in functional mode.
+    INVx1_ASAP7_75t_L u_bypass_select (
+        .A(scan_mode),
+        .Y(functional_mode)
+    );
+
+    AO22x1_ASAP7_75t_L u_bypass (
+        .A1(scan_mode),
+        .A2(rst_in_n),
+        .B1(functional_mode),
+        .B2(stage2),
+        .Y (rst_out_n)
+    );
 
 endmodule
