@@ -1,0 +1,83 @@
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set apb_edge [at_mean_arrival pclk]
+
+# finder streams and ranked muons
+set finder_inputs [get_ports {fa_valid fa_data[*] fb_valid fb_data[*]}]
+set muon_outputs [get_ports {mu_valid mu_last mu_data[*]}]
+if {"functional" in $timed_ports} {
+    set_input_delay {*}$core_edge -max 510 $finder_inputs
+    set_input_delay {*}$core_edge -min 0 $finder_inputs
+    set_output_delay {*}$core_edge -max 620 $muon_outputs
+    set_output_delay {*}$core_edge -min 0 $muon_outputs
+} else {
+    # while the chains shift, every scan flop takes scan_in, so the functional
+    # ports carry nothing that is captured and keep only a bound of one period
+    set_max_delay -ignore_clock_latency -from $finder_inputs $core_period
+    set_false_path -hold -from $finder_inputs
+    set_max_delay -ignore_clock_latency -to $muon_outputs $core_period
+    set_false_path -hold -to $muon_outputs
+}
+
+# apb
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+if {"functional" in $timed_ports} {
+    set_input_delay {*}$apb_edge -max 4000 $apb_inputs
+    set_input_delay {*}$apb_edge -min 0 $apb_inputs
+    set_output_delay {*}$apb_edge -max 4000 $apb_outputs
+    set_output_delay {*}$apb_edge -min 0 $apb_outputs
+} else {
+    # as for the finder streams, nothing on APB is captured during shift
+    set_max_delay -ignore_clock_latency -from $apb_inputs 10000
+    set_false_path -hold -from $apb_inputs
+    set_max_delay -ignore_clock_latency -to $apb_outputs 10000
+    set_false_path -hold -to $apb_outputs
+}
+
+# scan chains
+# chain 15 holds the pclk flops, the other fifteen the clk_core flops
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set apb_scan_input [get_ports {scan_in[15]}]
+set apb_scan_output [get_ports {scan_out[15]}]
+if {"scan" in $timed_ports} {
+    set_input_delay {*}$core_edge -max 4000 $core_scan_inputs
+    set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+    set_output_delay {*}$core_edge -max 4000 $core_scan_outputs
+    set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+    set_input_delay {*}$apb_edge -max 4000 $apb_scan_input
+    set_input_delay {*}$apb_edge -min 0 $apb_scan_input
+    set_output_delay {*}$apb_edge -max 4000 $apb_scan_output
+    set_output_delay {*}$apb_edge -min 0 $apb_scan_output
+} else {
+    # with scan_en held low no flop takes scan_in, and scan_out only shows the
+    # last flop of its chain, so the scan ports keep a bound of one period
+    set_max_delay -ignore_clock_latency -from $core_scan_inputs $core_period
+    set_false_path -hold -from $core_scan_inputs
+    set_max_delay -ignore_clock_latency -to $core_scan_outputs $core_period
+    set_false_path -hold -to $core_scan_outputs
+    set_max_delay -ignore_clock_latency -from $apb_scan_input 10000
+    set_false_path -hold -from $apb_scan_input
+    set_max_delay -ignore_clock_latency -to $apb_scan_output 10000
+    set_false_path -hold -to $apb_scan_output
+}
+
+# resets
+# both resets assert asynchronously and are released through a reset
+# synchronizer of their own domain, so the path from each pin is only bounded,
+# to one period of that domain, and has no hold relation to either clock
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
+set_false_path -hold -from [get_ports presetn]

@@ -1,0 +1,80 @@
+include = ["signoff/overlap_refit.limits.toml", "signoff/power_sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/overlap_refit.v"
+def = "build/flow/final/overlap_refit.def"
+gds = "build/flow/final/overlap_refit.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# seven-layer stack: the derived technology LEF first, then the kit's cells
+[platform]
+lef = ["build/kit/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
+# the kit's extraction rules name M8 and M9, so every corner takes the derived ones
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through reset synchronizers, the core reset through one in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "the APB request, first half of the four-phase handshake into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "the core acknowledge, second half of the handshake back to APB"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_write_data"]
+reason = "address and write data are held from before the request until after the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "read data and error are held from before the acknowledge until the next request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "TT"
