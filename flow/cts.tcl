@@ -1,0 +1,94 @@
+source flow/settings.tcl
+source flow/session.tcl
+open_checkpoint 4_place
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# sram clock pins off the tree
+# the tree builder would give the SRAMs a macro tree of their own, clocked well ahead
+# of the registers, so their clock pins wait until the register tree stands
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName] has no clock"
+    }
+    lappend sram_clocks [list $inst [$net getName]]
+    $pin disconnect
+}
+
+# tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# sram clock pins onto the nearest leaf of their own clock
+proc clock_leaves {net} {
+    set leaves {}
+    set drives_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[lsearch -exact $::cts_buffers [$master getName]] >= 0 || [$master getName] eq $::cts_root_buffer} {
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend leaves {*}[clock_leaves [$output getNet]]
+            }
+        } else {
+            set drives_sinks 1
+        }
+    }
+    if {$drives_sinks} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+foreach entry $sram_clocks {
+    lassign $entry inst net_name
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf [clock_leaves [$block findNet $net_name]] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} {
+            set distance 0
+        } else {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        }
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        set best [$block findNet $net_name]
+    }
+    $pin connect $best
+    puts [format "sram clock: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
+        [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# constraints with the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# timing repair at both corners
+repair_clock_nets
+report_clock_skew
+repair_setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+run_hook cts
+save_checkpoint 5_cts
+report_stage 5_cts
+report_clock_skew >> [file join $flow_dir reports 5_cts.rpt]

@@ -1,0 +1,250 @@
+source flow/settings.tcl
+source flow/session.tcl
+
+set_thread_count $thread_count
+read_views
+read_verilog $synth_netlist
+link_design $design
+read_constraints
+
+# scan flops
+source flow/scan_replace.tcl
+
+# outline
+# the die holds a whole number of M7 periods and is narrower than them by twice
+# the track offset, so that the tracks lie symmetrically in it and the reserved
+# bands map onto themselves in a mirrored copy; the height is the row count
+# nearest to the target utilization within the aspect range
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach library [[ord::get_db] getLibs] {
+    set found [$library findSite $site]
+    if {$found ne "NULL"} {
+        set tech_site $found
+    }
+}
+set site_width [expr {double([$tech_site getWidth]) / $dbu}]
+set row_height [expr {double([$tech_site getHeight]) / $dbu}]
+set m7_period [expr {$m7_period_tracks * $m7_pitch}]
+set core_target [expr {$cell_area / $utilization + $macro_area}]
+set first_periods [expr {int(sqrt($core_target * $aspect) / $m7_period) - 2}]
+
+set best {}
+for {set periods [expr {max(1, $first_periods)}]} {$periods <= $first_periods + 5} {incr periods} {
+    set die_width [expr {$periods * $m7_period - 2 * $m7_offset}]
+    set sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
+    set core_width [expr {$sites * $site_width}]
+    lassign $aspect_range aspect_low aspect_high
+    set rows_low [expr {int(ceil(($die_width / $aspect_high - 2 * $core_margin) / $row_height))}]
+    set rows_high [expr {int(floor(($die_width / $aspect_low - 2 * $core_margin) / $row_height))}]
+    for {set rows $rows_low} {$rows <= $rows_high} {incr rows} {
+        set free_area [expr {$core_width * $rows * $row_height - $macro_area}]
+        if {$free_area <= 0} continue
+        set reached [expr {$cell_area / $free_area}]
+        if {$best eq "" || abs($reached - $utilization) < abs([lindex $best 3] - $utilization)} {
+            set best [list $die_width $sites $rows $reached]
+        }
+    }
+}
+lassign $best die_width sites rows reached
+set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $sites * $site_width}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (%d M7 periods, aspect %.4f), utilization %.2f %%" \
+    $cell_area $macro_area $die_width $die_height [expr {round(($die_width + 2 * $m7_offset) / $m7_period)}] \
+    [expr {$die_width / $die_height}] [expr {100 * $reached}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source [file join $kit make_tracks.tcl]
+
+# macros by role
+set stub_buffers {}
+set tables {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "fakeram7_64x256"} {
+        if {[string match *u_stub_a* $name]} {
+            dict set stub_buffers a $inst
+        } elseif {[string match *u_stub_b* $name]} {
+            dict set stub_buffers b $inst
+        }
+    } elseif {$master eq "fakeram7_256x32"} {
+        if {![regexp {g_lane\W*(\d+)} $name -> lane]} {
+            error "table $name names no lane"
+        }
+        if {[string match *u_geometry* $name]} {
+            dict set tables $lane geometry $inst
+        } elseif {[string match *u_weight* $name]} {
+            dict set tables $lane weight $inst
+        }
+    }
+}
+if {[dict size $stub_buffers] != 2} {
+    error "expected the stub buffers A and B, found [dict keys $stub_buffers]"
+}
+set lanes [lsort -integer [dict keys $tables]]
+foreach lane $lanes {
+    if {[dict size [dict get $tables $lane]] != 2} {
+        error "lane $lane lacks its geometry or weight table"
+    }
+}
+puts "macros: 2 stub buffers, [llength $lanes] lanes"
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# place_macro moves a macro up onto the M4 track grid of its pins, so positions
+# that must stay inside the core are taken down to that grid first
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
+# room for the hold buffers on a table's pin side
+proc pin_side_room {inst} {
+    global hold_buffers_per_pin hold_buffer hold_buffer_density row_height
+    set inputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+    set buffer [[ord::get_db] findMaster $hold_buffer]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set buffer_area [expr {double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
+    lassign [macro_size $inst] width height
+    expr {$inputs * $hold_buffers_per_pin * $buffer_area / ($height * $hold_buffer_density)}
+}
+
+# stub buffers
+# the pins are on the left edge as drawn, so stub A is mirrored to face east
+lassign [macro_size [dict get $tables [lindex $lanes 0] geometry]] table_width table_height
+set m4_pitch 0.048
+set table_bottom [snap_down [expr {$core_top - $table_height}] $m4_pitch]
+lassign [macro_size [dict get $stub_buffers a]] stub_width stub_height
+set stub_bottom [snap_down [expr {$table_bottom - $macro_row_halo - $stub_height}] $m4_pitch]
+if {$stub_bottom < $core_bottom} {
+    error "the core is too low for a stub buffer under the table row"
+}
+place_macro -macro_name [[dict get $stub_buffers a] getName] -orientation MY \
+    -location [list $core_left $stub_bottom]
+place_macro -macro_name [[dict get $stub_buffers b] getName] -orientation R0 \
+    -location [list [expr {$core_right - $stub_width}] $stub_bottom]
+
+# tables
+# a lane's geometry table (mirrored) and weight table face each other across the
+# lane's channel, and neighbouring lanes' tables stand back to back
+set span_left [expr {$core_left + $stub_width}]
+set span_right [expr {$core_right - $stub_width}]
+set column [expr {($span_right - $span_left) / [llength $lanes]}]
+set table_channel [expr {$column - 2 * $table_width - 2 * $macro_row_halo}]
+set needed [expr {2 * [pin_side_room [dict get $tables [lindex $lanes 0] geometry]]}]
+if {$table_channel < $needed} {
+    error [format "table channel %.2f um is narrower than the %.2f um the hold buffers need" $table_channel $needed]
+}
+set channels {}
+foreach lane $lanes {
+    set left [snap [expr {$span_left + $lane * $column + $macro_row_halo}] $site_width]
+    set right [snap [expr {$span_left + ($lane + 1) * $column - $macro_row_halo - $table_width}] $site_width]
+    place_macro -macro_name [[dict get $tables $lane geometry] getName] -orientation MY \
+        -location [list $left $table_bottom]
+    place_macro -macro_name [[dict get $tables $lane weight] getName] -orientation R0 \
+        -location [list $right $table_bottom]
+    lappend channels [list [expr {$left + $table_width}] $table_bottom $right $core_top]
+}
+puts [format "tables: column %.2f um, channel %.2f um (hold buffers need %.2f um)" $column $table_channel $needed]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        if {[$box xMin] < [expr {round($core_left * $dbu)}] || [$box xMax] > [expr {round($core_right * $dbu)}] ||
+            [$box yMin] < [expr {round($core_bottom * $dbu)}] || [$box yMax] > [expr {round($core_top * $dbu)}]} {
+            error "macro [$inst getName] lies outside the core"
+        }
+    }
+}
+
+# channel blockages
+# soft, so that hold and repair buffers may still be legalized in front of the pins
+foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    if {$x2 - $x1 > 2 * $channel_blockage_depth} {
+        set strips [list [list $x1 [expr {$x1 + $channel_blockage_depth}]] [list [expr {$x2 - $channel_blockage_depth}] $x2]]
+    } else {
+        set strips [list [list $x1 $x2]]
+    }
+    foreach strip $strips {
+        lassign $strip left right
+        set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($y2 * $dbu)}]]
+        $blockage setSoft
+    }
+}
+
+# M7 reservation
+set m7 [[ord::get_db_tech] findLayer M7]
+lassign $reserved_tracks first_reserved last_reserved
+set half_width [expr {[$m7 getWidth] / 2.0 / $dbu}]
+set periods [expr {round(($die_width + 2 * $m7_offset) / $m7_period)}]
+for {set period 0} {$period < $periods} {incr period} {
+    set base [expr {$period * $m7_period + $m7_offset}]
+    set x1 [expr {$base + $first_reserved * $m7_pitch - $half_width}]
+    set x2 [expr {$base + $last_reserved * $m7_pitch + $half_width}]
+    odb::dbObstruction_create $block $m7 [expr {round($x1 * $dbu)}] 0 \
+        [expr {round($x2 * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+puts "m7 reservation: $periods bands"
+
+# pins by prefix
+set edges {west {} east {} north {} south {}}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    switch -glob -- $name {
+        fa_* { dict lappend edges west $name }
+        fb_* { dict lappend edges east $name }
+        mu_* { dict lappend edges south $name }
+        clk_core {}
+        default { dict lappend edges north $name }
+    }
+}
+set pin_top [expr {$stub_bottom - $pin_edge_clearance}]
+set_io_pin_constraint -region left:[expr {$core_bottom + $pin_edge_clearance}]-$pin_top -pin_names [dict get $edges west]
+set_io_pin_constraint -region right:[expr {$core_bottom + $pin_edge_clearance}]-$pin_top -pin_names [dict get $edges east]
+set_io_pin_constraint -region bottom:* -pin_names [dict get $edges south]
+set_io_pin_constraint -region top:* -pin_names [dict get $edges north]
+place_pin -pin_name clk_core -layer M5 -location [list [snap [expr {$die_width / 2}] 0.048] $die_height] \
+    -pin_size {0.024 0.48} -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_edge_clearance -min_distance 2 -min_distance_in_tracks
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+run_hook floorplan
+save_checkpoint 2_floorplan
+report_stage 2_floorplan

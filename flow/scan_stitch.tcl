@@ -1,0 +1,109 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set core_flops {}
+set pclk_flops {}
+set clocked {}
+foreach clock {clk_core pclk} {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set clocked [[sta::sta_to_db_inst $cell] getName] $clock
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $clocked $name]} {
+        error "scan flop $name is reached by neither clk_core nor pclk"
+    }
+    lassign [$inst getLocation] x y
+    set entry [list $inst $x $y]
+    if {[dict get $clocked $name] eq "pclk"} {
+        lappend pclk_flops $entry
+    } else {
+        lappend core_flops $entry
+    }
+}
+
+# chains by placement
+# the clk_core flops are cut into vertical stripes of equal count, and each chain runs
+# down the west half of its stripe and back up the east half, so that both its ends
+# lie near the scan pins on the north edge
+set chains {}
+set core_flops [lsort -integer -index 1 $core_flops]
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set stripe [lrange $core_flops [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
+    set middle [lindex $stripe [expr {[llength $stripe] / 2}] 1]
+    set down {}
+    set up {}
+    foreach entry $stripe {
+        if {[lindex $entry 1] < $middle} {
+            lappend down $entry
+        } else {
+            lappend up $entry
+        }
+    }
+    dict set chains $chain [concat [lsort -integer -decreasing -index 2 $down] [lsort -integer -index 2 $up]]
+}
+dict set chains $pclk_chain [lsort -integer -index 1 $pclk_flops]
+
+# a net that only tied a scan output low goes with its tie cell
+proc port_net {block port} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc free_output {block port} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} return
+    $bterm disconnect
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match TIE* [[$inst getMaster] getName]]} {
+            set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            if {$others == 0} {
+                odb::dbInst_destroy $inst
+            }
+        }
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+set table [open $::env(SCAN_CHAINS) w]
+puts $table "chain\tposition\tinstance\tclock"
+dict for {chain members} $chains {
+    if {![llength $members]} {
+        error "scan chain $chain is empty"
+    }
+    set clock [expr {$chain == $pclk_chain ? "pclk" : "clk_core"}]
+    set previous [port_net $block "scan_in\[$chain\]"]
+    set position 0
+    foreach entry $members {
+        set flop [lindex $entry 0]
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_${chain}_$position"]
+            $output connect $previous
+        }
+        puts $table "$chain\t$position\t[string map {\\ {}} [$flop getName]]\t$clock"
+        incr position
+    }
+    set port "scan_out\[$chain\]"
+    free_output $block $port
+    [$block findBTerm $port] connect $previous
+    puts "scan chain $chain: $position flops on $clock"
+}
+close $table

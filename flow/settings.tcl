@@ -1,0 +1,99 @@
+set design overlap_refit
+
+# files
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set kit $::env(KIT_DIR)
+set flow_dir $::env(FLOW_DIR)
+set synth_netlist $::env(SYNTH_NETLIST)
+set flow_sdc $::env(FLOW_SDC)
+set thread_count $::env(THREADS)
+
+set tech_lef [file join $kit asap7_tech_1x_201209.lef]
+set cell_lefs [list \
+    [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef] \
+    [file join $platform lef asap7sc7p5t_28_SL_1x_220121a.lef]]
+set macro_masters {fakeram7_64x256 fakeram7_256x32}
+set macro_lefs [lmap macro $macro_masters { file join $platform lef $macro.lef }]
+set cell_gds [list \
+    [file join $platform gds asap7sc7p5t_28_L_220121a.gds] \
+    [file join $platform gds asap7sc7p5t_28_SL_220121a.gds]]
+
+# corners
+# SLVT is read for timing repair only
+set corner_libraries {}
+foreach {corner tag} {slow SS fast FF} {
+    set files {}
+    foreach vt {LVT SLVT} {
+        foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                           OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
+                           SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+            lappend files [file join $platform lib NLDM asap7sc7p5t_$group]
+        }
+    }
+    foreach macro $macro_masters {
+        lappend files [file join $platform lib NLDM $macro.lib]
+    }
+    dict set corner_libraries $corner $files
+}
+set macro_derate 0.10
+
+# cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQx4_*}
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_share_target 0.25
+set slvt_swap_slack 20
+set tap_cell TAPCELL_ASAP7_75t_L
+set hold_buffer BUFx2_ASAP7_75t_L
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+                DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
+set physical_cells {TAPCELL* FILLER* DECAP*}
+set site asap7sc7p5t
+
+# floorplan
+set utilization 0.52
+set aspect 1.5
+set aspect_range {1.49 1.51}
+set core_margin 1.08
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_period_tracks 48
+set reserved_tracks {16 31}
+set tap_distance 25
+set macro_row_halo 1.08
+set hold_buffers_per_pin 5
+set hold_buffer_density 0.5
+set pin_edge_clearance 2.0
+set channel_blockage_depth 6.0
+
+# scan
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_skip_patterns {*u_sync* *u_reset*}
+set core_chains 15
+set pclk_chain 15
+
+# power grid
+# an M7 strap of 0.544 um on track 47 of each period covers 9 of its 48 tracks
+set m7_strap_width 0.544
+set m7_strap_track 47
+set m6_strap_width 0.288
+set m6_strap_rows 14
+set m6_strap_first_row 4
+set strap_cut_pitch {0.08 0.08}
+set typical_supply 0.70
+set sram_power 0.002
+
+# placement
+set place_density 0.62
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin 5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set route_end_iteration 64
