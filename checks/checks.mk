@@ -1,0 +1,136 @@
+PYTHON_EXE ?= python3
+CHECKS_OUT := $(BUILD)/checks
+CASES_OUT := $(CHECKS_OUT)/cases
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_TECH_LEF = $(firstword $(wildcard $(KIT_DIR)/*tech*.lef))
+CHECK_CELL_LEFS := $(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_MACRO_LEFS := $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(CHECK_PLATFORM)/lef/fakeram7_256x32.lef
+CHECK_LEF_ARGS = $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS))
+CHECK_CELL_MODELS := $(CHECK_PLATFORM)/verilog/stdcell
+CHECK_MACRO_MODELS := rtl/models/fakeram7_64x256.v rtl/models/fakeram7_256x32.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+CONTROL_NETLIST ?= $(SYNTH_NETLIST)
+# the simulator's command line for gate netlists comes from the tools' include
+SIMULATE_GATES ?=
+SIGNOFF_CONFIG := signoff/overlap_refit.toml
+
+run_check = ( cd checks && $(PYTHON_EXE) $(1) )
+# a bad input must end in FAIL, not in an error of the check itself
+expect_fail = ( cd checks && $(PYTHON_EXE) $(1) ) > $(abspath $(2)).log 2>&1; \
+	tail -1 $(abspath $(2)).log | grep -q ': FAIL$$' && echo "$(notdir $(2)): failed as it should" \
+	|| { cat $(abspath $(2)).log; echo "$(notdir $(2)): the bad input was not caught"; exit 1; }
+
+.PHONY: checks check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control \
+        check-cases case-stack case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
+        signoff-ci early-ci ci
+
+checks: check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control
+
+check-stack:
+	$(call run_check,stack_diff.py --kit $(CHECK_PLATFORM) --derived $(abspath $(KIT_DIR)) --report $(abspath $(CHECKS_OUT))/stack_diff.rpt)
+
+check-m7:
+	$(call run_check,m7_reservation.py --def $(abspath $(ROUTED_DEF)) --gds $(abspath $(FINAL_GDS)) --tech-lef $(abspath $(CHECK_TECH_LEF)) \
+	  $(CHECK_LEF_ARGS) --report $(abspath $(CHECKS_OUT))/m7_reservation.rpt)
+
+check-abstract:
+	$(call run_check,abstract_bands.py --lef $(abspath $(ABSTRACT_LEF)) --tech-lef $(abspath $(CHECK_TECH_LEF)) \
+	  --report $(abspath $(CHECKS_OUT))/abstract_bands.rpt)
+
+check-straps:
+	$(call run_check,strap_share.py --def $(abspath $(ROUTED_DEF)) --tech-lef $(abspath $(CHECK_TECH_LEF)) $(CHECK_LEF_ARGS) \
+	  --report $(abspath $(CHECKS_OUT))/strap_share.rpt)
+
+check-vt:
+	$(call run_check,vt_share.py --layout $(abspath $(or $(wildcard $(ROUTED_DEF)),$(PLACED_DEF))) --report $(abspath $(CHECKS_OUT))/vt_share.rpt)
+
+check-floorplan:
+	$(call run_check,floorplan.py --def $(abspath $(PLACED_DEF)) $(CHECK_LEF_ARGS) --settings $(abspath flow/settings.tcl) \
+	  --chains $(abspath $(SCAN_CHAINS)) --netlist $(abspath $(SYNTH_NETLIST)) --report $(abspath $(CHECKS_OUT))/floorplan.rpt)
+
+check-scan-shift:
+	$(call run_check,scan_shift.py --netlist $(abspath $(SCAN_NETLIST)) --chains $(abspath $(SCAN_CHAINS)) --cells $(CHECK_CELL_MODELS) \
+	  $(addprefix --model ,$(abspath $(CHECK_MACRO_MODELS))) --simulator "$(SIMULATE_GATES)" --work $(abspath $(CHECKS_OUT))/scan_shift \
+	  --report $(abspath $(CHECKS_OUT))/scan_shift.rpt)
+
+check-control:
+	$(call run_check,control_outputs.py --netlist $(abspath $(CONTROL_NETLIST)) --cells $(CHECK_CELL_MODELS) \
+	  $(addprefix --model ,$(abspath $(CHECK_MACRO_MODELS))) --simulator "$(SIMULATE_GATES)" --work $(abspath $(CHECKS_OUT))/control \
+	  --report $(abspath $(CHECKS_OUT))/control_outputs.rpt)
+
+# each check once on a bad input of tests/cases, and the clean cases once through
+check-cases: case-stack case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control
+
+case-stack: stack
+	@mkdir -p $(CASES_OUT) && rm -rf $(CASES_OUT)/stack_changed && cp -r $(KIT_DIR) $(CASES_OUT)/stack_changed
+	@sed -i -f tests/cases/stack_changed.sed $(CASES_OUT)/stack_changed/*
+	@$(call expect_fail,stack_diff.py --kit $(CHECK_PLATFORM) --derived $(abspath $(CASES_OUT))/stack_changed \
+	  --report $(abspath $(CASES_OUT))/stack_changed.rpt,$(CASES_OUT)/stack_changed)
+
+case-m7: stack
+	@mkdir -p $(CASES_OUT)
+	@for name in m7_clear m7_on_reserved; do \
+	  $(call run_check,def_to_gds.py ../tests/cases/$$name.def $(abspath $(CASES_OUT))/$$name.gds $(abspath $(CHECK_TECH_LEF))) \
+	    > $(CASES_OUT)/$$name.gds.log 2>&1 || exit 1; done
+	@$(call run_check,m7_reservation.py --def ../tests/cases/m7_clear.def --gds $(abspath $(CASES_OUT))/m7_clear.gds \
+	  --tech-lef $(abspath $(CHECK_TECH_LEF)) --report $(abspath $(CASES_OUT))/m7_clear.rpt) > $(CASES_OUT)/m7_clear.log 2>&1 \
+	  || { cat $(CASES_OUT)/m7_clear.log; exit 1; }
+	@$(call expect_fail,m7_reservation.py --def ../tests/cases/m7_on_reserved.def --gds $(abspath $(CASES_OUT))/m7_on_reserved.gds \
+	  --tech-lef $(abspath $(CHECK_TECH_LEF)) --report $(abspath $(CASES_OUT))/m7_on_reserved.rpt,$(CASES_OUT)/m7_on_reserved)
+
+case-abstract: stack
+	@mkdir -p $(CASES_OUT)
+	@$(call run_check,abstract_bands.py --lef ../tests/cases/abstract_clear.lef --tech-lef $(abspath $(CHECK_TECH_LEF)) \
+	  --report $(abspath $(CASES_OUT))/abstract_clear.rpt) > $(CASES_OUT)/abstract_clear.log 2>&1 \
+	  || { cat $(CASES_OUT)/abstract_clear.log; exit 1; }
+	@$(call expect_fail,abstract_bands.py --lef ../tests/cases/abstract_narrow_bands.lef --tech-lef $(abspath $(CHECK_TECH_LEF)) \
+	  --report $(abspath $(CASES_OUT))/abstract_narrow_bands.rpt,$(CASES_OUT)/abstract_narrow_bands)
+
+case-straps: stack
+	@mkdir -p $(CASES_OUT)
+	@$(call expect_fail,strap_share.py --def ../tests/cases/m7_clear.def --tech-lef $(abspath $(CHECK_TECH_LEF)) \
+	  --report $(abspath $(CASES_OUT))/straps_crowded.rpt,$(CASES_OUT)/straps_crowded)
+
+case-vt:
+	@mkdir -p $(CASES_OUT)
+	@$(call expect_fail,vt_share.py --layout ../tests/cases/slvt_heavy.def --report $(abspath $(CASES_OUT))/slvt_heavy.rpt,$(CASES_OUT)/slvt_heavy)
+
+case-floorplan:
+	@mkdir -p $(CASES_OUT)
+	@$(call expect_fail,floorplan.py --def ../tests/cases/floorplan_misplaced.def $(CHECK_LEF_ARGS) --settings ../flow/settings.tcl \
+	  --chains ../tests/cases/scan_chains_mixed.tsv --netlist ../tests/cases/floorplan_netlist.v \
+	  --report $(abspath $(CASES_OUT))/floorplan_misplaced.rpt,$(CASES_OUT)/floorplan_misplaced)
+
+case-scan-shift:
+	@mkdir -p $(CASES_OUT)
+	@$(call expect_fail,scan_shift.py --netlist ../tests/cases/scan_cut_chain.v --chains ../tests/cases/scan_cut_chain.tsv \
+	  --cells $(CHECK_CELL_MODELS) $(addprefix --model ,$(abspath $(CHECK_MACRO_MODELS))) --simulator "$(SIMULATE_GATES)" \
+	  --work $(abspath $(CASES_OUT))/scan_shift --report $(abspath $(CASES_OUT))/scan_cut_chain.rpt,$(CASES_OUT)/scan_cut_chain)
+
+case-control:
+	@mkdir -p $(CASES_OUT)
+	@$(call expect_fail,control_outputs.py --netlist ../tests/cases/control_unknown.v --cells $(CHECK_CELL_MODELS) \
+	  $(addprefix --model ,$(abspath $(CHECK_MACRO_MODELS))) --simulator "$(SIMULATE_GATES)" \
+	  --work $(abspath $(CASES_OUT))/control --report $(abspath $(CASES_OUT))/control_unknown.rpt,$(CASES_OUT)/control_unknown)
+
+# sign-off steps of CI
+signoff-ci:
+	@test -f signoff/power_sources.toml || $(MAKE) --no-print-directory power-sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early-ci:
+	@test -f signoff/power_sources.toml || $(MAKE) --no-print-directory power-sources
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# the CI flow stops after placement, so the chains are shifted through the
+# placed netlist there
+CI_STEPS := check-cases check-stack place-ci signoff-ci equiv-ci early-ci check-floorplan check-vt check-scan-shift check-control
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FLOW_DIR)/4_place.v; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,0 +1,169 @@
+import filecmp
+import os
+import re
+
+from common import Unreadable, arguments, read_text, run
+
+REMOVED = {"M8", "M9", "V7", "V8", "V9"}
+REMOVED_LEVELS = {8, 9}
+# Pad sits on M9 through V9, so a tool may refuse it once V9 is gone
+OPTIONAL = {"Pad"}
+OPTIONAL_LEVELS = {10}
+NEEDED = [r".*tech.*\.lef", r"setRC\.tcl", r"make_tracks\.tcl", r".*\.rules"]
+
+
+def lef_units(path):
+    # comments and spacing are not compared
+    units = []
+    lines = [re.sub(r"#.*", "", line).strip() for line in read_text(path, "LEF").split("\n")]
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        if not line:
+            continue
+        words = line.split()
+        if words[0] in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE") and len(words) >= 2 or words[0] in ("UNITS", "PROPERTYDEFINITIONS"):
+            name = words[1] if words[0] not in ("UNITS", "PROPERTYDEFINITIONS") else words[0]
+            body = [line]
+            while index < len(lines) and lines[index].split()[:2] != ["END", name]:
+                if lines[index]:
+                    body.append(" ".join(lines[index].split()))
+                index += 1
+            if index >= len(lines):
+                raise Unreadable(f"{path}: {words[0]} {name} has no END")
+            body.append(f"END {name}")
+            index += 1
+            units.append((f"{words[0]} {name}", "\n".join(body)))
+        else:
+            units.append((line, " ".join(words)))
+    return units
+
+
+def lef_layers(units):
+    return {key.split()[1] for key, _ in units if key.startswith("LAYER ")}
+
+
+def lef_uses(key, text, removed):
+    kind, _, name = key.partition(" ")
+    if kind == "LAYER":
+        return name in removed
+    return bool(set(re.findall(r"\bLAYER\s+(\w+)\s*;", text)) & removed) and kind in ("VIA", "VIARULE")
+
+
+def rules_units(path):
+    units = []
+    section = False
+    for line in read_text(path, "extraction rules").split("\n"):
+        line = line.rstrip()
+        if re.match(r"Metal\s+\d+", line):
+            units.append([line.strip(), [line]])
+            section = True
+        elif re.match(r"\s*END DensityModel", line) or not section:
+            if line.strip():
+                units.append([line.strip(), [line]])
+            section = False
+        elif line.strip():
+            units[-1][1].append(line)
+    return [(key, "\n".join(body)) for key, body in units]
+
+
+def rules_uses(key, text, levels):
+    match = re.match(r"Metal\s+(\d+)\s+\w+(.*)", key)
+    if not match:
+        return False
+    return bool({int(match[1]), *map(int, re.findall(r"\d+", match[2]))} & levels)
+
+
+def line_units(path):
+    return [(line.strip(), line.rstrip()) for line in read_text(path, "set-up file").split("\n") if line.strip()]
+
+
+def line_uses(key, text, removed):
+    return bool(set(re.findall(r"[A-Za-z]\w*", key)) & removed)
+
+
+def compare(kit_units, derived_units, uses, allowed_change=None):
+    # each unit of the kit stands unchanged in the derived file, or is left
+    # out where it uses a removed layer
+    faults, removed = [], []
+    derived_index = 0
+    for key, text in kit_units:
+        here = derived_units[derived_index] if derived_index < len(derived_units) else None
+        if here and here[1] == text:
+            if uses(key, text):
+                faults.append(f"kept though it uses a removed layer: {key}")
+            derived_index += 1
+        elif uses(key, text):
+            removed.append(key)
+        elif here and allowed_change and allowed_change(text, here[1]):
+            derived_index += 1
+        else:
+            faults.append(f"changed or missing: {key[:70]}" + (f" (found {here[0][:50]})" if here else ""))
+            if here and here[0] == key:
+                derived_index += 1
+    faults += [f"added: {key[:70]}" for key, _ in derived_units[derived_index:]]
+    return faults, removed
+
+
+def counterpart(kit, derived_root, path):
+    relative = os.path.relpath(path, derived_root)
+    if os.path.isfile(os.path.join(kit, relative)):
+        return os.path.join(kit, relative)
+    found = [os.path.join(folder, os.path.basename(path)) for folder, _, names in os.walk(kit) if os.path.basename(path) in names]
+    return found[0] if len(found) == 1 else None
+
+
+def body(report):
+    options = arguments({"kit": "one", "derived": "one", "report": "one"})
+    report.path = options["report"]
+    kit, derived = options["kit"], options["derived"]
+    for folder, what in ((kit, "kit"), (derived, "derived set-up")):
+        if not folder or not os.path.isdir(folder):
+            raise Unreadable(f"the {what} folder {folder} does not exist")
+    files = sorted(os.path.join(folder, name) for folder, _, names in os.walk(derived) for name in names)
+    for pattern in NEEDED:
+        report.item(f"present/{pattern}", any(re.fullmatch(pattern, os.path.basename(path)) for path in files),
+                    f"the derived set-up has a file {pattern}")
+
+    lef_files = [path for path in files if path.endswith(".lef")]
+    dropped = set(REMOVED)
+    for path in lef_files:
+        original = counterpart(kit, derived, path)
+        if original and lef_layers(lef_units(original)) - lef_layers(lef_units(path)) >= OPTIONAL:
+            dropped |= OPTIONAL
+    levels = REMOVED_LEVELS | (OPTIONAL_LEVELS if OPTIONAL <= dropped else set())
+    if OPTIONAL <= dropped:
+        report.note("Pad is removed as well, since it rests on V9")
+
+    def layer_count(old, new):
+        old_match, new_match = re.fullmatch(r"LayerCount\s+(\d+)", old), re.fullmatch(r"LayerCount\s+(\d+)", new)
+        return bool(old_match and new_match) and int(new_match[1]) in (int(old_match[1]), int(old_match[1]) - len(levels))
+
+    for path in files:
+        name = os.path.relpath(path, derived)
+        original = counterpart(kit, derived, path)
+        if original is None:
+            report.item(f"file/{name}", path.endswith(".txt"), "has no counterpart in the kit" + (" (a listing, not read by the tools)" if path.endswith(".txt") else ""))
+            continue
+        if path.endswith(".lef"):
+            faults, removed = compare(lef_units(original), lef_units(path), lambda key, text: lef_uses(key, text, dropped))
+        elif path.endswith(".rules"):
+            kit_units, derived_units = rules_units(original), rules_units(path)
+            faults, removed = compare(kit_units, derived_units, lambda key, text: rules_uses(key, text, levels), layer_count)
+            # a heading whose every pattern went may go with them
+            emptied = {key for key, _ in kit_units if re.fullmatch(r"Metal\s+\d+\s+\w+", key)
+                       and all(other in removed for other, _ in kit_units if other.startswith(key + " "))}
+            faults = [fault for fault in faults if fault.removeprefix("changed or missing: ").split(" (found")[0] not in emptied]
+        elif path.endswith(".tcl"):
+            faults, removed = compare(line_units(original), line_units(path), lambda key, text: line_uses(key, text, dropped))
+        else:
+            same = filecmp.cmp(original, path, shallow=False)
+            report.item(f"file/{name}", same, "equal to the kit's" if same else f"differs from {original}")
+            continue
+        report.item(f"file/{name}", not faults, f"{len(removed)} entries removed, {len(faults)} other differences"
+                    + "".join(f"\n    {fault}" for fault in faults[:8]))
+
+
+if __name__ == "__main__":
+    run("stack_diff", None, body)

@@ -1,0 +1,34 @@
+module overlap_refit(clk_core, core_rst_n, pclk, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready, apb_pslverr, scan_en, scan_mode, scan_in, scan_out, fa_valid, fa_data, fb_valid, fb_data, mu_valid, mu_last, mu_data);
+  input clk_core;
+  input core_rst_n;
+  input pclk;
+  input presetn;
+  input apb_psel;
+  input apb_penable;
+  input apb_pwrite;
+  input [15:0] apb_paddr;
+  input [31:0] apb_pwdata;
+  output [31:0] apb_prdata;
+  output apb_pready;
+  output apb_pslverr;
+  input scan_en;
+  input scan_mode;
+  input [15:0] scan_in;
+  output [15:0] scan_out;
+  input fa_valid;
+  input [71:0] fa_data;
+  input fb_valid;
+  input [71:0] fb_data;
+  output mu_valid;
+  output mu_last;
+  output [63:0] mu_data;
+  wire toggle;
+  wire low;
+  TIELOx1_ASAP7_75t_L tie (.L(low));
+  // mu_valid toggles from a flop that no reset reaches, so it stays unknown
+  DFFHQNx1_ASAP7_75t_L toggle_flop (.QN(toggle), .CLK(clk_core), .D(toggle));
+  BUFx2_ASAP7_75t_L valid_out (.Y(mu_valid), .A(toggle));
+  BUFx2_ASAP7_75t_L last_out (.Y(mu_last), .A(low));
+  AND2x2_ASAP7_75t_L ready_out (.Y(apb_pready), .A(apb_psel), .B(apb_penable));
+  BUFx2_ASAP7_75t_L error_out (.Y(apb_pslverr), .A(low));
+endmodule
