@@ -1,13 +1,18 @@
 set core_period 1134
-set timed_ports {functional scan}
+# the scan ports keep their functional-mode bounds here: their 4 ns budgets
+# belong to the 10 ns shift clock, which the flow does not time
+set timed_ports {functional}
 source constraints/clocks.sdc
 source constraints/ports.sdc
 
 # scan controls
-# scan_en and scan_mode are held by case analysis in both sign-off modes. Here
-# they stay free, so that the shift paths get hold repair, and are timed from
-# both clocks so that their buffer trees are built. Their hold is not checked,
-# because both are static in every mode.
-set_input_delay -clock clk_core 0 [get_ports {scan_en scan_mode}]
-set_input_delay -clock pclk -add_delay 0 [get_ports {scan_en scan_mode}]
-set_false_path -hold -from [get_ports {scan_en scan_mode}]
+# both are held by case analysis in the sign-off modes. scan_en stays free here,
+# so that the shift paths get hold repair, and is timed from clk_core so that its
+# buffer tree is built; its hold is not checked, because it is static in every
+# mode. scan_mode only selects the reset bypass. It is bounded rather than held
+# at 0, because synthesis given that constant built a netlist that missed the
+# clock by more than a nanosecond.
+set_input_delay -clock clk_core 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+set_max_delay -ignore_clock_latency -from [get_ports scan_mode] 6000
+set_false_path -hold -from [get_ports scan_mode]

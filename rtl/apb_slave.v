@@ -91,10 +91,12 @@ module apb_slave (
     end
 
     // Completion is shown only in an access phase, and the synchronized reset asserts at
-    // once, so a completion is withdrawn in the very cycle in which presetn falls.
+    // once, so a completion is withdrawn in the very cycle in which presetn falls. Read
+    // data and error are held only in the completing cycle, so they need no gate by
+    // apb_penable, which keeps the input's path to the outputs down to one gate.
     assign completing = ready & apb_penable & rst_n;
     assign apb_pready = completing;
-    assign apb_pslverr = error & completing;
-    assign apb_prdata = read_data & {32{completing}};
+    assign apb_pslverr = error & rst_n;
+    assign apb_prdata = read_data & {32{rst_n}};
 
 endmodule
