@@ -33,17 +33,23 @@ add_pdn_connect -grid core -layers {M1 M7}
 define_pdn_grid -name mesh -voltage_domains CORE -pins {M6}
 add_pdn_stripe -grid mesh -layer M6 -width $m6_strap_width -starts_with GROUND \
     -pitch [expr {$m6_strap_rows * $row_height}] \
-    -spacing [expr {($m6_strap_rows / 2) * $row_height - $m6_strap_width}] \
+    -spacing [expr {$m6_power_strap_rows * $row_height - $m6_strap_width}] \
     -offset [expr {($m6_strap_first_row + $vss_row_offset) * $row_height}] -extend_to_boundary
 add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch $strap_cut_pitch
 
+pdngen -failed_via_report [file join $flow_dir reports 3_pdn_failed_vias.rpt]
+
 # sram supply pins
-# no halo, so that the M6 straps end at the SRAM's edge and not among the rails' via
-# stacks, whose pads would make shapes on M6 that are not rectangles
+# These are joined in a second pass over the finished straps, because a macro grid
+# built together with them cuts the M6 straps at the SRAM edges. The M6 straps then
+# run on over the SRAMs and are fed at both die edges.
+pdngen -reset
+define_pdn_grid -existing
+set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo 0
 add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch $strap_cut_pitch
 
-pdngen -failed_via_report [file join $flow_dir reports 3_pdn_failed_vias.rpt]
+pdngen -dont_add_pins -failed_via_report [file join $flow_dir reports 3_pdn_failed_sram_vias.rpt]
 
 # V6 cuts
 # a rail's via stack that ends on a strap crossing of its own net puts a second V6

@@ -77,7 +77,10 @@ set pclk_chain 15
 set m7_strap_width 0.544
 set m7_strap_track 47
 set m6_strap_width 0.288
-set m6_strap_rows 14
+# a VDD strap lies an odd number of rows above its VSS strap, so that both sit on
+# rails of their own net
+set m6_strap_rows 12
+set m6_power_strap_rows 5
 set m6_strap_first_row 4
 set strap_cut_pitch {0.08 0.08}
 set typical_supply 0.70
