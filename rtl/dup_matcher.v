@@ -137,6 +137,7 @@ module dup_matcher #(
     reg  [23:0]      partner_a_next;
     reg  [23:0]      list_a_next;
     reg  [23:0]      list_b_next;
+    integer          slot;
     wire             both;
     wire             single_a;
     wire             single_b;
@@ -261,17 +262,27 @@ module dup_matcher #(
         partner_a_next = partner_a;
         list_a_next = list_a;
         list_b_next = list_b;
-        if (found_a) begin
-            number_a_next[3*pending_candidate_a +: 3] = first_number;
-            partner_a_next[3*pending_candidate_a +: 3] = pick_b_index;
-            list_a_next[3*first_number +: 3] = pending_candidate_a;
-            list_b_next[3*first_number +: 3] = pick_b_index;
-        end
-        if (found_b) begin
-            number_a_next[3*pick_a_index +: 3] = second_number;
-            partner_a_next[3*pick_a_index +: 3] = pending_candidate_b;
-            list_a_next[3*second_number +: 3] = pick_a_index;
-            list_b_next[3*second_number +: 3] = pending_candidate_b;
+
+        // Each field is written at a constant index. A variable part-select
+        // on the left is written out by Yosys as a select with a negative
+        // base, which Verilator reads wrongly.
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            if (found_a && pending_candidate_a == slot) begin
+                number_a_next[3*slot +: 3] = first_number;
+                partner_a_next[3*slot +: 3] = pick_b_index;
+            end
+            if (found_a && first_number == slot) begin
+                list_a_next[3*slot +: 3] = pending_candidate_a;
+                list_b_next[3*slot +: 3] = pick_b_index;
+            end
+            if (found_b && pick_a_index == slot) begin
+                number_a_next[3*slot +: 3] = second_number;
+                partner_a_next[3*slot +: 3] = pending_candidate_b;
+            end
+            if (found_b && second_number == slot) begin
+                list_a_next[3*slot +: 3] = pick_a_index;
+                list_b_next[3*slot +: 3] = pending_candidate_b;
+            end
         end
     end
 
