@@ -254,6 +254,12 @@ package finder_traffic_pkg;
       reference_history.push_back(last_reference);
     endfunction
 
+    // frame words at consecutive slots from first, the trailer placed on its own
+    function void place_words(int stream, int first);
+      foreach (frame_words[stream][i]) put_slot(stream, first + i, {1'b1, frame_words[stream][i]});
+      frame_words[stream].delete();
+    endfunction
+
     function void distinct_chambers(int chambers, int count, output int picked [8]);
       for (int i = 0; i < 8; i++) picked[i] = 0;
       for (int i = 0; i < count; i++) begin
@@ -541,6 +547,18 @@ package finder_traffic_pkg;
         add_stub(1, pick(0, 65535), chambers[2], 0, pick(0, 7), ids[1], 1'b0);
         add_stub(1, track_phi(a_phi, slope, chambers[3], pick(-3, 3)), chambers[3], 1, pick(0, 7), next_stub_id(), 1'b1);
       end
+    endfunction
+
+    // candidate with the given stub IDs, on a track through its header phi
+    function void id_candidate(int stream, int pt, int quality, int ids [$]);
+      int a_phi = pick(0, 65535);
+      int slope = pick(-40, 40);
+      int chambers [8];
+      distinct_chambers(24, ids.size(), chambers);
+      add_header(stream, pt, pick(0, 1), pick(0, 511), a_phi, quality);
+      foreach (ids[i])
+        add_stub(stream, track_phi(a_phi, slope, chambers[i], pick(-4, 4)), chambers[i], pick(0, 3), pick(0, 7), ids[i],
+                 i == ids.size() - 1);
     endfunction
 
     // merging candidates

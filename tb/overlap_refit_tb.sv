@@ -667,6 +667,245 @@ module overlap_refit_tb;
     wait_idle(0);
     traffic.expect_counts("overflow", 4, 0, 0, 0, 4 * (8 - 2 * lanes), -1);
     check_counters("overflow");
+
+    // four merges among eight candidates, formed before the trailers
+    // The A trailer comes first, so that the frame of A changes frame area with every crossing and each group of
+    // candidates meets both areas.
+    for (int k = 0; k < 4; k++) begin
+      int group = k == 1 || k == 2 ? 1 : 0;
+      int shared [4];
+      int ids [$];
+      int bx = traffic.next_bx();
+      int reference;
+      for (int m = 0; m < 4; m++) shared[m] = traffic.next_stub_id();
+      for (int i = 0; i < 8; i++) begin
+        if (i / 4 == group) begin
+          ids = '{shared[i % 4], traffic.next_stub_id()};
+          traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(0, 14), ids);
+        end else begin
+          ids = '{traffic.next_stub_id()};
+          traffic.id_candidate(0, traffic.pick(0, 20), 0, ids);
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        ids = '{shared[m], traffic.next_stub_id()};
+        traffic.id_candidate(1, 511, 15, ids);
+      end
+      reference = finder_traffic::max2(traffic.first_free_both() + 30, traffic.last_reference + 22);
+      traffic.place_frame(0, reference - 3, bx, EARLY_LAYOUT);
+      traffic.place_frame(1, reference, bx, EARLY_LAYOUT);
+      traffic.last_reference = reference;
+      traffic.reference_history.push_back(reference);
+    end
+    wait_idle(0);
+    traffic.expect_counts("later members", 4, 0, 0, 0, 0, 0);
+    check_counters("later members");
+
+    // every stub position, matched from the other stream
+    // The early stream ends its frame first, so that its frame waits and changes frame area with every crossing.
+    for (int k = 0; k < 16; k++) begin
+      int early = k < 8 ? 1 : 0;
+      int offset = (k / 2) % 4;
+      int shared [8];
+      int ids [$];
+      int bx = traffic.next_bx();
+      int trailer = finder_traffic::max2(traffic.first_free_both() + 42, traffic.last_reference + 22);
+      for (int c = 0; c < 8; c++) begin
+        ids.delete();
+        for (int position = 0; position < 4; position++) begin
+          ids.push_back(traffic.next_stub_id());
+          if (position == (c + offset) % 4) shared[c] = ids[position];
+        end
+        traffic.id_candidate(early, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+      end
+      for (int c = 0; c < 8; c++) begin
+        ids = '{shared[c]};
+        traffic.id_candidate(1 - early, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+      end
+      traffic.place_frame(early, trailer, bx, EARLY_LAYOUT);
+      traffic.place_frame(1 - early, trailer + 17, bx, LATE_LAYOUT);
+      traffic.last_reference = trailer + 17;
+      traffic.reference_history.push_back(trailer + 17);
+    end
+    wait_idle(0);
+    traffic.expect_counts("stub positions", 16, 0, 0, 0, 16 * (8 - 2 * lanes), -1);
+    check_counters("stub positions");
+  endtask
+
+  // slots of a crossing against seven bare trailers and the frame after them
+  task automatic run_bare_trailers();
+    int count = 2 * lanes;
+    int shared [8];
+    int ids [$];
+    int bx = traffic.next_bx();
+    int reference;
+
+    // Merge k joins B candidate k to A candidate (k + lanes) mod count, so the second round reads A candidates 0 up.
+    for (int i = 0; i < count; i++) shared[i] = traffic.next_stub_id();
+    for (int i = 0; i < count; i++) begin
+      ids = '{shared[i], traffic.next_stub_id()};
+      traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(1, 15), ids);
+    end
+    for (int k = 0; k < count; k++) begin
+      ids = '{traffic.next_stub_id(), shared[(k + lanes) % count]};
+      traffic.id_candidate(1, traffic.pick(0, 511), traffic.pick(0, 15), ids);
+    end
+    reference = finder_traffic::max2(traffic.first_free_both() + 6 * count + 2, traffic.last_reference + 22);
+    traffic.place_frame(0, reference, bx, EARLY_LAYOUT);
+    traffic.place_frame(1, reference, bx, LATE_LAYOUT);
+
+    // bare trailers, each waiting until the next one discards it
+    for (int i = 1; i <= 7; i++) traffic.place_frame(0, reference + i, traffic.next_bx(), EARLY_LAYOUT);
+
+    // eighth frame of A since the crossing, its one-stub candidates complete before the second round
+    bx = traffic.next_bx();
+    for (int i = 0; i < 4; i++) shared[i] = traffic.next_stub_id();
+    for (int i = 0; i < 4; i++) begin
+      ids = '{shared[i]};
+      traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+    end
+    traffic.place_frame(0, reference + 16, bx, EARLY_LAYOUT);
+    for (int k = 0; k < 4; k++) begin
+      ids = '{shared[(k + 1) % 4], traffic.next_stub_id()};
+      traffic.id_candidate(1, traffic.pick(0, 511), traffic.pick(0, 15), ids);
+    end
+    traffic.place_frame(1, reference + 30, bx, LATE_LAYOUT);
+    traffic.last_reference = reference + 30;
+    traffic.reference_history.push_back(reference + 30);
+
+    seen_words.delete();
+    wait_idle(0);
+    for (int i = 0; i < 4; i++)
+      if (seen_words.size() != 8 || seen_words[i][40:39] !== 2'b11)
+        fail($sformatf("bare trailers: word %0d of the crossing before them is not a refit merge", i));
+    traffic.expect_counts("bare trailers", 2, 7, 0, 0, 0, -1);
+    check_counters("bare trailers");
+  endtask
+
+  // merges with a frame that is later discarded
+  task automatic run_dissolved_merges();
+    // Each variant runs twice, so that the frame of B meets both frame areas in variant 0.
+    for (int round = 0; round < 4; round++) begin
+      int variant = round % 2;
+      int first [4];
+      int second [4];
+      int ids [$];
+      int bx_old = traffic.next_bx();
+      int bx = traffic.next_bx();
+      int start = finder_traffic::max2(traffic.first_free_both() + 2, traffic.last_reference + 2);
+      int trailer = start + 12;
+      int reference;
+
+      for (int i = 0; i < 4; i++) begin
+        first[i] = traffic.next_stub_id();
+        second[i] = traffic.next_stub_id();
+      end
+      for (int i = 0; i < 4; i++) begin
+        ids = '{first[i], traffic.next_stub_id()};
+        traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(1, 15), ids);
+      end
+      traffic.place_words(0, start);
+      traffic.place_frame(0, trailer, bx_old, EARLY_LAYOUT);
+
+      if (variant == 0) begin
+        // B discards the waiting A frame and waits for the next one, whose candidates take B's
+        for (int k = 0; k < 4; k++) begin
+          ids = '{first[k], second[(k + 3) % 4], traffic.next_stub_id()};
+          traffic.id_candidate(1, traffic.pick(0, 511), traffic.pick(0, 15), ids);
+        end
+        traffic.place_frame(1, trailer + 10, bx, LATE_LAYOUT);
+        for (int i = 0; i < 4; i++) begin
+          ids = '{second[i], traffic.next_stub_id()};
+          traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(1, 15), ids);
+        end
+        traffic.place_words(0, trailer + 11);
+        reference = trailer + 23;
+        traffic.place_frame(0, reference, bx, EARLY_LAYOUT);
+      end else begin
+        // the next A frame discards the waiting one, and later candidates of B merge with it
+        for (int k = 0; k < 4; k++) begin
+          ids = '{first[k], traffic.next_stub_id()};
+          traffic.id_candidate(1, traffic.pick(0, 7), 0, ids);
+        end
+        traffic.place_words(1, trailer + 1);
+        for (int i = 0; i < 4; i++) begin
+          ids = '{second[i], traffic.next_stub_id()};
+          traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(1, 15), ids);
+        end
+        traffic.place_words(0, trailer + 1);
+        traffic.place_frame(0, trailer + 22, bx, EARLY_LAYOUT);
+        for (int k = 0; k < 4; k++) begin
+          ids = '{second[(k + 1) % 4], traffic.next_stub_id()};
+          traffic.id_candidate(1, traffic.pick(0, 511), traffic.pick(0, 15), ids);
+        end
+        traffic.place_words(1, trailer + 23);
+        reference = trailer + 35;
+        traffic.place_frame(1, reference, bx, EARLY_LAYOUT);
+      end
+      traffic.last_reference = reference;
+      traffic.reference_history.push_back(reference);
+
+      // With merge numbers from 0 again, the four merges of the crossing are all refit.
+      seen_words.delete();
+      wait_idle(0);
+      for (int i = 0; i < 4; i++)
+        if (seen_words.size() != 4 || seen_words[i][40:39] !== 2'b11)
+          fail($sformatf("dissolved merges, round %0d: word %0d is not a refit merge", round, i));
+      traffic.expect_counts($sformatf("dissolved merges, round %0d", round), 1, 1, 0, 0, 0, 0);
+      check_counters($sformatf("dissolved merges, round %0d", round));
+    end
+  endtask
+
+  // trailers of both streams at one edge while a frame waits
+  task automatic run_double_trailers();
+    for (int variant = 0; variant < 3; variant++) begin
+      int waiting = variant == 1 ? 1 : 0;
+      int first [4];
+      int second [4];
+      int ids [$];
+      int bx = traffic.next_bx();
+      int bx_waiting = variant == 1 ? bx : traffic.next_bx();
+      int bx_b = variant == 2 ? traffic.next_bx() : bx;
+      int start = finder_traffic::max2(traffic.first_free_both() + 2, traffic.last_reference + 2);
+      int reference = start + 34;
+
+      for (int i = 0; i < 4; i++) begin
+        first[i] = traffic.next_stub_id();
+        second[i] = traffic.next_stub_id();
+      end
+      for (int i = 0; i < 4; i++) begin
+        ids = '{first[i], traffic.next_stub_id()};
+        traffic.id_candidate(waiting, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+      end
+      traffic.place_words(waiting, start);
+      traffic.place_frame(waiting, start + 12, bx_waiting, EARLY_LAYOUT);
+
+      // The new frames share stubs, but they were never partners.
+      for (int i = 0; i < 4; i++) begin
+        ids = '{second[i], traffic.next_stub_id()};
+        traffic.id_candidate(waiting, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+      end
+      for (int k = 0; k < 4; k++) begin
+        ids = '{first[k], second[(k + 1) % 4], traffic.next_stub_id()};
+        traffic.id_candidate(1 - waiting, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+      end
+      traffic.place_words(0, start + 13);
+      traffic.place_words(1, start + 13);
+      traffic.place_frame(0, reference, bx, EARLY_LAYOUT);
+      traffic.place_frame(1, reference, bx_b, EARLY_LAYOUT);
+      traffic.last_reference = reference;
+      traffic.reference_history.push_back(reference);
+
+      seen_words.delete();
+      wait_idle(0);
+      if (seen_words.size() != (variant == 2 ? 0 : 4))
+        fail($sformatf("double trailers, variant %0d: %0d words sent", variant, seen_words.size()));
+      foreach (seen_words[i])
+        if (seen_words[i][39] !== 1'b0) fail($sformatf("double trailers, variant %0d: word %0d is a merge", variant, i));
+      traffic.expect_counts($sformatf("double trailers, variant %0d", variant), variant == 2 ? 0 : 1,
+                            variant == 2 ? 3 : 1, 0, 0, 0, 0);
+      check_counters($sformatf("double trailers, variant %0d", variant));
+    end
   endtask
 
   // contract and format errors
@@ -748,6 +987,11 @@ module overlap_refit_tb;
     wait_idle(0);
     traffic.expect_counts("spacing", 4, 0, 2, 0, 0, -1);
     check_counters("spacing");
+
+    // pairing outside the contract
+    run_bare_trailers();
+    run_dissolved_merges();
+    run_double_trailers();
 
     // FORMAT stops at 0xFFFF
     base = traffic.first_free_both() + 4;
@@ -1005,6 +1249,34 @@ module overlap_refit_tb;
     wait_idle(0);
     apb_expect(DET_FLOOR_ADDRESS, 32'd1);
     check_counters("core reset and APB");
+
+    // core reset in the last cycles of a read
+    begin
+      real start_time;
+      int  length;
+      fork
+        apb_transfer(ID_ADDRESS, 0, 0, data, error);
+        begin
+          wait (apb_phase == 2);
+          start_time = $realtime;
+        end
+      join
+      length = int'((last_end_time - start_time) / core_period);
+      for (int offset = length - 20; offset <= length + 1; offset++) begin
+        fork
+          apb_transfer(ID_ADDRESS, 0, 0, data, error);
+          begin
+            wait (apb_phase == 2);
+            traffic.plan_core_reset(traffic.drive_count + offset, 4);
+          end
+        join
+        if (error ? data !== 32'd0 : data !== ID_VALUE)
+          fail($sformatf("a read met by a core reset %0d cycles into its access phase: PSLVERR %b, data %h", offset, error, data));
+        while (traffic.core_reset_plan.size() != 0) @(negedge clk_core);
+        pclk_cycles(4);
+      end
+    end
+    check_counters("core reset in a read");
 
     // both resets together
     write_det_floor(32'h99);

@@ -310,7 +310,7 @@ package refit_model_pkg;
       end
 
       // pairing of frames
-      // A waiting frame met by trailers of both streams at one edge is a case the bench never sends.
+      // trailers of both streams at one edge, any waiting frame discarded first
       if (trailer[0] && trailer[1]) begin
         for (int s = 0; s < 2; s++) begin
           if (waiting_frame[s] != null) begin
