@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it
-and read only the requirements and the plan. Each finding below was shown
-with a failing case. The plan was corrected for every one, and no
-requirement was eased.
+and read only the requirements and the plan (R1 to R9). After the first
+synthesis and the specification, the changed plan was reviewed again in the
+same way (R10 to R18). Each finding below was shown with a failing case.
+No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,10 @@ requirement was eased.
        by det with the division rule of the interface specification,
        whose error bound is stated there.
      - bench run ``test=degenerate`` checks every refit against the exact
-       quotient within the bound, this case included
+       quotient within the bound. A merge shares at least one stub, so it
+       has at most seven hits: the run uses seven hits with the same slope
+       and exact chi-square 32768, and the model alone checks the literal
+       eight-hit case
    * - R4
      - Crossings 22 cycles apart: a ranker bank cleared at frame close
        loses words 2 to 4 of the crossing two before; some spacings need
@@ -62,7 +66,7 @@ requirement was eased.
      - The last stub is flagged in its tag, stub IDs are compared as they
        arrive, pairs form at completion, and a read of a queued slot is
        forwarded.
-     - bench run ``test=lastcand``
+     - bench run ``test=last``
    * - R6
      - A core reset released between the trailers of a crossing, or a
        frame lost on one link, pairs every later frame with the wrong
@@ -71,7 +75,7 @@ requirement was eased.
      - Frames pair by bx; each stream is ignored after a core reset up to
        and including its first trailer; unpaired frames are discarded and
        counted.
-     - bench runs ``test=pairing_reset`` and ``test=errors`` (dropped
+     - bench runs ``test=between`` and ``test=errors`` (dropped
        frame)
    * - R7
      - The estimates gave 56,000 cells with three lanes, and with six
@@ -98,3 +102,68 @@ requirement was eased.
      - bench FIGURE lines ``output_latency_min_cycles`` and
        ``output_latency_max_cycles``, and placed timing at SS of the lane
        and solver stages
+   * - R10
+     - A core reset of the minimum 4.5 ns is shorter than a pclk period: a
+       DET_FLOOR write waiting for its acknowledge is still requested when
+       the core leaves reset, so the core performs it although the access
+       ended with PSLVERR.
+     - high
+     - After a core reset the core side takes no request until it has seen
+       the previous request low; the pclk side learns of the reset through
+       its own synchronizer on core_rst_n. Both are in the specification.
+     - bench run ``test=resets`` (core reset in each phase of an APB
+       transfer, at minimum length)
+   * - R11
+     - Seven bare trailers on A after a crossing bring frame f+8 onto slots
+       {f mod 8, i} before round 2 reads them in cycle 13.
+     - high
+     - Slots lie in per-frame areas that are freed only after the last
+       round-2 read of their crossing.
+     - bench run ``test=errors``
+   * - R12
+     - The specification still gave three lanes after LANES was set to 2,
+       so a bench written from it would expect merge 4 to be refit.
+     - high
+     - The specification and plan state two lanes and the first synthesis
+       by unit; the bench reads CONFIG.
+     - every bench run
+   * - R13
+     - A merge made with a frame that is then discarded: the specification
+       did not say whether it survives or how merges are numbered after.
+     - medium
+     - Discarding a frame dissolves its merges and numbering restarts.
+     - bench run ``test=errors``
+   * - R14
+     - Trailers of both streams at one edge while a frame waits had no
+       defined outcome.
+     - low
+     - The waiting frame is discarded first, then the two new frames pair
+       by bx.
+     - bench run ``test=errors``
+   * - R15
+     - The platform's M7 tracks start 16 nm from the west edge, so with a
+       width of whole periods a mirrored copy's tracks lie half a pitch off
+       the chip's grid.
+     - medium
+     - The die is narrower than its whole periods by twice the track offset,
+       so the tracks and bands are symmetric.
+     - the M7 reservation check (mirror item) on the routed layout
+   * - R16
+     - The block uses the whole 3% drop, and the chip's grid down to the
+       block edge adds its own.
+     - medium
+     - None in the block: this project has one level and the 3% is the
+       specification's limit for it. The integration notes tell the chip
+       owner that its own drop adds to the block's.
+     - sign-off drop check
+   * - R17
+     - A register write waiting when presetn falls had no stated outcome.
+     - low
+     - Any write waiting then may or may not take effect.
+     - bench run ``test=resets`` accepts either
+   * - R18
+     - After a core reset, was the first crossing dropped by the 22-cycle
+       rule against a crossing from before the reset?
+     - low
+     - A core reset clears the reference of the previous crossing.
+     - bench run ``test=between``
