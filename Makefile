@@ -32,7 +32,7 @@ export KIT_DIR FLOW_DIR VIEWS_DIR SYNTH_NETLIST FLOW_SDC THREADS LANES SCAN_CHAI
 include tools/tools.mk
 -include checks/checks.mk
 
-.PHONY: all stack synth synth-modules floorplan pdn place cts grt route eco final views place-ci power-sources picture gds ir clean-flow FORCE
+.PHONY: signoff all stack synth synth-modules floorplan pdn place cts grt route eco final views place-ci power-sources picture gds ir clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -152,3 +152,10 @@ place-ci: $(FLOW_DIR)/4_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(STAMPS)
+
+# sign-off
+# the whole block to GDS and views, then the sign-off command and the
+# project's own checks on the same layout
+signoff: all power-sources
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) --no-print-directory checks

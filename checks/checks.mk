@@ -116,7 +116,7 @@ case-control:
 # sign-off steps of CI
 signoff-ci:
 	@test -f signoff/power_sources.toml || $(MAKE) --no-print-directory power-sources
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early-ci:
 	@test -f signoff/power_sources.toml || $(MAKE) --no-print-directory power-sources

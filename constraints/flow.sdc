@@ -1,6 +1,4 @@
 set core_period 1134
-# the scan ports keep their functional-mode bounds here: their 4 ns budgets
-# belong to the 10 ns shift clock, which the flow does not time
 set timed_ports {functional}
 source constraints/clocks.sdc
 source constraints/ports.sdc

@@ -15,12 +15,10 @@ if {"functional" in $timed_ports} {
     set_output_delay {*}$core_edge -max 620 $muon_outputs
     set_output_delay {*}$core_edge -min 0 $muon_outputs
 } else {
-    # while the chains shift, every scan flop takes scan_in, so the functional
-    # ports carry nothing that is captured and keep only a bound of one period
-    set_max_delay -ignore_clock_latency -from $finder_inputs $core_period
-    set_false_path -hold -from $finder_inputs
-    set_max_delay -ignore_clock_latency -to $muon_outputs $core_period
-    set_false_path -hold -to $muon_outputs
+    # no budget applies while the chains shift; the ports are timed from the
+    # clock edge, with no exception, so that every path stays constrained
+    set_input_delay {*}$core_edge 0 $finder_inputs
+    set_output_delay {*}$core_edge 0 $muon_outputs
 }
 
 # apb
@@ -32,11 +30,8 @@ if {"functional" in $timed_ports} {
     set_output_delay {*}$apb_edge -max 4000 $apb_outputs
     set_output_delay {*}$apb_edge -min 0 $apb_outputs
 } else {
-    # as for the finder streams, nothing on APB is captured during shift
-    set_max_delay -ignore_clock_latency -from $apb_inputs 10000
-    set_false_path -hold -from $apb_inputs
-    set_max_delay -ignore_clock_latency -to $apb_outputs 10000
-    set_false_path -hold -to $apb_outputs
+    set_input_delay {*}$apb_edge 0 $apb_inputs
+    set_output_delay {*}$apb_edge 0 $apb_outputs
 }
 
 # scan chains
@@ -61,16 +56,13 @@ if {"scan" in $timed_ports} {
     set_output_delay {*}$apb_edge -max 4000 $apb_scan_output
     set_output_delay {*}$apb_edge -min 0 $apb_scan_output
 } else {
-    # with scan_en held low no flop takes scan_in, and scan_out only shows the
-    # last flop of its chain, so the scan ports keep a bound of one period
-    set_max_delay -ignore_clock_latency -from $core_scan_inputs $core_period
-    set_false_path -hold -from $core_scan_inputs
-    set_max_delay -ignore_clock_latency -to $core_scan_outputs $core_period
-    set_false_path -hold -to $core_scan_outputs
-    set_max_delay -ignore_clock_latency -from $apb_scan_input 10000
-    set_false_path -hold -from $apb_scan_input
-    set_max_delay -ignore_clock_latency -to $apb_scan_output 10000
-    set_false_path -hold -to $apb_scan_output
+    # outside shift the scan ports have no budget either, and are timed from
+    # the edge of their chain's clock; this also has the flow repair the
+    # chain ends for hold
+    set_input_delay {*}$core_edge 0 $core_scan_inputs
+    set_output_delay {*}$core_edge 0 $core_scan_outputs
+    set_input_delay {*}$apb_edge 0 $apb_scan_input
+    set_output_delay {*}$apb_edge 0 $apb_scan_output
 }
 
 # resets

@@ -75,6 +75,18 @@ foreach entry $sram_clocks {
         [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
+# the leaf that takes an SRAM gets the strongest tree buffer, because the SRAM's
+# clock pin and wire would otherwise slow the edges of the registers on it
+foreach entry $sram_clocks {
+    set net [[[lindex $entry 0] findITerm clk] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf_buffer [$driver getInst]
+    if {[lsearch -exact $cts_buffers [[$leaf_buffer getMaster] getName]] < 0} continue
+    $leaf_buffer swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+}
+detailed_placement
+
 # constraints with the tree
 set ::clock_tree_built 1
 read_constraints

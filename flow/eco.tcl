@@ -22,6 +22,55 @@ proc net_pins {} {
     return $pins
 }
 
+# threshold swaps
+# an SLVT twin has the footprint and pins of its LVT cell, so cells on paths that
+# still miss are swapped on the routed wires, with no new routing; the share stays
+# within its target
+proc swap_to_slvt {slack_limit} {
+    global slvt_cells slvt_share_target
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt 0
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        incr cells
+        set name [$master getName]
+        if {[string match $slvt_cells $name]} {
+            incr slvt
+            continue
+        }
+        if {![string match *_L $name]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set value [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {[string is double -strict $value] && $value < $slack_limit} {
+                lappend candidates [list $value $inst]
+                break
+            }
+        }
+    }
+    set room [expr {int($slvt_share_target * $cells) - $slvt}]
+    set swapped 0
+    foreach entry [lsort -real -index 0 $candidates] {
+        if {$swapped >= $room} break
+        set inst [lindex $entry 1]
+        set twin [[ord::get_db] findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr swapped
+    }
+    puts [format "eco: %d cells to SLVT below %.1f ps, %d of %d cells SLVT" $swapped $slack_limit \
+        [expr {$slvt + $swapped}] $cells]
+    return $swapped
+}
+
+for {set round 0} {$round < 3 && [worst_slack -max] < 0} {incr round} {
+    if {![swap_to_slvt $eco_slvt_slack]} break
+    puts [format "eco: setup %.1f ps after threshold swaps" [worst_slack -max]]
+}
+
 # repair round, only where an end still misses
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -29,7 +78,6 @@ puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup $hold]
 if {$setup < 0 || $hold < 0} {
     remove_fillers
     set before [net_pins]
-    estimate_parasitics -placement
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin
     repair_setup

@@ -5,7 +5,7 @@ read_def $::env(PICTURE_DEF)
 
 # macros, cells and the clock trees; the M7 reservation, the grid and the signal
 # wires would cover the rest
-save_image -width 1000 \
+save_image -width 640 \
     -display_option {{Blockages/Routing} false} \
     -display_option {{Nets/Signal} false} \
     -display_option {{Nets/Power} false} \

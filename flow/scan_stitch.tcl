@@ -47,7 +47,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 dict set chains $pclk_chain [lsort -integer -index 1 $pclk_flops]
 
-# a net that only tied a scan output low goes with its tie cell
+# scan input nets, made where a port has none
 proc port_net {block port} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
@@ -61,22 +61,27 @@ proc port_net {block port} {
     return $net
 }
 
+# the old port net goes, with the tie cell and any port buffer that drove it,
+# so that the chain's last flop is the port's only driver
 proc free_output {block port} {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     if {$net eq "NULL"} return
     $bterm disconnect
-    foreach iterm [$net getITerms] {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set iterm [lindex [$net getITerms] 0]
+        if {![$iterm isOutputSignal]} break
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match TIE* [[$inst getMaster] getName]]} {
-            set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-            if {$others == 0} {
-                odb::dbInst_destroy $inst
-            }
+        set master [[$inst getMaster] getName]
+        set next "NULL"
+        if {[string match BUF* $master]} {
+            set next [[$inst findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            break
         }
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        set net $next
     }
 }
 

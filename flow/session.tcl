@@ -112,11 +112,11 @@ proc report_stage {stage} {
 
 # setup repair, LVT first and SLVT only by threshold swaps
 proc repair_setup {} {
-    global slvt_cells dont_use_cells
-    repair_timing -setup
+    global slvt_cells dont_use_cells setup_margin
+    repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $slvt_cells
     set_dont_use $dont_use_cells
-    repair_timing -setup -sequence vt_swap
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
     set_dont_use $slvt_cells
     limit_slvt
 }

@@ -94,6 +94,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 5
+# routing costs the solver's product stages up to 50 ps against the placement
+# estimate, so repair before routing aims that far above zero
+set setup_margin 50
+# the ECO swaps cells on paths with less slack than this to SLVT
+set eco_slvt_slack 15
 
 # routing
 set signal_layers M2-M7
