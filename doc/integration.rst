@@ -18,9 +18,12 @@ in the chip's M7 track frame, with the chip's tracks at offset 0.016 um.
 The height must keep the M6 grid: place the origin at y = 0.064 m um plus
 the chip's M6 offset, and on a standard-cell row boundary (0.270 um).
 
-A copy may be mirrored about its vertical axis. The reserved M7 bands
-(tracks 16 to 31 of every 48-track period) map onto themselves under that
-mirror, because the width is a whole number of periods. Rotations by 90
+A copy may be mirrored about its vertical axis, with its origin on the
+same 3.072 um grid. The die holds a whole number of 48-track periods and is
+narrower than them by twice the track offset (32 nm), so its M7 tracks lie
+symmetrically: under the mirror, track n of the block lands on the chip's
+track 48P - 1 - n of the same frame (P periods), and the reserved bands
+(tracks 16 to 31 of every period) map onto themselves. Rotations by 90
 degrees are not allowed, because the block's M7 wiring is vertical.
 
 M7 reservation
