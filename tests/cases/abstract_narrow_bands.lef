@@ -4,7 +4,7 @@ DIVIDERCHAR "/" ;
 MACRO overlap_refit
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 6.144 BY 4.12 ;
+  SIZE 6.112 BY 4.12 ;
   PIN data_in
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -15,11 +15,11 @@ MACRO overlap_refit
   END data_in
   OBS
     LAYER M5 ;
-      RECT 0.000 0.100 6.144 4.120 ;
+      RECT 0.000 0.100 6.112 4.120 ;
     LAYER M7 ;
       RECT 0.000 0.000 1.024 4.120 ;
       RECT 2.016 0.000 4.096 4.120 ;
-      RECT 5.088 0.000 6.144 4.120 ;
+      RECT 5.088 0.000 6.112 4.120 ;
   END
 END overlap_refit
 END LIBRARY

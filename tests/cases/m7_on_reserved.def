@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN overlap_refit ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 6144 4120 ) ;
+DIEAREA ( 0 0 ) ( 6112 4120 ) ;
 TRACKS X 16 DO 96 STEP 64 LAYER M7 ;
 TRACKS Y 16 DO 64 STEP 64 LAYER M7 ;
 TRACKS X 12 DO 128 STEP 48 LAYER M6 ;
@@ -19,7 +19,7 @@ END PINS
 SPECIALNETS 3 ;
 - VDD ( * VDD )
   + ROUTED M7 544 + SHAPE STRIPE ( 400 0 ) ( 400 4120 )
-    NEW M6 544 + SHAPE STRIPE ( 0 1000 ) ( 6144 1000 )
+    NEW M6 544 + SHAPE STRIPE ( 0 1000 ) ( 6112 1000 )
   + USE POWER ;
 - VSS ( * VSS )
   + ROUTED M7 544 + SHAPE STRIPE ( 2700 0 ) ( 2700 4120 )
