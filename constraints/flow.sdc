@@ -1,5 +1,5 @@
 set core_period 1134
-set timed_ports {functional}
+set timed_ports {functional scan_hold}
 source constraints/clocks.sdc
 source constraints/ports.sdc
 

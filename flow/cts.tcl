@@ -75,15 +75,17 @@ foreach entry $sram_clocks {
         [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
-# the leaf that takes an SRAM gets the strongest tree buffer, because the SRAM's
-# clock pin and wire would otherwise slow the edges of the registers on it
+# each SRAM clock pin gets a buffer of its own beside the leaf's driver, because the
+# pin and its wire would otherwise slow the edges of the registers on that leaf
+set dbu [$block getDefUnits]
 foreach entry $sram_clocks {
-    set net [[[lindex $entry 0] findITerm clk] getNet]
-    set driver [$net getFirstOutput]
+    set pin [[lindex $entry 0] findITerm clk]
+    set driver [[$pin getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
-    set leaf_buffer [$driver getInst]
-    if {[lsearch -exact $cts_buffers [[$leaf_buffer getMaster] getName]] < 0} continue
-    $leaf_buffer swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins [list [sta::db_to_sta_pin $pin]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock
 }
 detailed_placement
 

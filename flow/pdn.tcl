@@ -24,7 +24,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -starts_with GROUND \
     -pitch [expr {2 * $m7_period}] -spacing [expr {$m7_period - $m7_strap_width}] \
     -offset [expr {$m7_offset + $m7_strap_track * $m7_pitch - $core_left}] -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $strap_cut_pitch
+# the rails' via stacks keep their cuts off the strap edges, where a cut at the end
+# of its M2 landing came within the corner spacing of a signal via beside the strap
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $strap_cut_pitch -max_columns $rail_stack_columns
 
 # M6 straps
 # each lies over a rail of its own net, so that the other net's rails beside it keep

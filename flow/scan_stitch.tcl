@@ -85,6 +85,7 @@ proc free_output {block port} {
     }
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
 set table [open $::env(SCAN_CHAINS) w]
 puts $table "chain\tposition\tinstance\tclock"
 dict for {chain members} $chains {
@@ -106,9 +107,18 @@ dict for {chain members} $chains {
         puts $table "$chain\t$position\t[string map {\\ {}} [$flop getName]]\t$clock"
         incr position
     }
+    # the chain leaves through a gate on scan_en, so that scan_out stays 0 in
+    # functional operation, as the RTL has it
     set port "scan_out\[$chain\]"
     free_output $block $port
-    [$block findBTerm $port] connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
+    [$block findBTerm $port] connect $gated
+    $gate setLocation {*}[[lindex $members end 0] getLocation]
+    $gate setPlacementStatus PLACED
     puts "scan chain $chain: $position flops on $clock"
 }
 close $table

@@ -71,6 +71,7 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_skip_patterns {*u_sync* *u_reset*}
 set core_chains 15
 set pclk_chain 15
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 # power grid
 # an M7 strap of 0.544 um on track 47 of each period covers 9 of its 48 tracks
@@ -83,6 +84,7 @@ set m6_strap_rows 12
 set m6_power_strap_rows 5
 set m6_strap_first_row 4
 set strap_cut_pitch {0.08 0.08}
+set rail_stack_columns 4
 set typical_supply 0.70
 set sram_power 0.002
 
