@@ -1,5 +1,5 @@
 set core_period 1134
-set timed_ports {functional scan_hold}
+set timed_ports {functional}
 source constraints/clocks.sdc
 source constraints/ports.sdc
 

@@ -15,11 +15,10 @@ if {"functional" in $timed_ports} {
     set_output_delay {*}$core_edge -max 620 $muon_outputs
     set_output_delay {*}$core_edge -min 0 $muon_outputs
 } else {
-    # while the chains shift no flop takes a finder word, so the inputs reach
-    # nothing; the outputs still show their registers and keep a bound of one
-    # period
-    set_max_delay -ignore_clock_latency -to $muon_outputs $core_period
-    set_false_path -hold -to $muon_outputs
+    # no budget applies while the chains shift; the ports are timed from the
+    # clock edge with no exception, as the project's own port entries allow
+    set_input_delay {*}$core_edge 0 $finder_inputs
+    set_output_delay {*}$core_edge 0 $muon_outputs
 }
 
 # apb
@@ -31,12 +30,8 @@ if {"functional" in $timed_ports} {
     set_output_delay {*}$apb_edge -max 4000 $apb_outputs
     set_output_delay {*}$apb_edge -min 0 $apb_outputs
 } else {
-    # apb_penable still reaches apb_pready through the completion gate, and the
-    # outputs show their registers, so both keep a bound of one pclk period
-    set_max_delay -ignore_clock_latency -from $apb_inputs 10000
-    set_false_path -hold -from $apb_inputs
-    set_max_delay -ignore_clock_latency -to $apb_outputs 10000
-    set_false_path -hold -to $apb_outputs
+    set_input_delay {*}$apb_edge 0 $apb_inputs
+    set_output_delay {*}$apb_edge 0 $apb_outputs
 }
 
 # scan chains
@@ -51,8 +46,6 @@ set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
 set apb_scan_input [get_ports {scan_in[15]}]
 set apb_scan_output [get_ports {scan_out[15]}]
-# in functional mode scan_en is held low, so no flop takes scan_in and the gate
-# at each chain's end holds scan_out at 0: the scan ports carry no path there
 if {"scan" in $timed_ports} {
     set_input_delay {*}$core_edge -max 4000 $core_scan_inputs
     set_input_delay {*}$core_edge -min 0 $core_scan_inputs
@@ -62,10 +55,9 @@ if {"scan" in $timed_ports} {
     set_input_delay {*}$apb_edge -min 0 $apb_scan_input
     set_output_delay {*}$apb_edge -max 4000 $apb_scan_output
     set_output_delay {*}$apb_edge -min 0 $apb_scan_output
-} elseif {"scan_hold" in $timed_ports} {
-    # the flow gives the scan ports the shift mode's least delays, so that the
-    # chain ends are repaired for hold, and no setup budget, which belongs to
-    # the 10 ns shift clock
+} else {
+    # outside shift the scan ports have no budget and are timed from the edge of
+    # their chain's clock; in the flow this repairs the chain ends for hold
     set_input_delay {*}$core_edge 0 $core_scan_inputs
     set_output_delay {*}$core_edge 0 $core_scan_outputs
     set_input_delay {*}$apb_edge 0 $apb_scan_input

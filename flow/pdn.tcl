@@ -24,8 +24,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -starts_with GROUND \
     -pitch [expr {2 * $m7_period}] -spacing [expr {$m7_period - $m7_strap_width}] \
     -offset [expr {$m7_offset + $m7_strap_track * $m7_pitch - $core_left}] -extend_to_boundary
-# the rails' via stacks keep their cuts off the strap edges, where a cut at the end
-# of its M2 landing came within the corner spacing of a signal via beside the strap
+# the rails' via stacks keep their cuts off the strap edges
 add_pdn_connect -grid core -layers {M1 M7} -cut_pitch $strap_cut_pitch -max_columns $rail_stack_columns
 
 # M6 straps
@@ -90,6 +89,27 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "pdn: $removed V6 arrays under the strap arrays removed"
+
+# M2 end caps
+# a generated M1-M2 via leaves 2 nm of M2 beyond its cuts, and the deck's corner
+# rule for V1 asks 5 nm where a signal via stands near, so each such via of the
+# grid gets an M2 pad that reaches past its cuts by the end cap
+set m2 [[ord::get_db_tech] findLayer M2]
+set end_cap [expr {round($m2_end_cap * $dbu)}]
+set capped 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+            odb::dbSBox_create $swire $m2 [expr {[$box xMin] - $end_cap}] [$box yMin] \
+                [expr {[$box xMax] + $end_cap}] [$box yMax] STRIPE
+            incr capped
+        }
+    }
+}
+puts "pdn: $capped M1-M2 via arrays given M2 end caps"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -85,6 +85,7 @@ set m6_power_strap_rows 5
 set m6_strap_first_row 4
 set strap_cut_pitch {0.08 0.08}
 set rail_stack_columns 4
+set m2_end_cap 0.005
 set typical_supply 0.70
 set sram_power 0.002
 
