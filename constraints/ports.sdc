@@ -16,9 +16,12 @@ if {"functional" in $timed_ports} {
     set_output_delay {*}$core_edge -min 0 $muon_outputs
 } else {
     # no budget applies while the chains shift; the ports are timed from the
-    # clock edge with no exception, as the project's own port entries allow
-    set_input_delay {*}$core_edge 0 $finder_inputs
-    set_output_delay {*}$core_edge 0 $muon_outputs
+    # clock edge (10 ps, so that the latest delay is above zero) with no
+    # exception, as the project's own port entries allow
+    set_input_delay {*}$core_edge -max 10 $finder_inputs
+    set_input_delay {*}$core_edge -min 0 $finder_inputs
+    set_output_delay {*}$core_edge -max 10 $muon_outputs
+    set_output_delay {*}$core_edge -min 0 $muon_outputs
 }
 
 # apb
@@ -30,8 +33,10 @@ if {"functional" in $timed_ports} {
     set_output_delay {*}$apb_edge -max 4000 $apb_outputs
     set_output_delay {*}$apb_edge -min 0 $apb_outputs
 } else {
-    set_input_delay {*}$apb_edge 0 $apb_inputs
-    set_output_delay {*}$apb_edge 0 $apb_outputs
+    set_input_delay {*}$apb_edge -max 10 $apb_inputs
+    set_input_delay {*}$apb_edge -min 0 $apb_inputs
+    set_output_delay {*}$apb_edge -max 10 $apb_outputs
+    set_output_delay {*}$apb_edge -min 0 $apb_outputs
 }
 
 # scan chains
@@ -58,10 +63,14 @@ if {"scan" in $timed_ports} {
 } else {
     # outside shift the scan ports have no budget and are timed from the edge of
     # their chain's clock; in the flow this repairs the chain ends for hold
-    set_input_delay {*}$core_edge 0 $core_scan_inputs
-    set_output_delay {*}$core_edge 0 $core_scan_outputs
-    set_input_delay {*}$apb_edge 0 $apb_scan_input
-    set_output_delay {*}$apb_edge 0 $apb_scan_output
+    set_input_delay {*}$core_edge -max 10 $core_scan_inputs
+    set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+    set_output_delay {*}$core_edge -max 10 $core_scan_outputs
+    set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+    set_input_delay {*}$apb_edge -max 10 $apb_scan_input
+    set_input_delay {*}$apb_edge -min 0 $apb_scan_input
+    set_output_delay {*}$apb_edge -max 10 $apb_scan_output
+    set_output_delay {*}$apb_edge -min 0 $apb_scan_output
 }
 
 # resets

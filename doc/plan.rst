@@ -224,7 +224,8 @@ Clock gates stop each lane, the solver and the ranker banks when idle;
 their test enable is scan_en. Full scan uses muxed-D flops in 16 chains,
 15 on clk_core and one on pclk, never mixed, so no lockup latches are
 needed. Reset synchronizer flops are not scanned, and scan_mode passes the
-reset pins straight to the logic.
+reset pins straight to the logic. Each chain leaves through an AND gate on
+scan_en, so scan_out is 0 in functional operation, as the RTL ties it.
 
 Physical plan
 -------------
@@ -265,8 +266,19 @@ under 3% per rail with 2 mW per SRAM.
 
 *Clocks.* clk_core enters on the north edge near the middle and is
 buffered to the centre. SRAM clock pins are hung on the register tree after
-it is built, so that they are not clocked early. The pclk tree stays in the
-north strip.
+it is built, so that they are not clocked early, each through a buffer of
+its own beside its leaf's driver, so that the SRAM's 25 fF pin and its wire
+do not slow the edges of the registers on that leaf. The pclk tree stays in
+the north strip.
 
 *Threshold voltage.* LVT is the base flavour; SLVT goes only where LVT
-misses, on at most 28% of cells.
+misses, on at most 28% of cells. Repair before routing aims 50 ps above zero,
+because routing cost the solver's product stages up to that much against the
+placement estimate, and the ECO on the routed block swaps the cells of paths
+that still miss to their SLVT twins, which have the same footprint and pins,
+so no wire changes.
+
+*Power grid vias.* The rails' via stacks to the M7 straps take the straps'
+cut pitch and at most four cut columns, and each M1-M2 via of the grid gets
+an M2 pad 5 nm past its cuts, which the deck's V1 corner rule asks where a
+signal via stands near.

@@ -68,34 +68,35 @@ scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "read data and error are held from before the acknowledge until the next request"
 
-# ports with no budget in a mode are timed there from the clock edge, with no
-# exception: scan ports in functional mode, functional ports in shift mode
+# ports with no budget in a mode are timed there from the clock edge (the SDC
+# gives 10 ps), with no exception: scan ports in functional mode, functional
+# ports in shift mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.005]
+output_ns = [0.0, 0.005]
 
 [[timing.port]]
 name = "fa_*"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.005]
 
 [[timing.port]]
 name = "fb_*"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.005]
 
 [[timing.port]]
 name = "mu_*"
 modes = ["shift"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.005]
 
 [[timing.port]]
 name = "apb_*"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.005]
+output_ns = [0.0, 0.005]
 
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,133 @@
+Runs
+====
+
+One row per layout run that decided something. Timing is from the flow's own
+extracted report at the slow and fast corners (worst of both), overflow is
+the global router's total, DRC is the detailed router's count, and area is
+the standard-cell area over the core less the macros. Each row has a record
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - 1
+     - before 124861d (flow SDC with scan controls bounded)
+     - GDS
+     - +24.8
+     - 0
+     - +4.6
+     - 570
+     - 0
+     - 114,092
+     - 56.7%
+     - first_layout.rst
+   * - 2
+     - 4c7b3ca
+     - GDS
+     - -3065.9
+     - -193,434
+     - -1.8
+     -
+     - 0
+     - 117,080
+     - 57.8%
+     - scan_controls.rst
+   * - 3
+     - 4c7b3ca, scan ports at shift budgets
+     - GDS
+     - -3082.3
+     - -651,271
+     - -5.8
+     -
+     - 0
+     -
+     -
+     - scan_controls.rst
+   * - 4
+     - 92b4ac5, scan_mode held at 0
+     - GDS
+     - -37.8
+     - -2,549
+     - +4.9
+     -
+     - 0
+     - 115,210
+     - 60.8%
+     - scan_controls.rst
+   * - 5
+     - e7ea006 (grid of 8982ce1)
+     - GDS
+     - +30.1
+     - 0
+     - +6.6
+     - 780
+     - 0
+     - 115,268
+     - 57.7%
+     - scan_controls.rst
+   * - 6
+     - between 290d8fa and 5ab847f (a buffer for each SRAM clock)
+     - ECO, stopped
+     - -43.0
+     - -159
+     - +6.0
+     -
+     -
+     -
+     -
+     - sign_off_one.rst
+   * - 8
+     - between 290d8fa and 5ab847f (leaf buffer upsized)
+     - GDS
+     - -19.0
+     - -81
+     - +1.3
+     -
+     - 0
+     - 115,539
+     - 57.4%
+     - sign_off_one.rst
+   * - 9
+     - 5ab847f
+     - GDS
+     - +16.5
+     - 0
+     - +3.1
+     -
+     - 0
+     - 116,005
+     - 57.3%
+     - sign_off_one.rst
+   * - 10
+     - f6657b3
+     - GDS
+     - +12.1
+     - 0
+     - +5.0
+     - 913
+     - 0
+     - 116,028
+     - 57.5%
+     - sign_off_two.rst
+   * - 11
+     - 88b86fc
+     - GDS
+     - +24.1
+     - 0
+     - +3.1
+     - 796
+     - 0
+     - 119,472
+     - 59.0%
+     - sign_off_two.rst
