@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan (R1 to R9). After the first
 synthesis and the specification, the changed plan was reviewed again in the
-same way (R10 to R18). Each finding below was shown with a failing case.
-No requirement was eased.
+same way (R10 to R18), and a third reading of the plan added R19 to R22.
+Each finding below was shown with a failing case. No requirement was
+eased.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,45 @@ No requirement was eased.
      - low
      - A core reset clears the reference of the previous crossing.
      - bench run ``test=between``
+   * - R19
+     - Crossing n fills bank 0; crossing n+2, also bank 0, has only its two
+       trailers. A bank cleared by its first insertion would send crossing
+       n's muons again.
+     - high
+     - Already handled: each bank is cleared when its crossing is scheduled
+       (cycle 2), whether or not anything is inserted.
+     - bench run ``test=random`` meets empty frames, but an empty crossing
+       right after a full one of the same parity is not yet a directed
+       case (open)
+   * - R20
+     - B loses frame 101 and sends 102: B's stubs of 102 are compared with
+       A's frame 101 until B's trailer shows 102.
+     - medium
+     - Outside the contract the specification gives the outcome: the frame
+       is discarded and counted, every other crossing keeps its schedule,
+       and crossing 102 may miss duplicates whose stubs were compared
+       before the discard. Carrying the bx in spare tag bits would avoid
+       that and was not taken.
+     - bench run ``test=errors`` (dropped frame, counters)
+   * - R21
+     - core_rst_n falls just before a clock edge: the asynchronously
+       asserted reset reaches an SRAM's address flops before the edge and
+       its write-enable flop after it, so a table entry is written with a
+       wrong address. presetn can do the same to the held request.
+     - high
+     - Open: the fix is to assert each internal reset synchronously too,
+       at the cost of two cycles in the reset's outcome at the ports.
+     - none yet; timing does not see the race and simulation resets every
+       flop on one edge
+   * - R22
+     - presetn during a pending table write resets the held address and
+       data while the core still performs the write.
+     - medium
+     - Partly handled: the held address and data have no reset, so a write
+       that the core still performs uses them. But a transfer that the
+       requester presents while presetn is low is captured into them, and
+       could change a write that the core has not yet performed; open.
+       The fix is to copy the request into clk_core registers as soon as it
+       is seen there.
+     - bench run ``test=resets`` accepts either outcome of the pending
+       write, so it does not show the case (open)

@@ -551,3 +551,10 @@ scan_en and scan_mode are 0 in functional operation. In scan shift both are
 1: every flip-flop except those of the reset synchronizers forms 16 chains
 from scan_in to scan_out, 15 clocked by clk_core and one by pclk, the clock
 gates are open, and the resets of both domains follow their pins directly.
+
+Freeze
+------
+
+The RTL is frozen at commit ca03d27. Later changes to the RTL or to this
+specification need a reason from a sign-off report, a review finding or a
+failing test, and are listed in the design review.
