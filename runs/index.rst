@@ -131,3 +131,14 @@ beside this file.
      - 119,472
      - 59.0%
      - sign_off_two.rst
+   * - 12
+     - 73d5061
+     - GDS, SIGNOFF PASS
+     - +37.0 (sign-off +44.8)
+     - 0
+     - +4.6 (sign-off +4.4)
+     - 796
+     - 0
+     - 119,142
+     - 57.5%
+     - sign_off_pass.rst

@@ -58,3 +58,11 @@ arrays instead.
      - +5.5
      - 2.48% worst
      - 38.5
+
+*Run 11* (commit 88b86fc) passed 27 checks including DRC, with the M2
+end caps in place; only sdc failed, on the zero latest delays::
+
+    fail input_delay/func: scan_in[0] ...: [0, 0] ns against the mean clock
+        arrival at SS (max above 0)
+
+Run 12 gives those ports 10 ps against entries of 5 ps (sign_off_pass.rst).

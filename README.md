@@ -20,7 +20,7 @@ floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
 
 ## Status
 
-The block is SIGNOFF_STATE. The figures below come from the layout of
+The block is signed off: the whole sign-off run of run 12 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and every own check passed on the same layout. The figures below come from the layout of
 run 12 (commit 73d5061, `make all`) and its whole sign-off run
 (`signoff run signoff/overlap_refit.toml`), recorded in
 `runs/signoff.csv`; the project's own checks ran on the same layout
@@ -33,7 +33,7 @@ across levels is needed: sign-off times the whole block with its SRAMs.
 Open points:
 
 - The cell count is about twice the planned 50,000 (99,422 after
-  synthesis, 119,517 placed), because the solver forms its numerators
+  synthesis, 119,142 placed), because the solver forms its numerators
   exactly; it is within the specification's ceiling and the size check.
   The plan's rule then set two lanes, so the block has six SRAMs, not
   eight, and refits four merges per crossing.
@@ -61,17 +61,17 @@ Open points:
 
 | target | limit | measured | check |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | SETUP_SS ps setup slack | sign-off slack, every mode and corner |
-| hold at FF | 0 ps, 8 ps uncertainty | HOLD ps hold slack | sign-off slack |
+| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +44.8 ps setup slack | sign-off slack, every mode and corner |
+| hold at FF | 0 ps, 8 ps uncertainty | +4.4 ps hold slack | sign-off slack |
 | port budgets | fa/fb 510 ps in, mu 620 ps out, APB 4.0 ns | met | sign-off sdc and slack |
-| skew at port registers | 5% or 30 ps | PORT_SKEW ps | sign-off clocks |
-| clock-pin slew at TT | 60 ps | CLOCK_SLEW ps | sign-off clocks |
+| skew at port registers | 5% or 30 ps | 16.6 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | 30.7 ps | sign-off clocks |
 | output latency | exactly 44 cycles | 44 to 44 | bench workload |
 | refits per lane per crossing | 2 | 2 | bench workload |
 | die aspect | 1.49 to 1.51 | 1.4926 (227.296 x 152.280 um) | sign-off goals |
 | starting utilization | 52% | 52.0% | `make check-floorplan` |
-| SLVT share | at most 28% | SLVT_SHARE | `make check-vt` |
-| static IR drop per rail | at most 3% | IR_DROP% at POWER mW | sign-off ir |
+| SLVT share | at most 28% | 5.6% (6,679 of 119,142) | `make check-vt` |
+| static IR drop per rail | at most 3% | 2.71% at 38.4 mW | sign-off ir |
 | M6 and M7 strap shares | at most 20% each | 19.3% and 18.5% | `make check-straps` |
 | M7 reservation | a third, unbroken | 1,184 of 3,552 tracks free in DEF, GDS and abstract | `make check-m7`, `make check-abstract` |
 | reduced stack | only M8, M9, V7 to V9 (and Pad) removed | 17 entries removed | `make check-stack` |
