@@ -122,3 +122,6 @@ dict for {chain members} $chains {
     puts "scan chain $chain: $position flops on $clock"
 }
 close $table
+
+# the new scan output gates take their supplies
+global_connect
