@@ -51,3 +51,9 @@ all 16 chains shifting, and no unknown control output after reset.
 Not checked here: timing and power through the SRAMs rest on their
 typical-only views; the DRC deck ran on a sample of windows; the review
 findings R19 to R22 that are marked open in the design review.
+
+A clean clone then ran CI (``.ci/run`` with an empty HOME) in about seven
+minutes: 10 passed, 0 failed. Its first try failed the placement check,
+because the scan output gates were made after the supplies were connected;
+commit 567cc3a connects them at stitching, and the rebuilt final DEF is
+byte for byte the signed-off one.
