@@ -11,10 +11,12 @@ read_constraints
 source flow/scan_replace.tcl
 
 # outline
-# the die holds a whole number of M7 periods and is narrower than them by twice
-# the track offset, so that the tracks lie symmetrically in it and the reserved
-# bands map onto themselves in a mirrored copy; the height is the row count
-# nearest to the target utilization within the aspect range
+# The outline was fixed at RTL freeze from the frozen netlist at 52% and is no
+# longer recomputed from the cell area, so later netlists report the
+# utilization that they reach in it. The die holds a whole number of M7 periods
+# and is narrower than them by twice the track offset, so that the tracks lie
+# symmetrically in it and the reserved bands map onto themselves in a mirrored
+# copy.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -38,27 +40,11 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$tech_site getWidth]) / $dbu}]
 set row_height [expr {double([$tech_site getHeight]) / $dbu}]
 set m7_period [expr {$m7_period_tracks * $m7_pitch}]
-set core_target [expr {$cell_area / $utilization + $macro_area}]
-set first_periods [expr {int(sqrt($core_target * $aspect) / $m7_period) - 2}]
 
-set best {}
-for {set periods [expr {max(1, $first_periods)}]} {$periods <= $first_periods + 5} {incr periods} {
-    set die_width [expr {$periods * $m7_period - 2 * $m7_offset}]
-    set sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
-    set core_width [expr {$sites * $site_width}]
-    lassign $aspect_range aspect_low aspect_high
-    set rows_low [expr {int(ceil(($die_width / $aspect_high - 2 * $core_margin) / $row_height))}]
-    set rows_high [expr {int(floor(($die_width / $aspect_low - 2 * $core_margin) / $row_height))}]
-    for {set rows $rows_low} {$rows <= $rows_high} {incr rows} {
-        set free_area [expr {$core_width * $rows * $row_height - $macro_area}]
-        if {$free_area <= 0} continue
-        set reached [expr {$cell_area / $free_area}]
-        if {$best eq "" || abs($reached - $utilization) < abs([lindex $best 3] - $utilization)} {
-            set best [list $die_width $sites $rows $reached]
-        }
-    }
-}
-lassign $best die_width sites rows reached
+set die_width [expr {$die_periods * $m7_period - 2 * $m7_offset}]
+set sites [expr {int(($die_width - 2 * $core_margin) / $site_width)}]
+set rows $core_rows
+set reached [expr {$cell_area / ($sites * $site_width * $rows * $row_height - $macro_area)}]
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
 set core_left $core_margin
 set core_bottom $core_margin

@@ -51,9 +51,10 @@ set physical_cells {TAPCELL* FILLER* DECAP*}
 set site asap7sc7p5t
 
 # floorplan
+# outline fixed at RTL freeze: 74 M7 periods by 556 rows, 227.296 x 152.280 um
 set utilization 0.52
-set aspect 1.5
-set aspect_range {1.49 1.51}
+set die_periods 74
+set core_rows 556
 set core_margin 1.08
 set m7_pitch 0.064
 set m7_offset 0.016

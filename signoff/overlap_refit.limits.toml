@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
+# planned size, corrected at the first synthesis to about 100,000 cells with
+# two lanes; synthesis may reach 1.5 times this
 cells = 100000
 
 [limits]
@@ -117,3 +118,10 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist
+# gave a 227.296 um x 152.280 um die
+[[goal]]
+figure = "die_area_um2"
+min = 34520
+max = 34700
