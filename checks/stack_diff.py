@@ -134,7 +134,8 @@ def body(report):
             dropped |= OPTIONAL
     levels = REMOVED_LEVELS | (OPTIONAL_LEVELS if OPTIONAL <= dropped else set())
     if OPTIONAL <= dropped:
-        report.note("Pad is removed as well, since it rests on V9")
+        report.note("one removal beyond M8, M9 and V7 to V9: Pad, because extraction ends in a segmentation fault "
+                    "when Pad moves to routing level 8 and its patterns stay at level 10")
 
     def layer_count(old, new):
         old_match, new_match = re.fullmatch(r"LayerCount\s+(\d+)", old), re.fullmatch(r"LayerCount\s+(\d+)", new)
@@ -162,7 +163,8 @@ def body(report):
             report.item(f"file/{name}", same, "equal to the kit's" if same else f"differs from {original}")
             continue
         report.item(f"file/{name}", not faults, f"{len(removed)} entries removed, {len(faults)} other differences"
-                    + "".join(f"\n    {fault}" for fault in faults[:8]))
+                    + "".join(f"\n    removed: {key[:70]}" for key in removed)
+                    + "".join(f"\n    {fault}" for fault in faults))
 
 
 if __name__ == "__main__":
