@@ -100,7 +100,11 @@ is 1, and there is no back-pressure. Each word carries an 8-bit tag in bits
    * - 2
      - last
      - on a stub: the last stub of its candidate
-   * - 7:3
+   * - 5:3
+     - number
+     - the frame number, bits 2:0 of the bx of the frame that the word
+       belongs to
+   * - 7:6
      -
      - ignored
 
@@ -157,6 +161,23 @@ The finders keep the following contract:
 
 Candidates are numbered in each frame from 0 in order of their headers.
 
+Every word of a frame carries the frame number in its tag. The frame's
+number is set by its first header that opens a candidate, or by its trailer
+if no header did. Every later header and stub of the frame is checked
+against it, and so is the trailer, together with its bx bits 2:0:
+
+- a header or stub whose number differs is ignored and adds one to FORMAT;
+- a trailer whose number, or whose bx bits 2:0, differ from the frame's
+  number closes the frame and discards it. It adds one to FORMAT, is not
+  counted in UNPAIRED, and takes no part in the pairing below, even when a
+  trailer of the other stream is sampled at the same edge.
+
+Reserved words, and headers and stubs that are ignored for a format error
+of their own, set no number and are not checked against it. A word adds at
+most one to FORMAT. When a frame's trailer is lost, the words of the next
+frame are ignored until its trailer discards both, and the stream is in step
+again from the frame after.
+
 Pairing of frames
 -----------------
 
@@ -195,25 +216,30 @@ Duplicate matching
 Two candidates, one from each frame of a crossing, *share a stub* when a stub
 of one has the same stub ID as a stub of the other. Stub IDs are compared as
 the stubs arrive, against the stubs already received of the frame that is
-the *partner* of the stub's own frame at that time:
+the *partner* of the stub's own frame at that time.
 
-- if neither stream has a waiting frame, the partner of each stream's open
-  frame is the other stream's open frame;
-- if stream S has a waiting frame, the partner of the waiting frame is the
-  other stream's open frame, and the open frame of S has no partner yet.
+Two frames of different streams are partners when each is open or waiting
+and both carry the same frame number. A frame is open from its first taken
+word until its trailer, so a frame that has taken no word yet has no
+partner. When the waiting frame and the open frame of one stream carry the
+same number (outside the contract), only the waiting frame can be a partner.
+At most one pair of partners exists at any time.
 
 A stub of a frame that has no partner is compared later, from the other side,
 when the stubs of its partner arrive. A stub is compared with a stub of the
 other stream that is sampled at the same edge if the two frames are
-partners. Under the contract every pair of stubs of the two frames of a
-crossing is compared exactly in this way. After a discarded frame (outside
-the contract) the comparisons made against the discarded frame are lost and
-are not made again, so some duplicates of the next crossing may be missed.
+partners. Every pair of stubs of two partner frames is therefore compared
+exactly once, so a frame lost on one stream does not spoil the duplicates of
+the next crossing. The one exception needs eight lost crossings: when a
+stream's waiting frame has the same number as both open frames, the open
+frames become partners only once the waiting frame is discarded, and the
+comparisons that they missed until then are not made again, so that crossing
+may miss duplicates.
 
-Merges are formed between the two frames that are partners. Whenever
-the partner of a frame changes because a frame is discarded, the merges
-made so far are dissolved and merge numbering starts again at 0, so only
-merges between the two frames of the crossing reach the output.
+Merges are formed between the two frames that are partners. When one of the
+two is discarded, their merges are dissolved and merge numbering starts
+again at 0, so only merges between the two frames of the crossing reach the
+output.
 
 Pairs of candidates (merges) form in completion order. Candidates that
 complete at the same edge are taken A first. Each candidate, when its turn
@@ -226,7 +252,10 @@ Refit
 -----
 
 Merges 0 to 2 x LANES - 1 of a crossing are refit (LANES is 2 in this
-release, so four merges; the CONFIG register gives it). Each merge is fitted over up to eight hits: the
+release, so four merges; the CONFIG register gives it). The unit can be
+built with two or three lanes. With four, the last refit would reach the
+ranker one cycle after the output register is loaded, so elaboration stops
+with a message. Each merge is fitted over up to eight hits: the
 stubs of its A candidate (hits 0 to 3) and those of its B candidate
 (hits 4 to 7). A stub of B whose stub ID equals that of a stub of the A
 candidate is not used, so a shared stub counts once. A missing stub is not
@@ -493,19 +522,27 @@ survive every reset; they are undefined after power-up until written.
 APB timing
 ----------
 
-The unit is an APB3 completer with wait states. Every access is carried to
+The unit is an APB3 completer with wait states. In idle it starts an access
+at the first pclk edge at which apb_psel is 1, with or without a setup cycle
+before it, and captures command, address and write data at that edge. Every access is carried to
 the clk_core domain by a four-phase request and acknowledge, and apb_pready
 is 1 only in the last cycle of an access, for at most 16 pclk cycles after
-the access phase starts with both clocks running. apb_pslverr and apb_prdata
+the access phase starts with both clocks running. The core copies the
+command, address and write data of a transfer when it first sees the
+request, and performs the access from that copy. apb_pslverr and apb_prdata
 are 0 except in that cycle. A table access waits, inside that bound, for a
 cycle in which its lane does not read the same table.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock by a two-stage synchronizer. Every other flip-flop resets
-synchronously.
+Each reset pin is sampled by a two-stage synchronizer in its own clock
+domain, so the internal reset is asserted and released only at an edge of
+that clock, two edges after the pin changes. Every other flip-flop resets
+synchronously. Below, edge A is the first edge of the domain's clock at which
+the pin is sampled 0 and edge R the first at which it is sampled 1 again;
+because the pin is asynchronous, a change close to an edge may be seen at
+that edge or at the next.
 
 .. list-table::
    :header-rows: 1
@@ -514,35 +551,52 @@ synchronously.
      - minimum length
      - what it clears
    * - core_rst_n
-     - 4 cycles of clk_core
+     - 30 ns (27 cycles of clk_core)
      - the finder inputs, matching, lanes, solver, ranker, output, the core
        registers and counters, and the core side of the APB crossing
    * - presetn
-     - 4 cycles of pclk
+     - 40 ns (4 cycles of pclk)
      - the APB completer and the pclk side of the crossing
 
-core_rst_n and presetn may be asserted alone or together, at any time. A
-reset of one domain alone leaves the other working.
+The core reset must be seen by the synchronizer that carries it into the pclk
+domain as well as by its own, so its minimum length covers three pclk
+periods. core_rst_n and presetn may be asserted alone or together, at any
+time. A reset of one domain alone leaves the other working.
 
-*Core reset.* Words sampled while core_rst_n is 0 and at the first two edges
-after it rises are ignored; the first word that can be taken is the one
-sampled at the third edge. From then on each stream is ignored up to and
-including its first trailer, so a reset that ends between the trailers of a
-crossing cannot shift the pairing. A crossing scheduled before the reset has
-no output after it, and the output ports are 0 from the first edge after
-core_rst_n falls until a crossing is sent. While the core is in reset, and
-until the second rising edge of pclk after core_rst_n rises, every APB access
-completes in its first access cycle with PSLVERR and has no effect. An access
-that is waiting when core_rst_n falls completes with PSLVERR within two pclk
-cycles and is never replayed; if it was a table write, the entry holds
-either the old or the new value. After a core reset the core side takes
-no request until it has seen the request of the previous transfer low, so
-a request raised before the reset is never performed afterwards.
+*Core reset.* The unit works normally up to clk_core edge A + 1. At edge
+A + 2 every core flip-flop that has a reset value takes it (the clock gates
+are open while the reset lasts), so words sampled at edges A to A + 1 have
+no lasting effect, words sampled from edge A + 2 on are
+ignored, and the output ports are 0 from edge A + 3 on (an output word due
+at edge A + 2 or earlier is sent as normal). A crossing scheduled before the
+reset has no output after it. After the pin rises, the first word that can
+be taken is the one sampled at edge R + 2. From then on each stream is
+ignored up to and including its first trailer, so a reset that ends between
+the trailers of a crossing cannot shift the pairing.
 
-*APB reset.* While presetn is 0, and until the second rising edge of pclk
-after it rises, apb_pready is 0, so a transfer presented then waits and is
-served once the reset ends. A write of any register or table entry that
-was waiting when presetn fell may or may not take effect. The core keeps refitting and sending crossings.
+The pclk side learns of the core reset through its own synchronizer, from
+pclk edge A + 2 to pclk edge R + 2 of that domain. In that time every APB
+access completes in its first access cycle with PSLVERR and has no effect.
+An access that is waiting at pclk edge A + 2 drops its request at that edge,
+completes with PSLVERR in the next cycle and is never replayed. If it was a
+table write, the entry holds either the old or the new value, while
+registers and counters hold their reset values. After a core reset the core
+side takes no request until it has sampled the request low after the reset,
+so a request raised before the reset is never performed afterwards. An
+access that the core answered before its reset completes with that answer,
+because the core's read data and error are held through the reset.
+
+*APB reset.* apb_pready, apb_pslverr and apb_prdata are 0 at pclk edges
+A + 2 to R + 2, and the APB completer takes its reset value at edge A + 2.
+A transfer presented in that time is not taken, leaves every register and
+table entry unchanged, and waits until the reset ends; it is then served as
+a new transfer. A transfer whose access phase is sampled at edge A or A + 1
+is still taken and may take effect, and when the requester has not seen
+its completion, it is served again after the reset (a repeated counter
+clear then loses the events counted between the two clears). A write that
+was waiting when presetn fell may or may not take effect, and when it does,
+it writes the address and data of its own transfer. The core keeps
+refitting and sending crossings.
 
 Test mode
 ---------

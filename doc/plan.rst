@@ -95,9 +95,8 @@ the planned 50,000 cells (three would give about 112,000), so LANES is 2
 and the block has six SRAMs. The schedule below is written for three lanes;
 with two, the last refit leaves the solver one cycle early and waits in
 the ranker. Four lanes would move the last round-2 read to cycle 16 and
-need an 11-stage solver, which this design does not have, so LANES = 4
-does not meet the schedule (a bench run with four lanes loses the eighth
-refit).
+need an 11-stage solver, which this design does not have, so elaboration
+stops with a message for any LANES other than 2 or 3.
 
 Schedule
 --------
@@ -147,9 +146,27 @@ absent.
 The lanes of the next crossing start no earlier than cycle 24, after the
 round-2 reads of this one. A completed candidate is written in the next
 cycle unless a read burst holds the buffer port; a candidate completes at
-most every second cycle, so two queue entries suffice. All slots of a
+most every second cycle, so a write waits behind at most LANES - 1 others:
+the queue has one entry with two lanes and two with three. All slots of a
 crossing are written by cycle 1 and the queue has emptied by then, so a
 lane never reads a queued slot and no forwarding path is needed.
+
+Every finder word carries its frame number (bx mod 8) in tag bits 5:3.
+Each finder input keeps the number of its open and waiting frames, and the
+matcher compares a stub only against the stored stubs of the other
+stream's frame with the same number, which selects the partner's half of
+the candidate table. The share matrix belongs to that pair of partners,
+whichever frames were discarded before them, so a frame lost on one link no
+longer spoils the duplicates of the next crossing. Under the contract the
+partners are the same frames as before, and the schedule is unchanged.
+
+The number does not select the stub buffer area or the ranker bank. Both
+stay allocated by state (areas by the live frames, banks alternating by
+scheduled crossing), because outside the contract frames of equal number
+can follow each other closely: seven bare trailers bring frame n + 8 onto
+the area of frame n while round 2 still reads it, and a finder that skips
+a bx brings crossings n and n + 2 22 cycles apart, so they would share one
+bank and overwrite the words of n before they leave.
 
 Each stream's stub buffer is split into areas of eight slots. A frame gets
 an area when it opens, and the area is freed when the frame is discarded
@@ -208,17 +225,35 @@ Clocks, resets and modes
      - 10 ns
 
 OCV is 5% on cells and nets and 10% on the SRAMs, whose Liberty is typical
-only, so timing through the SRAMs is an estimate. Each domain has a reset
-synchronizer that asserts asynchronously and releases after two edges;
-every other flip-flop resets synchronously, because ASAP7 has no scan flop
-with an asynchronous reset. The APB crossing is a four-phase request and
-acknowledge whose address and data are held stable while the request is
-up, so only the request and the acknowledge are synchronized. A core reset
-of the minimum length is shorter than a pclk period, so after it the core
-side takes no request until it has seen the request low; otherwise a
-request raised before the reset could be performed after it. The pclk
-side learns of a core reset through its own reset synchronizer on
-core_rst_n.
+only, so timing through the SRAMs is an estimate. Each reset pin enters its
+domain through a two-stage synchronizer that both asserts and releases the
+internal reset at a clock edge, and every flip-flop resets synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. Static timing
+then covers the internal reset to every flip-flop and SRAM input, so no flop
+can see a reset one edge before its neighbour (an asynchronously asserted
+reset could reach an SRAM's address flops before an edge and its write
+enable after it, and write a table entry at a wrong address). The cost is
+two cycles between the pin and the reset, which the specification states
+edge by edge. In shift mode scan_mode passes both pins straight to the
+logic, through a mux of kit cells kept through synthesis.
+
+The APB crossing is a four-phase request and acknowledge. The pclk side
+captures command, address and write data with the request, and takes
+nothing while its own reset is asserted. The core copies the three when it
+first sees the synchronized request and performs the access from that copy,
+so the held fields need only be stable for the two or three core cycles of
+the request synchronizer. A transfer presented while presetn is low can
+therefore not change a write that the core still has to perform. After a
+core reset the core side takes no request until it has seen the request
+low; otherwise a request raised before the reset could be performed after
+it. The core's request synchronizer therefore has no reset and keeps
+sampling the request while the core is in reset, so that its reset value
+is never taken for a low request, and the core's read data and error have
+no reset either, so that an answer that the pclk side has already seen
+survives a core reset. The field bus from pclk to the core's copy
+registers is bounded to one core period, like every path between the
+clocks. The pclk side learns of a core reset through its own synchronizer on
+core_rst_n, so the core reset lasts at least three pclk periods (30 ns).
 
 Clock gates stop each lane, the solver and the ranker banks when idle;
 their test enable is scan_en. Full scan uses muxed-D flops in 16 chains,
