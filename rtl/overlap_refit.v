@@ -28,6 +28,15 @@ module overlap_refit #(
 
     localparam TAG_W = 97;
 
+    // lane count
+    // Four lanes put the last round-2 read in cycle 16, and the 12-stage solver
+    // then misses the output at cycle 44, so only two and three are built.
+    generate
+        if (LANES < 2 || LANES > 3) begin : g_lanes_unsupported
+            $fatal(1, "overlap_refit: LANES = %0d is not supported; the 44-cycle schedule holds for 2 and 3 lanes", LANES);
+        end
+    endgenerate
+
     wire clk = clk_core;
     wire rst_n;
     wire apb_rst_n;
@@ -181,7 +190,9 @@ module overlap_refit #(
         .write_data        (write_data_b)
     );
 
-    stub_buffer u_stub_a (
+    stub_buffer #(
+        .LANES(LANES)
+    ) u_stub_a (
         .clk          (clk),
         .rst_n        (rst_n),
         .write_enable (write_enable_a),
@@ -192,7 +203,9 @@ module overlap_refit #(
         .read_data    (slot_a)
     );
 
-    stub_buffer u_stub_b (
+    stub_buffer #(
+        .LANES(LANES)
+    ) u_stub_b (
         .clk          (clk),
         .rst_n        (rst_n),
         .write_enable (write_enable_b),

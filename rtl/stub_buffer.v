@@ -1,4 +1,6 @@
-module stub_buffer (
+module stub_buffer #(
+    parameter LANES = 2
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         write_enable,
@@ -9,11 +11,17 @@ module stub_buffer (
     output wire [255:0] read_data
 );
 
-    reg  [1:0]   queue_valid;
+    // A read burst holds the port for LANES cycles and a candidate completes
+    // at most every second cycle, so a write waits behind at most one other
+    // when LANES is 2, and behind two when it is 3.
+    localparam integer DEPTH = (LANES > 2) ? 2 : 1;
+
+    reg          queue_valid_0;
+    wire         queue_valid_1;
     reg  [5:0]   queue_address_0;
-    reg  [5:0]   queue_address_1;
+    wire [5:0]   queue_address_1;
     reg  [255:0] queue_data_0;
-    reg  [255:0] queue_data_1;
+    wire [255:0] queue_data_1;
 
     wire         drain;
     wire         direct;
@@ -26,8 +34,8 @@ module stub_buffer (
     // Reads win and a write waits in the queue. A read never finds its slot
     // queued, because a crossing's slots are written by its cycle 1 and the
     // queue has drained since the reads of the previous crossing.
-    assign drain = ~read_enable & queue_valid[0];
-    assign direct = ~read_enable & ~queue_valid[0] & write_enable;
+    assign drain = ~read_enable & queue_valid_0;
+    assign direct = ~read_enable & ~queue_valid_0 & write_enable;
     assign ram_write = drain | direct;
     assign ram_address = read_enable ? read_address : drain ? queue_address_0 : write_address;
     assign ram_write_data = drain ? queue_data_0 : write_data;
@@ -41,32 +49,56 @@ module stub_buffer (
         .read_data (read_data)
     );
 
-    // write queue
+    // write queue, head entry
     assign push = write_enable & ~direct;
-    assign push_first = push & (drain ? ~queue_valid[1] : ~queue_valid[0]);
+    assign push_first = push & (drain ? ~queue_valid_1 : ~queue_valid_0);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            queue_valid <= 2'b00;
-        end else begin
-            queue_valid[0] <= (queue_valid[0] & ~drain) | queue_valid[1] | push;
-            queue_valid[1] <= drain ? push & queue_valid[1] : queue_valid[1] | (push & queue_valid[0]);
-        end
+        if (!rst_n)
+            queue_valid_0 <= 1'b0;
+        else
+            queue_valid_0 <= (queue_valid_0 & ~drain) | queue_valid_1 | push;
     end
 
     always @(posedge clk) begin
         if (push_first) begin
             queue_address_0 <= write_address;
             queue_data_0 <= write_data;
-        end else if (drain & queue_valid[1]) begin
+        end else if (drain & queue_valid_1) begin
             queue_address_0 <= queue_address_1;
             queue_data_0 <= queue_data_1;
         end
-
-        if (push & ~push_first) begin
-            queue_address_1 <= write_address;
-            queue_data_1 <= write_data;
-        end
     end
+
+    // second entry, for three lanes
+    generate
+        if (DEPTH == 2) begin : g_second
+            reg          valid;
+            reg  [5:0]   address;
+            reg  [255:0] data;
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    valid <= 1'b0;
+                else
+                    valid <= drain ? push & valid : valid | (push & queue_valid_0);
+            end
+
+            always @(posedge clk) begin
+                if (push & ~push_first) begin
+                    address <= write_address;
+                    data <= write_data;
+                end
+            end
+
+            assign queue_valid_1 = valid;
+            assign queue_address_1 = address;
+            assign queue_data_1 = data;
+        end else begin : g_single
+            assign queue_valid_1 = 1'b0;
+            assign queue_address_1 = 6'd0;
+            assign queue_data_1 = 256'd0;
+        end
+    endgenerate
 
 endmodule
