@@ -74,10 +74,10 @@ if {"scan" in $timed_ports} {
 }
 
 # resets
-# both resets assert asynchronously and are released through a reset
-# synchronizer of their own domain, so the path from each pin is only bounded,
-# to one period of that domain, and has no hold relation to either clock
+# each pin is sampled only by the first stage of a reset synchronizer (the core
+# reset by one in each domain), so the path from the pin is only bounded, to
+# one core period, and has no hold relation to either clock
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
+set_max_delay -ignore_clock_latency -from [get_ports presetn] $core_period
 set_false_path -hold -from [get_ports presetn]

@@ -82,18 +82,21 @@ module apb_slave (
     end
 
     // request fields, held for the whole handshake
+    // nothing is captured while the completer is in reset, so a transfer
+    // presented then can't change a write that the core has yet to copy
     always @(posedge pclk) begin
-        if ((state == IDLE) & apb_psel & ~core_in_reset & ~acknowledge_sync) begin
+        if (rst_n & (state == IDLE) & apb_psel & ~core_in_reset & ~acknowledge_sync) begin
             request_address <= apb_paddr;
             request_write <= apb_pwrite;
             request_write_data <= apb_pwdata;
         end
     end
 
-    // Completion is shown only in an access phase, and the synchronized reset asserts at
-    // once, so a completion is withdrawn in the very cycle in which presetn falls. Read
-    // data and error are held only in the completing cycle, so they need no gate by
-    // apb_penable, which keeps the input's path to the outputs down to one gate.
+    // Completion is shown only in an access phase, and the outputs are gated by
+    // the synchronized reset as well as cleared by it, so they are 0 from the
+    // first edge of the reset. Read data and error are held only in the completing
+    // cycle, so they need no gate by apb_penable, which keeps the input's path to
+    // the outputs down to one gate.
     assign completing = ready & apb_penable & rst_n;
     assign apb_pready = completing;
     assign apb_pslverr = error & rst_n;

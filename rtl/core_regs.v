@@ -29,12 +29,16 @@ module core_regs #(
     localparam [31:0] IDENTITY = 32'h4F520001;
     localparam [31:0] LANE_COUNT = LANES;
 
-    localparam [1:0] DRAIN = 2'd0;
-    localparam [1:0] IDLE = 2'd1;
-    localparam [1:0] TABLE = 2'd2;
-    localparam [1:0] ANSWER = 2'd3;
+    localparam [2:0] DRAIN = 3'd0;
+    localparam [2:0] IDLE = 3'd1;
+    localparam [2:0] DECODE = 3'd2;
+    localparam [2:0] TABLE = 3'd3;
+    localparam [2:0] ANSWER = 3'd4;
 
-    reg  [1:0]  state;
+    reg  [2:0]  state;
+    reg  [15:0] copy_address;
+    reg         copy_write;
+    reg  [31:0] copy_write_data;
     reg  [3:0]  drain_count;
     wire        drained;
     wire        request_sync;
@@ -46,12 +50,26 @@ module core_regs #(
     wire [15:0] count_overflow;
     wire [15:0] count_degenerate;
 
+    // The request synchronizer has no reset and keeps sampling during a core
+    // reset, so that its reset value is never taken for a request that has
+    // fallen.
     sync_cell u_sync_request (
         .clk     (clk),
-        .rst_n   (rst_n),
+        .rst_n   (1'b1),
         .data_in (request),
         .data_out(request_sync)
     );
+
+    // request copy
+    // the access runs from these registers, so the pclk side's held fields
+    // need only be stable until the request is first seen here
+    always @(posedge clk) begin
+        if ((state == IDLE) & request_sync) begin
+            copy_address <= request_address;
+            copy_write <= request_write;
+            copy_write_data <= request_write_data;
+        end
+    end
 
     // After a short core reset the request of an access that the reset ended can still be
     // high, so the core waits for it to fall. It stops waiting after 15 cycles, by which
@@ -76,10 +94,10 @@ module core_regs #(
     reg        writable;
     reg [31:0] register_value;
 
-    assign aligned = (request_address[1:0] == 2'b00);
-    assign register_space = (request_address[15:6] == 10'd0);
-    assign table_space = (request_address[15:13] == 3'b010);
-    assign lane = request_address[11:10];
+    assign aligned = (copy_address[1:0] == 2'b00);
+    assign register_space = (copy_address[15:6] == 10'd0);
+    assign table_space = (copy_address[15:13] == 3'b010);
+    assign lane = copy_address[11:10];
     assign lane_present = ({30'd0, lane} < LANE_COUNT);
     assign lane_select = {{LANES-1{1'b0}}, 1'b1} << lane;
 
@@ -87,7 +105,7 @@ module core_regs #(
         known = 1'b1;
         writable = 1'b1;
         register_value = 32'd0;
-        case (request_address[5:2])
+        case (copy_address[5:2])
             4'd0: begin
                 writable = 1'b0;
                 register_value = IDENTITY;
@@ -114,9 +132,9 @@ module core_regs #(
 
     assign register_hit = register_space & known;
     assign table_hit = table_space & lane_present;
-    assign access_error = ~aligned | ~(register_hit | table_hit) | (register_hit & request_write & ~writable);
-    assign start = (state == IDLE) & request_sync;
-    assign register_write = start & register_hit & aligned & request_write & writable;
+    assign access_error = ~aligned | ~(register_hit | table_hit) | (register_hit & copy_write & ~writable);
+    assign start = (state == DECODE);
+    assign register_write = start & register_hit & aligned & copy_write & writable;
 
     // handshake and access
     reg [31:0] lane_read_data;
@@ -134,8 +152,6 @@ module core_regs #(
         if (!rst_n) begin
             state <= DRAIN;
             acknowledge <= 1'b0;
-            response_data <= 32'd0;
-            response_error <= 1'b0;
             table_request <= {LANES{1'b0}};
         end else begin
             case (state)
@@ -144,25 +160,24 @@ module core_regs #(
                         state <= IDLE;
                 end
                 IDLE: begin
-                    if (request_sync) begin
-                        if (access_error) begin
-                            response_error <= 1'b1;
-                            acknowledge <= 1'b1;
-                            state <= ANSWER;
-                        end else if (table_hit) begin
-                            table_request <= lane_select;
-                            state <= TABLE;
-                        end else begin
-                            response_data <= request_write ? 32'd0 : register_value;
-                            acknowledge <= 1'b1;
-                            state <= ANSWER;
-                        end
+                    if (request_sync)
+                        state <= DECODE;
+                end
+                DECODE: begin
+                    if (access_error) begin
+                        acknowledge <= 1'b1;
+                        state <= ANSWER;
+                    end else if (table_hit) begin
+                        table_request <= lane_select;
+                        state <= TABLE;
+                    end else begin
+                        acknowledge <= 1'b1;
+                        state <= ANSWER;
                     end
                 end
                 TABLE: begin
                     if (|(table_ack & table_request)) begin
                         table_request <= {LANES{1'b0}};
-                        response_data <= table_write ? 32'd0 : lane_read_data;
                         acknowledge <= 1'b1;
                         state <= ANSWER;
                     end
@@ -170,12 +185,28 @@ module core_regs #(
                 default: begin
                     if (!request_sync) begin
                         acknowledge <= 1'b0;
-                        response_data <= 32'd0;
-                        response_error <= 1'b0;
                         state <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // answer
+    // read data and error have no reset: an answer that the pclk side has
+    // already synchronized must survive a core reset that follows it
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (state == DECODE) begin
+                response_error <= access_error;
+                if (access_error | ~table_hit)
+                    response_data <= (access_error | copy_write) ? 32'd0 : register_value;
+            end else if ((state == TABLE) & (|(table_ack & table_request))) begin
+                response_data <= table_write ? 32'd0 : lane_read_data;
+            end else if ((state == ANSWER) & ~request_sync) begin
+                response_data <= 32'd0;
+                response_error <= 1'b0;
+            end
         end
     end
 
@@ -185,15 +216,15 @@ module core_regs #(
             table_write <= 1'b0;
             table_select <= 1'b0;
         end else if (start & table_hit & aligned) begin
-            table_write <= request_write;
-            table_select <= request_address[12];
+            table_write <= copy_write;
+            table_select <= copy_address[12];
         end
     end
 
     always @(posedge clk) begin
         if (start & table_hit & aligned) begin
-            table_address <= request_address[9:2];
-            table_write_data <= request_write_data;
+            table_address <= copy_address[9:2];
+            table_write_data <= copy_write_data;
         end
     end
 
@@ -201,8 +232,8 @@ module core_regs #(
     always @(posedge clk) begin
         if (!rst_n)
             det_floor <= 32'd1;
-        else if (register_write & (request_address[5:2] == 4'd2))
-            det_floor <= request_write_data;
+        else if (register_write & (copy_address[5:2] == 4'd2))
+            det_floor <= copy_write_data;
     end
 
     // event counters, behind one register stage
@@ -218,7 +249,7 @@ module core_regs #(
     event_counter #(.WIDTH(1)) u_crossing (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (register_write & (request_address[5:2] == 4'd4)),
+        .clear (register_write & (copy_address[5:2] == 4'd4)),
         .amount(event_stage[0]),
         .count (count_crossing)
     );
@@ -226,7 +257,7 @@ module core_regs #(
     event_counter #(.WIDTH(2)) u_unpaired (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (register_write & (request_address[5:2] == 4'd5)),
+        .clear (register_write & (copy_address[5:2] == 4'd5)),
         .amount(event_stage[2:1]),
         .count (count_unpaired)
     );
@@ -234,7 +265,7 @@ module core_regs #(
     event_counter #(.WIDTH(1)) u_dropped (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (register_write & (request_address[5:2] == 4'd6)),
+        .clear (register_write & (copy_address[5:2] == 4'd6)),
         .amount(event_stage[3]),
         .count (count_dropped)
     );
@@ -242,7 +273,7 @@ module core_regs #(
     event_counter #(.WIDTH(2)) u_format (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (register_write & (request_address[5:2] == 4'd7)),
+        .clear (register_write & (copy_address[5:2] == 4'd7)),
         .amount(event_stage[5:4]),
         .count (count_format)
     );
@@ -250,7 +281,7 @@ module core_regs #(
     event_counter #(.WIDTH(4)) u_overflow (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (register_write & (request_address[5:2] == 4'd8)),
+        .clear (register_write & (copy_address[5:2] == 4'd8)),
         .amount(event_stage[9:6]),
         .count (count_overflow)
     );
@@ -258,7 +289,7 @@ module core_regs #(
     event_counter #(.WIDTH(1)) u_degenerate (
         .clk   (clk),
         .rst_n (rst_n),
-        .clear (register_write & (request_address[5:2] == 4'd9)),
+        .clear (register_write & (copy_address[5:2] == 4'd9)),
         .amount(event_stage[10]),
         .count (count_degenerate)
     );

@@ -9,14 +9,12 @@ module reset_sync (
     reg stage2;
     wire functional_mode;
 
-    always @(posedge clk or negedge rst_in_n) begin
-        if (!rst_in_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    // The pin is sampled like any asynchronous input, so the reset is asserted
+    // and released at a clock edge and static timing covers it to every flop.
+    // The stages have no reset of their own and need the clock to run.
+    always @(posedge clk) begin
+        stage1 <= rst_in_n;
+        stage2 <= stage1;
     end
 
     // test mode bypass, so that scan controls the reset from its pin. The mux is
