@@ -43,10 +43,10 @@ name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through reset synchronizers, the core reset through one in each clock domain"
+reason = "each reset pin is sampled by a two-stage synchronizer that asserts and releases the internal reset at an edge, the core reset by one in each clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,7 +109,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# committed hand-off views, equal to the ones just built
+[[rebuilt]]
+committed = "views/overlap_refit.lef"
+built = "build/views/overlap_refit.lef"
+
+[[rebuilt]]
+committed = "views/overlap_refit_ss.lib"
+built = "build/views/overlap_refit_ss.lib"
+
+[[rebuilt]]
+committed = "views/overlap_refit_ff.lib"
+built = "build/views/overlap_refit_ff.lib"
+
+[[rebuilt]]
+committed = "views/overlap_refit.func.sdc"
+built = "build/views/overlap_refit.func.sdc"
+
+[[rebuilt]]
+committed = "views/overlap_refit.shift.sdc"
+built = "build/views/overlap_refit.shift.sdc"
+
 [power]
 workload = "test=workload"
 mode = "func"
 corner = "TT"
+
+# an asynchronously asserted reset reaches the logic two edges early, which
+# the reset runs of the bench see at the ports
+[[fault]]
+patch = "tests/faults/async_reset_assertion.patch"
+fails = "bench"
