@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=apb",
       "+test=resets",
-      "+test=between"
+      "+test=between",
+      "+test=empty"
     ]
   },
   "spec": "doc/interface.rst",

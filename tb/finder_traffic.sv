@@ -578,6 +578,17 @@ package finder_traffic_pkg;
       end
     endfunction
 
+    // one-stub candidates back to back, so that each stream completes one every second word
+    function void dense_frames(int merges);
+      for (int c = 0; c < 8; c++) begin
+        int id = next_stub_id();
+        random_header(0);
+        random_stub(0, id, 1'b1);
+        random_header(1);
+        random_stub(1, c < merges ? id : next_stub_id(), 1'b1);
+      end
+    endfunction
+
     // directed merges, returning the A header phi
     function int degenerate_frames(int which);
       int a_phi = pick(0, 65535);

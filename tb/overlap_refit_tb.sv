@@ -1321,6 +1321,76 @@ module overlap_refit_tb;
     end
   endtask
 
+  // empty crossing on the bank of a full one
+  task automatic run_empty();
+    int pt_bins [$] = '{1};
+    int groups = 5;
+    int pts [4];
+    int reference;
+
+    load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
+    reference = traffic.first_free_both() + 30;
+    seen_words.delete();
+
+    // Crossing n is full, n + 1 ordinary and n + 2 has its two trailers alone, 22 cycles apart. Groups alternate in
+    // parity, so that crossing n meets each ranker bank.
+    for (int group = 0; group < groups; group++) begin
+      // The early stream's frame of n + 1 completes a candidate every second cycle against the stub reads of n, in
+      // both phases and from each stream. Swapping the streams takes one longer gap.
+      int early = group < 3 ? 0 : 1;
+      int phase = group % 2;
+      if (group == 3) reference += 3;
+      for (int step = 0; step < 3; step++) begin
+        int bx = traffic.next_bx();
+        int ids [$];
+        if (step == 0 && group == 0) begin
+          pts[0] = traffic.pick(300, 511);
+          for (int i = 1; i < 4; i++) pts[i] = pts[i - 1] - traffic.pick(1, 50);
+          for (int i = 0; i < 4; i++) begin
+            ids = '{traffic.next_stub_id(), traffic.next_stub_id()};
+            traffic.id_candidate(i == 0 || i == 3 ? 0 : 1, pts[i], traffic.pick(0, 15), ids);
+          end
+        end else if (step == 0) begin
+          traffic.plain_frames(2 * lanes);
+        end else if (step == 1) begin
+          traffic.dense_frames(2);
+          traffic.place_words(early, traffic.first_free(early) + 1 - phase);
+          traffic.place_words(1 - early, traffic.first_free(1 - early));
+        end
+        if (early == 0) traffic.send_at(bx, bx, reference - 3, reference, EARLY_LAYOUT);
+        else traffic.send_at(bx, bx, reference, reference - 3, EARLY_LAYOUT);
+        if (group == 0 && step == 0) measure_from = reference;
+        reference += 22;
+      end
+    end
+    measure_to = traffic.last_reference;
+    wait_idle(0);
+
+    // words of the full and the empty crossings
+    if (seen_words.size() != 12 * groups) begin
+      fail($sformatf("empty crossings: %0d words sent, expected %0d", seen_words.size(), 12 * groups));
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (seen_words[i][8:0] !== 9'(pts[i]) || seen_words[i][39] !== 1'b0)
+          fail($sformatf("empty crossings: word %0d of the first full crossing is %h, expected unmerged pt %0d", i,
+                         seen_words[i], pts[i]));
+        for (int group = 0; group < groups; group++) begin
+          if (group > 0 && seen_words[12 * group + i][39] !== 1'b1)
+            fail($sformatf("empty crossings: word %0d of full crossing %0d is %h, expected a merge", i, group,
+                           seen_words[12 * group + i]));
+          if (seen_words[12 * group + 8 + i] !== 64'd0)
+            fail($sformatf("empty crossings: word %0d of empty crossing %0d is %h", i, group, seen_words[12 * group + 8 + i]));
+        end
+      end
+    end
+    if (latency_min != 44 || latency_max != 44)
+      fail($sformatf("empty crossings: first words %0d to %0d cycles after the reference", latency_min, latency_max));
+    $display("empty crossings: %0d words, first words %0d to %0d cycles after the reference", seen_words.size(),
+             latency_min, latency_max);
+    traffic.expect_counts("empty crossings", 3 * groups, 0, 0, 0, 0, -1);
+    check_counters("empty crossings");
+  endtask
+
   // startup
   initial begin
     automatic int seed = 1;
@@ -1364,6 +1434,7 @@ module overlap_refit_tb;
       "apb": run_apb();
       "resets": run_resets();
       "between": run_between();
+      "empty": run_empty();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
