@@ -21,4 +21,8 @@ SIM_TOOL := poppy
 EQUIVALENCE_TOOL := eqcheck
 SIMULATE_GATES := $(SIM_TOOL) sim -nospecify
 
+# bench runs beside sign-off, from the wrapper top: $(1) source list, $(2) LANES, $(3) plusargs
+simulate_bench = $(SIM_TOOL) sim -f $(1) --top overlap_refit_checks -GLANES=$(2) --timescale 1ns/1ps --threads 1 \
+  --build-threads 2 --seed 1 --error-exit 1 $(3)
+
 include tools/eqcheck.mk
