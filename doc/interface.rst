@@ -399,7 +399,7 @@ by pt, then by quality, both larger first. Equal pt and quality are ordered
 by an order number, lower first: k for merges, 8 + i for unmerged candidate
 i of A and 16 + j for unmerged candidate j of B. The four best words are
 sent best first. When the crossing has fewer than four words, the rest of
-the four are 0.
+the four are 0 in every bit, bx included.
 
 Errors in the finder streams
 ----------------------------
