@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/session.tcl
+source flow/views_header.tcl
 set_thread_count $thread_count
 read_views
 read_db [file join $flow_dir final $design.odb]
@@ -67,8 +68,10 @@ foreach line $lines {
 if {!$replaced} {
     error "the abstract has no obstruction section"
 }
-set channel [open [file join $views $design.lef] w]
+set abstract [file join $views $design.lef]
+set channel [open $abstract w]
 puts $channel [join $output "\n"]
 close $channel
 file delete $raw
+mark_generated $abstract
 puts "abstract: [llength $rectangles] M7 obstruction rectangles"

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/session.tcl
+source flow/views_header.tcl
 set mode $::env(VIEW_MODE)
 set views $::env(VIEWS_DIR)
 set_thread_count $thread_count
@@ -11,4 +12,6 @@ foreach corner [dict keys $corner_libraries] {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc [file join $views $design.$mode.sdc]
+set constraints [file join $views $design.$mode.sdc]
+write_sdc $constraints
+mark_generated $constraints

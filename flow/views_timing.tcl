@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/views_header.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 set_thread_count $thread_count
@@ -28,5 +29,7 @@ foreach macro $macro_masters {
 }
 
 set tag [dict get {slow ss fast ff} $corner]
-write_timing_model -library_name ${design}_$tag -cell_name $design [file join $views ${design}_$tag.lib]
+set model [file join $views ${design}_$tag.lib]
+write_timing_model -library_name ${design}_$tag -cell_name $design $model
+mark_generated $model
 write_sdc [file join $views $design.$tag.model.sdc]
