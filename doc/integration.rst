@@ -5,7 +5,9 @@ The block is handed over as GDS, a LEF abstract, Liberty views at the slow
 and fast corners, a gate-level netlist, SPEF for each corner, the SDC of
 each mode, and the stack script that derives the seven-layer technology
 set-up. ``make views`` builds all of them from a clean checkout; the README
-lists where they land.
+lists where they land. The abstract, the two Liberty views and the SDC of
+both modes are also kept in ``views/``, refreshed by ``make views-update``,
+and sign-off proves them equal to the ones just built.
 
 Placement
 ---------
@@ -15,8 +17,11 @@ placed so that its west edge lies on an M7 track period boundary of the
 chip: the block's M7 tracks start 0.016 um from its west edge with a pitch
 of 0.064 um, so the block origin must sit at x = 3.072 n um (n an integer)
 in the chip's M7 track frame, with the chip's tracks at offset 0.016 um.
-The height must keep the M6 grid: place the origin at y = 0.064 m um plus
-the chip's M6 offset, and on a standard-cell row boundary (0.270 um).
+The height must keep the M6 grid: the block's M6 tracks start 0.016 um
+from its south edge with a pitch of 0.064 um, so the origin must sit at
+y = 0.064 m um in the chip's M6 track frame, with the chip's tracks at
+offset 0.016 um, and on a standard-cell row boundary (0.270 um). Both
+conditions repeat every 8.64 um.
 
 A copy may be mirrored about its vertical axis, with its origin on the
 same 3.072 um grid. The die holds a whole number of 48-track periods and is
@@ -24,7 +29,9 @@ narrower than them by twice the track offset (32 nm), so its M7 tracks lie
 symmetrically: under the mirror, track n of the block lands on the chip's
 track 48P - 1 - n of the same frame (P periods), and the reserved bands
 (tracks 16 to 31 of every period) map onto themselves. Rotations by 90
-degrees are not allowed, because the block's M7 wiring is vertical.
+degrees are not allowed, because the block's M7 wiring is vertical. The
+north and south pins do not keep their M5 tracks under the mirror (see
+Placing the abstract).
 
 M7 reservation
 --------------
@@ -90,3 +97,67 @@ both are 1 and the 16 chains run from scan_in to scan_out at up to
 100 MHz: chains 0 to 14 on clk_core and chain 15 on pclk. The chains
 invert (the scan flop has only an inverting output), so a shift pattern
 comes out complemented when its chain holds an odd number of flops.
+
+Placing the abstract
+--------------------
+
+``make integration`` places two copies as the processor will, from the
+committed views, the derived technology set-up and the kit's cells alone,
+and writes its results to ``build/integration``. The top
+(``overlap_refit_pair``) stands both copies in one column of a die of
+251.872 um x 333.720 um, so that chip nets cross both on the same tracks:
+``u_ring0`` unmirrored at (12.288, 8.640) um and ``u_ring1`` mirrored about
+its vertical axis at (12.288, 172.800) um, with a channel of 11.88 um
+between them. One chip net runs on M7 from the south edge of the die to
+the north edge on every reserved track of every band (1,184 nets), and the
+ports of each copy go to top pins of their own. The top is timed at SS and
+FF from the Liberty views with the budgets of the Timing section, counted
+from the midpoint of the earliest and latest insertion delay that the view
+gives for each clock pin.
+
+The integration trial on the views of commit f61a3f9 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - chip nets straight on their reserved track across both copies
+     - 1,184 of 1,184
+   * - chip M7 shapes within spacing of a block's obstruction
+     - 0
+   * - router violations
+     - 0
+   * - signal pins on the chip's tracks, ``u_ring0``
+     - 335 of 335
+   * - signal pins on the chip's tracks, ``u_ring1`` (mirrored)
+     - 146 of 335
+   * - worst port setup slack, SS and FF
+     - +204.3 ps and +358.2 ps
+   * - worst port hold slack, SS and FF
+     - +28.4 ps and +8.4 ps
+
+A mirrored copy cannot be wired to its north and south pins. They lie on
+the block's M5 tracks (offset 0.012 um, pitch 0.048 um), and under the
+mirror they land 0.008 um or 0.024 um off every chip M5 track for any
+origin that keeps the M7 bands on the chip's tracks, because no die width
+centres both the kit's M7 and its M5 tracks. The router finds no way into
+such a pin. Moving the copy by 0.008 um puts the pins on track
+and takes the bands off it: the router then left 92 violations, 74 of them
+M7 shorts against the obstruction. The trial leaves these 189 nets open
+and fails on them. The fix lies in the block: north and south pins that
+keep their tracks under the mirror, either moved to M4 on the west and east
+edges or placed on an M5 grid that block and chip share at offset 0.008 um.
+Until then only unmirrored copies can be placed.
+
+A band of 16 chip nets in 16 tracks is more than a global router counts in
+its gcells, which do not line up with the bands. Routed globally with the
+rest, chip nets spilled onto M4 to M6 over the blocks and the route failed.
+The trial keeps the chip nets out of the global route, gives each a guide
+along its track and starts it as a straight M7 wire, and the detailed
+router keeps it there. From the guides alone, 820 of the 1,184 nets
+changed tracks in the margins and the channel.
+
+The block's own sign-off figures stand beside the trial's in
+``integration/block_figures.tsv``, with a column for the final sign-off
+run.

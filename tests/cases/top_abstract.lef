@@ -1,0 +1,25 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+MACRO overlap_refit
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 6.112 BY 4.12 ;
+  PIN data_in
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 0.288 0.054 0.312 ;
+    END
+  END data_in
+  OBS
+    LAYER M4 ;
+      RECT 0.100 0.000 6.112 4.120 ;
+    LAYER M7 ;
+      RECT 0.000 0.000 0.952 4.120 ;
+      RECT 2.088 0.000 4.024 4.120 ;
+      RECT 5.160 0.000 6.112 4.120 ;
+  END
+END overlap_refit
+END LIBRARY
