@@ -74,10 +74,11 @@ if {"scan" in $timed_ports} {
 }
 
 # resets
-# each pin is sampled only by the first stage of a reset synchronizer (the core
-# reset by one in each domain), so the path from the pin is only bounded, to
-# one core period, and has no hold relation to either clock
+# in functional mode each pin is sampled only by the first stage of a reset
+# synchronizer (the core reset by one in each domain), so the path from the pin
+# is only bounded, to one period of the faster domain that samples it, and has
+# no hold relation to either clock
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports presetn] $core_period
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 set_false_path -hold -from [get_ports presetn]
