@@ -173,7 +173,9 @@ against it, and so is the trailer, together with its bx bits 2:0:
   trailer of the other stream is sampled at the same edge.
 
 Reserved words, and headers and stubs that are ignored for a format error
-of their own, set no number and are not checked against it. A word adds at
+of their own, set no number and are not checked against it. A fifth or
+later stub of a candidate is checked, and when its number differs it does
+not complete the candidate. A word adds at
 most one to FORMAT. When a frame's trailer is lost, the words of the next
 frame are ignored until its trailer discards both, and the stream is in step
 again from the frame after.

@@ -10,8 +10,11 @@ module dup_matcher #(
     input  wire                   complete_valid_a,
     input  wire [2:0]             complete_candidate_a,
     input  wire                   trailer_valid_a,
+    input  wire                   trailer_drop_a,
     input  wire [11:0]            trailer_bx_a,
     input  wire                   format_error_a,
+    input  wire                   numbered_next_a,
+    input  wire [2:0]             number_next_a,
     input  wire [511:0]           partner_ids_a,
     input  wire [31:0]            partner_id_valid_a,
     input  wire [7:0]             partner_complete_a,
@@ -20,15 +23,18 @@ module dup_matcher #(
     input  wire [7:0]             crossing_complete_a,
     input  wire [1:0]             crossing_frame_a,
     output wire                   frame_wait_a,
-    output reg                    has_waiting_a,
+    output wire                   pair_waiting_next_a,
     input  wire                   stub_valid_b,
     input  wire [15:0]            stub_id_b,
     input  wire [2:0]             stub_candidate_b,
     input  wire                   complete_valid_b,
     input  wire [2:0]             complete_candidate_b,
     input  wire                   trailer_valid_b,
+    input  wire                   trailer_drop_b,
     input  wire [11:0]            trailer_bx_b,
     input  wire                   format_error_b,
+    input  wire                   numbered_next_b,
+    input  wire [2:0]             number_next_b,
     input  wire [511:0]           partner_ids_b,
     input  wire [31:0]            partner_id_valid_b,
     input  wire [7:0]             partner_complete_b,
@@ -37,7 +43,7 @@ module dup_matcher #(
     input  wire [7:0]             crossing_complete_b,
     input  wire [1:0]             crossing_frame_b,
     output wire                   frame_wait_b,
-    output reg                    has_waiting_b,
+    output wire                   pair_waiting_next_b,
     output wire                   capture,
     output reg                    read_enable,
     output wire [5:0]             read_address_a,
@@ -70,8 +76,13 @@ module dup_matcher #(
     localparam integer SECOND_END = 13 + LANES;
     localparam integer SECOND_BASE = 13 - LANES;
 
+    reg              has_waiting_a;
+    reg              has_waiting_b;
     reg  [11:0]      waiting_bx_a;
     reg  [11:0]      waiting_bx_b;
+    reg              pair_open;
+    reg              pair_waiting_a;
+    reg              pair_waiting_b;
     reg  [63:0]      share;
     reg              pending_a;
     reg  [2:0]       pending_candidate_a;
@@ -109,6 +120,8 @@ module dup_matcher #(
 
     wire [7:0]       match_a;
     wire [7:0]       match_b;
+    wire             open_partner_a;
+    wire             open_partner_b;
     wire             compare_a;
     wire             compare_b;
     wire             same_stub;
@@ -117,7 +130,6 @@ module dup_matcher #(
     wire [63:0]      share_next;
     wire [7:0]       row_next;
     wire [7:0]       column_next;
-    wire             turn_a;
     wire [7:0]       eligible_b;
     wire [7:0]       pick_b;
     wire [2:0]       pick_b_index;
@@ -146,9 +158,15 @@ module dup_matcher #(
     wire             release_b;
     wire             crossing;
     wire             too_close;
-    wire             pair_kept;
-    wire             pair_reset;
+    wire             pair_clear;
     wire             pair_valid;
+    wire             waiting_next_a;
+    wire             waiting_next_b;
+    wire [2:0]       waiting_number_a;
+    wire [2:0]       waiting_number_b;
+    wire             open_match;
+    wire             own_match_a;
+    wire             own_match_b;
     wire [3:0]       capture_count;
     wire [1:0]       discarded;
     wire [4:0]       next_phase;
@@ -190,9 +208,11 @@ module dup_matcher #(
         end
     endgenerate
 
-    // the open frame of a stream with a waiting frame has no partner yet
-    assign compare_a = stub_valid_a & ~has_waiting_a;
-    assign compare_b = stub_valid_b & ~has_waiting_b;
+    // an open frame's stubs are compared while it has a partner
+    assign open_partner_a = pair_open | pair_waiting_b;
+    assign open_partner_b = pair_open | pair_waiting_a;
+    assign compare_a = stub_valid_a & open_partner_a;
+    assign compare_b = stub_valid_b & open_partner_b;
     assign same_stub = compare_a & compare_b & (stub_id_a == stub_id_b);
 
     // share matrix, bit 8 i + j for candidate i of A and j of B
@@ -218,34 +238,35 @@ module dup_matcher #(
 
     assign row_next = share_next[8*complete_candidate_a +: 8];
 
+    // A completion takes its turn only if its frame has a partner. When that
+    // pair ends at the same edge, the row and column are cleared instead.
     always @(posedge clk) begin
         if (!rst_n) begin
             pending_a <= 1'b0;
             pending_b <= 1'b0;
         end else begin
-            pending_a <= complete_valid_a;
-            pending_b <= complete_valid_b;
+            pending_a <= complete_valid_a & open_partner_a;
+            pending_b <= complete_valid_b & open_partner_b;
         end
     end
 
     always @(posedge clk) begin
         pending_candidate_a <= complete_candidate_a;
         pending_candidate_b <= complete_candidate_b;
-        row <= pair_reset ? 8'd0 : row_next;
-        column <= pair_reset ? 8'd0 : column_next;
+        row <= pair_clear ? 8'd0 : row_next;
+        column <= pair_clear ? 8'd0 : column_next;
     end
 
     // pairing, A first
-    assign turn_a = pending_a & ~has_waiting_a;
-    assign eligible_b = row & partner_complete_b & ~merged_b & {8{turn_a}};
+    assign eligible_b = row & partner_complete_b & ~merged_b & {8{pending_a}};
     assign pick_b = eligible_b & ~pick_below(eligible_b);
     assign found_a = |eligible_b;
     assign pick_b_index = encode(pick_b[7:1]);
 
     // When both turns are live and A's candidate shares with B's, A is sure
     // to merge, so B can drop it without waiting for A's choice.
-    assign taken_a = turn_a ? 8'd1 << pending_candidate_a : 8'd0;
-    assign eligible_a = column & partner_complete_a & ~merged_a & ~taken_a & {8{pending_b & ~has_waiting_b}};
+    assign taken_a = pending_a ? 8'd1 << pending_candidate_a : 8'd0;
+    assign eligible_a = column & partner_complete_a & ~merged_a & ~taken_a & {8{pending_b}};
     assign pick_a = eligible_a & ~pick_below(eligible_a);
     assign pick_a_index = encode(pick_a[7:1]);
     assign taken_b = |(pick_b & (8'd1 << pending_candidate_b));
@@ -300,15 +321,19 @@ module dup_matcher #(
     assign frame_wait_a = single_a & ~release_b;
     assign frame_wait_b = single_b & ~release_a;
 
-    // The pair of partner frames survives only a trailer that makes the first
-    // waiting frame. Any other trailer starts a new pair, and the comparisons
-    // and merges of the old one are dropped.
-    assign pair_kept = (single_a | single_b) & ~has_waiting_a & ~has_waiting_b;
-    assign pair_reset = (trailer_valid_a | trailer_valid_b) & ~pair_kept;
+    // The merge state belongs to the partners and is cleared when either of
+    // them is discarded or leaves in a crossing. Open partners survive a
+    // single trailer, and a waiting partner is gone at any kept trailer.
+    assign pair_clear = (pair_open & (both | trailer_drop_a | trailer_drop_b))
+                      | ((pair_waiting_a | pair_waiting_b) & (trailer_valid_a | trailer_valid_b))
+                      | (pair_waiting_a & trailer_drop_b)
+                      | (pair_waiting_b & trailer_drop_a);
 
-    // Two trailers at one edge beside a waiting frame pair two frames that
-    // were never partners, so their crossing has no merges.
-    assign pair_valid = ~(both & (has_waiting_a | has_waiting_b));
+    // A single trailer pairs its frame with a waiting frame of the same bx,
+    // which is its partner whenever the frame has a number, so the merge
+    // state is that crossing's or empty. Two trailers at one edge keep their
+    // merges only if the two open frames were partners.
+    assign pair_valid = ~both | pair_open;
     assign capture_count = pair_valid ? count_next : 4'd0;
 
     assign discarded = both ? {1'b0, has_waiting_a} + {1'b0, has_waiting_b} + (equal_bx ? 2'd0 : 2'd2)
@@ -317,20 +342,39 @@ module dup_matcher #(
                      : 2'd0;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            has_waiting_a <= 1'b0;
-            has_waiting_b <= 1'b0;
-        end else if (trailer_valid_a | trailer_valid_b) begin
-            has_waiting_a <= frame_wait_a;
-            has_waiting_b <= frame_wait_b;
-        end
-    end
-
-    always @(posedge clk) begin
         if (frame_wait_a)
             waiting_bx_a <= trailer_bx_a;
         if (frame_wait_b)
             waiting_bx_b <= trailer_bx_b;
+    end
+
+    // partners by frame number, registered for the next edge
+    // A kept trailer either leaves its stream without a waiting frame or makes
+    // its own frame wait, so its number is the waiting number whenever one is read.
+    assign waiting_next_a = (trailer_valid_a | trailer_valid_b) ? frame_wait_a : has_waiting_a;
+    assign waiting_next_b = (trailer_valid_a | trailer_valid_b) ? frame_wait_b : has_waiting_b;
+    assign waiting_number_a = trailer_valid_a ? trailer_bx_a[2:0] : waiting_bx_a[2:0];
+    assign waiting_number_b = trailer_valid_b ? trailer_bx_b[2:0] : waiting_bx_b[2:0];
+    assign open_match = numbered_next_a & numbered_next_b & (number_next_a == number_next_b);
+    assign own_match_a = waiting_next_a & (waiting_number_a == number_next_a);
+    assign own_match_b = waiting_next_b & (waiting_number_b == number_next_b);
+    assign pair_waiting_next_a = waiting_next_a & numbered_next_b & (waiting_number_a == number_next_b);
+    assign pair_waiting_next_b = waiting_next_b & numbered_next_a & (waiting_number_b == number_next_a);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            has_waiting_a <= 1'b0;
+            has_waiting_b <= 1'b0;
+            pair_open <= 1'b0;
+            pair_waiting_a <= 1'b0;
+            pair_waiting_b <= 1'b0;
+        end else begin
+            has_waiting_a <= waiting_next_a;
+            has_waiting_b <= waiting_next_b;
+            pair_open <= open_match & ~own_match_a & ~own_match_b;
+            pair_waiting_a <= pair_waiting_next_a;
+            pair_waiting_b <= pair_waiting_next_b;
+        end
     end
 
     // merge state of the partner pair
@@ -340,7 +384,7 @@ module dup_matcher #(
             merged_a <= 8'd0;
             merged_b <= 8'd0;
             merge_count <= 4'd0;
-        end else if (pair_reset) begin
+        end else if (pair_clear) begin
             share <= 64'd0;
             merged_a <= 8'd0;
             merged_b <= 8'd0;

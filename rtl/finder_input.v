@@ -9,10 +9,13 @@ module finder_input (
     output wire         complete_valid,
     output wire [2:0]   complete_candidate,
     output wire         trailer_valid,
+    output wire         trailer_drop,
     output wire [11:0]  trailer_bx,
     output wire         format_error,
+    output wire         numbered_next,
+    output wire [2:0]   number_next,
     input  wire         frame_wait,
-    input  wire         has_waiting,
+    input  wire         pair_waiting_next,
     input  wire         capture,
     output wire [511:0] partner_ids,
     output wire [31:0]  partner_id_valid,
@@ -27,14 +30,20 @@ module finder_input (
 );
 
     reg          word_valid;
-    reg  [66:0]  word;
+    reg  [69:0]  word;
+    reg          number_match;
+    reg          trailer_match;
     reg          locked;
     reg          open;
     reg          skip;
+    reg          numbered;
+    reg  [2:0]   number;
     reg  [3:0]   header_count;
     reg  [2:0]   candidate;
     reg  [2:0]   position;
     reg          open_bank;
+    reg          compare_bank;
+    reg          pairing_bank;
     reg  [1:0]   bank_frame_0;
     reg  [1:0]   bank_frame_1;
     reg  [255:0] slot;
@@ -52,6 +61,7 @@ module finder_input (
     wire         taken;
     wire [1:0]   word_type;
     wire         word_last;
+    wire [2:0]   word_number;
     wire [63:0]  payload;
     wire         is_reserved;
     wire         is_header;
@@ -60,11 +70,14 @@ module finder_input (
     wire         header_last;
     wire         header_beyond;
     wire         header_accept;
+    wire         header_foreign;
     wire         stub_orphan;
+    wire         stub_foreign;
     wire         stub_take;
     wire         stub_store;
     wire         stub_extra;
     wire         completes;
+    wire         trailer_keep;
     wire [2:0]   stored;
     wire [4:0]   stub_slot;
     wire [1:0]   open_frame;
@@ -72,6 +85,7 @@ module finder_input (
     wire         clear_0;
     wire         clear_1;
     wire         crossing_bank;
+    wire         partner_bank_next;
 
     // input register
     always @(posedge clk) begin
@@ -81,14 +95,20 @@ module finder_input (
             word_valid <= in_valid;
     end
 
+    // The number checks of a word are registered with it, against the frame
+    // number as it stands once the word before has been decoded.
     always @(posedge clk) begin
-        if (in_valid)
-            word <= in_data[66:0];
+        if (in_valid) begin
+            word <= in_data[69:0];
+            number_match <= ~numbered_next | (in_data[69:67] == number_next);
+            trailer_match <= in_data[69:67] == in_data[2:0];
+        end
     end
 
     // frame decoder
     assign word_type = word[65:64];
     assign word_last = word[66];
+    assign word_number = word[69:67];
     assign payload = word[63:0];
 
     // each stream is ignored up to and including its first trailer after reset
@@ -101,22 +121,27 @@ module finder_input (
 
     assign header_last = is_header & word_last;
     assign header_beyond = is_header & ~word_last & header_count[3];
-    assign header_accept = is_header & ~word_last & ~header_count[3];
+    assign header_accept = is_header & ~word_last & ~header_count[3] & number_match;
+    assign header_foreign = is_header & ~word_last & ~header_count[3] & ~number_match;
     assign stub_orphan = is_stub & ~skip & ~open;
-    assign stub_take = is_stub & ~skip & open;
+    assign stub_take = is_stub & ~skip & open & number_match;
+    assign stub_foreign = is_stub & ~skip & open & ~number_match;
     assign stub_store = stub_take & ~position[2];
     assign stub_extra = stub_take & position[2];
     assign completes = stub_take & word_last;
     assign stored = stub_store ? position + 3'd1 : 3'd4;
+    assign trailer_keep = is_trailer & number_match & trailer_match;
 
-    assign format_error = is_reserved | header_last | header_beyond | (header_accept & open) | stub_orphan | stub_extra | (is_trailer & open);
+    assign format_error = is_reserved | header_last | header_beyond | header_foreign | (header_accept & open) | stub_orphan | stub_foreign
+                        | stub_extra | (is_trailer & (open | ~number_match | ~trailer_match));
 
     assign stub_valid = stub_store;
     assign stub_id = payload[47:32];
     assign stub_candidate = candidate;
     assign complete_valid = completes;
     assign complete_candidate = candidate;
-    assign trailer_valid = is_trailer;
+    assign trailer_valid = trailer_keep;
+    assign trailer_drop = is_trailer & ~trailer_keep;
     assign trailer_bx = payload[11:0];
 
     always @(posedge clk) begin
@@ -157,6 +182,21 @@ module finder_input (
         end
     end
 
+    // number of the open frame, set by its first accepted header
+    assign numbered_next = ~is_trailer & (numbered | header_accept);
+    assign number_next = header_accept ? word_number : number;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            numbered <= 1'b0;
+        else
+            numbered <= numbered_next;
+    end
+
+    always @(posedge clk) begin
+        number <= number_next;
+    end
+
     genvar index;
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_slot
@@ -187,7 +227,7 @@ module finder_input (
     // frame areas of the stub buffer
     assign open_frame = open_bank ? bank_frame_1 : bank_frame_0;
     assign waiting_frame = open_bank ? bank_frame_0 : bank_frame_1;
-    assign crossing_bank = is_trailer ? open_bank : ~open_bank;
+    assign crossing_bank = trailer_keep ? open_bank : ~open_bank;
 
     // Three frame areas are in use at most: the open frame, the waiting one
     // and the one whose slots the lanes read, so 0 to 2 cover every case.
@@ -204,7 +244,7 @@ module finder_input (
                     bank_frame_0 <= 2'd3 - open_frame - crossing_frame;
                 else
                     bank_frame_1 <= 2'd3 - open_frame - crossing_frame;
-            end else if (is_trailer & capture) begin
+            end else if (trailer_keep & capture) begin
                 if (open_bank)
                     bank_frame_1 <= crossing_frame;
                 else
@@ -212,11 +252,12 @@ module finder_input (
             end
 
             if (capture)
-                crossing_frame <= is_trailer ? open_frame : waiting_frame;
+                crossing_frame <= trailer_keep ? open_frame : waiting_frame;
         end
     end
 
     // candidate table
+    // A trailer that discards its frame clears the open half, as frame_wait is low.
     assign clear_0 = is_trailer & (open_bank ^ ~frame_wait);
     assign clear_1 = is_trailer & (open_bank ^ frame_wait);
     assign stub_slot = {candidate, position[1:0]};
@@ -272,9 +313,24 @@ module finder_input (
     endgenerate
 
     // frame of this stream in the partner pair
-    assign partner_ids = (has_waiting ^ open_bank) ? ids_1 : ids_0;
-    assign partner_id_valid = (has_waiting ^ open_bank) ? id_valid_1 : id_valid_0;
-    assign partner_complete = (has_waiting ^ open_bank) ? complete_1 : complete_0;
+    // The half is registered from next-state values in two copies, one for the
+    // 544 selects of the stub compare and one for the pairing, which must not
+    // wait for the buffer tree of the first.
+    assign partner_bank_next = pair_waiting_next ^ open_bank ^ (is_trailer & frame_wait);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            compare_bank <= 1'b0;
+            pairing_bank <= 1'b0;
+        end else begin
+            compare_bank <= partner_bank_next;
+            pairing_bank <= partner_bank_next;
+        end
+    end
+
+    assign partner_ids = compare_bank ? ids_1 : ids_0;
+    assign partner_id_valid = compare_bank ? id_valid_1 : id_valid_0;
+    assign partner_complete = pairing_bank ? complete_1 : complete_0;
 
     // frame of the crossing, held while its schedule runs
     always @(posedge clk) begin

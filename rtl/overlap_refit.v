@@ -95,10 +95,13 @@ module overlap_refit #(
     wire         complete_valid_a;
     wire [2:0]   complete_candidate_a;
     wire         trailer_valid_a;
+    wire         trailer_drop_a;
     wire [11:0]  trailer_bx_a;
     wire         format_error_a;
+    wire         numbered_next_a;
+    wire [2:0]   number_next_a;
     wire         frame_wait_a;
-    wire         has_waiting_a;
+    wire         pair_waiting_next_a;
     wire [511:0] partner_ids_a;
     wire [31:0]  partner_id_valid_a;
     wire [7:0]   partner_complete_a;
@@ -115,10 +118,13 @@ module overlap_refit #(
     wire         complete_valid_b;
     wire [2:0]   complete_candidate_b;
     wire         trailer_valid_b;
+    wire         trailer_drop_b;
     wire [11:0]  trailer_bx_b;
     wire         format_error_b;
+    wire         numbered_next_b;
+    wire [2:0]   number_next_b;
     wire         frame_wait_b;
-    wire         has_waiting_b;
+    wire         pair_waiting_next_b;
     wire [511:0] partner_ids_b;
     wire [31:0]  partner_id_valid_b;
     wire [7:0]   partner_complete_b;
@@ -145,10 +151,13 @@ module overlap_refit #(
         .complete_valid    (complete_valid_a),
         .complete_candidate(complete_candidate_a),
         .trailer_valid     (trailer_valid_a),
+        .trailer_drop      (trailer_drop_a),
         .trailer_bx        (trailer_bx_a),
         .format_error      (format_error_a),
+        .numbered_next     (numbered_next_a),
+        .number_next       (number_next_a),
         .frame_wait        (frame_wait_a),
-        .has_waiting       (has_waiting_a),
+        .pair_waiting_next (pair_waiting_next_a),
         .capture           (capture),
         .partner_ids       (partner_ids_a),
         .partner_id_valid  (partner_id_valid_a),
@@ -173,10 +182,13 @@ module overlap_refit #(
         .complete_valid    (complete_valid_b),
         .complete_candidate(complete_candidate_b),
         .trailer_valid     (trailer_valid_b),
+        .trailer_drop      (trailer_drop_b),
         .trailer_bx        (trailer_bx_b),
         .format_error      (format_error_b),
+        .numbered_next     (numbered_next_b),
+        .number_next       (number_next_b),
         .frame_wait        (frame_wait_b),
-        .has_waiting       (has_waiting_b),
+        .pair_waiting_next (pair_waiting_next_b),
         .capture           (capture),
         .partner_ids       (partner_ids_b),
         .partner_id_valid  (partner_id_valid_b),
@@ -228,8 +240,11 @@ module overlap_refit #(
         .complete_valid_a    (complete_valid_a),
         .complete_candidate_a(complete_candidate_a),
         .trailer_valid_a     (trailer_valid_a),
+        .trailer_drop_a      (trailer_drop_a),
         .trailer_bx_a        (trailer_bx_a),
         .format_error_a      (format_error_a),
+        .numbered_next_a     (numbered_next_a),
+        .number_next_a       (number_next_a),
         .partner_ids_a       (partner_ids_a),
         .partner_id_valid_a  (partner_id_valid_a),
         .partner_complete_a  (partner_complete_a),
@@ -238,15 +253,18 @@ module overlap_refit #(
         .crossing_complete_a (crossing_complete_a),
         .crossing_frame_a    (crossing_frame_a),
         .frame_wait_a        (frame_wait_a),
-        .has_waiting_a       (has_waiting_a),
+        .pair_waiting_next_a (pair_waiting_next_a),
         .stub_valid_b        (stub_valid_b),
         .stub_id_b           (stub_id_b),
         .stub_candidate_b    (stub_candidate_b),
         .complete_valid_b    (complete_valid_b),
         .complete_candidate_b(complete_candidate_b),
         .trailer_valid_b     (trailer_valid_b),
+        .trailer_drop_b      (trailer_drop_b),
         .trailer_bx_b        (trailer_bx_b),
         .format_error_b      (format_error_b),
+        .numbered_next_b     (numbered_next_b),
+        .number_next_b       (number_next_b),
         .partner_ids_b       (partner_ids_b),
         .partner_id_valid_b  (partner_id_valid_b),
         .partner_complete_b  (partner_complete_b),
@@ -255,7 +273,7 @@ module overlap_refit #(
         .crossing_complete_b (crossing_complete_b),
         .crossing_frame_b    (crossing_frame_b),
         .frame_wait_b        (frame_wait_b),
-        .has_waiting_b       (has_waiting_b),
+        .pair_waiting_next_b (pair_waiting_next_b),
         .capture             (capture),
         .read_enable         (read_enable),
         .read_address_a      (read_address_a),

@@ -100,8 +100,8 @@ output_ns = [0.0, 0.005]
 
 [[allow]]
 what = "unread_input"
-names = ["fa_data[67]", "fa_data[68]", "fa_data[69]", "fa_data[70]", "fa_data[71]", "fb_data[67]", "fb_data[68]", "fb_data[69]", "fb_data[70]", "fb_data[71]"]
-reason = "tag bits 7:3 of every finder word are ignored by the interface specification"
+names = ["fa_data[70]", "fa_data[71]", "fb_data[70]", "fb_data[71]"]
+reason = "tag bits 7:6 of every finder word are ignored by the interface specification"
 
 [[inserted]]
 hold = { scan_en = 0 }
