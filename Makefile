@@ -31,8 +31,9 @@ export KIT_DIR FLOW_DIR VIEWS_DIR SYNTH_NETLIST FLOW_SDC THREADS LANES SCAN_CHAI
 
 include tools/tools.mk
 -include checks/checks.mk
+include integration/integration.mk
 
-.PHONY: signoff all stack synth synth-modules floorplan pdn place cts grt route eco final views place-ci power-sources picture gds ir clean-flow FORCE
+.PHONY: signoff all stack synth synth-modules floorplan pdn place cts grt route eco final views views-update place-ci power-sources picture gds ir clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -114,18 +115,34 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	  > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
 
-$(eval $(call stamp,picture,flow/picture.tcl $(FINAL_DIR)/$(DESIGN).odb))
+DRAW_PICTURE = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture.py -rd lefs="$(LAYOUT_LEFS)" \
+  -rd settings=flow/settings.tcl
+
+$(eval $(call stamp,picture,flow/picture.py flow/settings.tcl $(ROUTED_DEF) $(LAYOUT_LEFS)))
 picture: $(FINAL_DIR)/$(DESIGN).png
 gds: $(FINAL_GDS)
 $(FINAL_DIR)/$(DESIGN).png: $(STAMPS)/picture.sha
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(ROUTED_DEF) PICTURE=$@ \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	$(DRAW_PICTURE) -rd def=$(ROUTED_DEF) -rd output=$@ > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # static drop map of the placed block, fed at the strap ends
 ir: $(FLOW_DIR)/4_place.odb
 	$(call run_layout,flow/ir.tcl,$(FLOW_DIR)/logs/ir.log)
 	@grep '^ir:' $(FLOW_DIR)/logs/ir.log
+
+# congestion map of a new global route of the block that went to routing
+.PHONY: congestion
+congestion: $(FLOW_DIR)/6_grt.odb
+	$(call run_layout,flow/congestion.tcl,$(FLOW_DIR)/logs/congestion.log)
+	$(DRAW_PICTURE) -rd def=$(FLOW_DIR)/6_grt.def -rd congestion=$(FLOW_DIR)/reports/congestion.tsv \
+	  -rd report=$(FLOW_DIR)/reports/congestion.rpt -rd output=$(FLOW_DIR)/reports/congestion.png \
+	  > $(FLOW_DIR)/logs/congestion_map.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/congestion_map.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/congestion.rpt
+
+# worst paths and port paths of the final layout, for the run record
+closing-report: $(FINAL_DIR)/$(DESIGN).odb
+	$(call run_layout,flow/closing_report.tcl,$(FLOW_DIR)/logs/closing_report.log)
+	@cat $(FLOW_DIR)/reports/closing.rpt | sed -n '/^setup, func, slow corner, five/,/^$$/p;/^hold/,/^$$/p'
 
 # supply feed points for sign-off, from the routed layout or else the placed one
 power-sources:
@@ -134,7 +151,8 @@ power-sources:
 	  $(call run_layout,flow/power_sources.tcl,$(FLOW_DIR)/logs/power_sources.log)
 
 # hand-off views
-$(eval $(call stamp,views,flow/views.tcl flow/views_timing.tcl flow/views_mode.tcl $(FINAL_DIR)/$(DESIGN).odb $(FLOW_COMMON)))
+$(eval $(call stamp,views,flow/views.tcl flow/views_timing.tcl flow/views_mode.tcl flow/views_header.tcl $(FINAL_DIR)/$(DESIGN).odb \
+  $(FLOW_COMMON)))
 views: $(ABSTRACT_LEF)
 $(ABSTRACT_LEF): $(STAMPS)/views.sha
 	@mkdir -p $(VIEWS_DIR)
@@ -146,12 +164,70 @@ $(ABSTRACT_LEF): $(STAMPS)/views.sha
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(DESIGN).v
 	cp $(FINAL_DIR)/$(DESIGN).slow.spef $(FINAL_DIR)/$(DESIGN).fast.spef $(VIEWS_DIR)/
 
+# committed views, those that chip integration reads
+# copied as built, so that a refresh never starts the layout
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).func.sdc $(DESIGN).shift.sdc
+views-update:
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
 # CI, through placement and the placed block's checks
 place-ci: $(FLOW_DIR)/4_place.odb
 	$(call run_layout,flow/place_checks.tcl,$(FLOW_DIR)/logs/place_checks.log)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(STAMPS)
+
+# bench runs beside sign-off
+# Sign-off's bench may not reach into the design or set LANES, so the write-queue
+# assertions and the three-lane runs go through a wrapper top.
+.PHONY: bench-queue bench-lanes3 bench-cases
+BENCH_DIR := $(BUILD)/bench
+BENCH_TB := tb/refit_model.sv tb/finder_traffic.sv tb/overlap_refit_tb.sv tb/overlap_refit_checks.sv
+BENCH_RUNS = $(shell $(PYTHON_EXE) -c 'import json; print(*(",".join(word.lstrip("+") for word in run.split()) \
+  for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_LANES3_RUNS := test=workload test=random,seed=1 test=empty
+comma := ,
+
+# $(1) source list, $(2) lanes, $(3) run as sign-off names it, $(4) log
+bench_run = $(call simulate_bench,$(1),$(2),+$(subst $(comma), +,$(3))) > $(4) 2>&1 && grep -qx 'BENCH PASS' $(4) \
+  && echo "$(3), $(2) lanes: pass" || { tail -5 $(4); echo "$(3), $(2) lanes: FAIL"; failed=1; }
+
+$(BENCH_DIR)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(wildcard rtl/models/*.v) $(RTL_FILES) $(BENCH_TB) > $@
+
+bench-queue: $(BENCH_DIR)/sources.f
+	@test -n "$(BENCH_RUNS)" || { echo "bench-queue: no runs read from design.json"; exit 1; }
+	@failed=0; $(foreach run,$(BENCH_RUNS),$(call bench_run,$<,2,$(run),$(BENCH_DIR)/lanes2.$(run).log);) test $$failed -eq 0
+
+# every buffer must have held a second write at least once, or the assertion saw nothing
+bench-lanes3: $(BENCH_DIR)/sources.f
+	@failed=0; $(foreach run,$(BENCH_LANES3_RUNS),$(call bench_run,$<,3,$(run),$(BENCH_DIR)/lanes3.$(run).log);) test $$failed -eq 0
+	@grep '^FIGURE' $(BENCH_DIR)/lanes3.test=workload.log
+	@grep -q ', 3 lanes,' $(BENCH_DIR)/lanes3.test=workload.log && awk '$$1 == "FIGURE" { figure[$$2] = $$3 } \
+	  END { exit !(figure["refits_per_lane_per_crossing"] == 2 && figure["output_latency_min_cycles"] == 44 \
+	  && figure["output_latency_max_cycles"] == 44) }' $(BENCH_DIR)/lanes3.test=workload.log \
+	  || { echo "bench-lanes3: the workload did not give 2 refits per lane and crossing at 44 cycles"; exit 1; }
+	@cat $(BENCH_DIR)/lanes3.*.log | awk '/writes waited behind another$$/ { waited[$$3] += $$4 } \
+	  END { exit !(waited["overlap_refit_checks.check_a:"] > 0 && waited["overlap_refit_checks.check_b:"] > 0) }' \
+	  || { echo "bench-lanes3: a write queue never held two writes"; exit 1; }
+
+# a bad case of tests/cases on a copy of the RTL: $(1) case, $(2) lanes, $(3) run, $(4) text of the failure
+define bench_case
+	@rm -rf $(BENCH_DIR)/$(1) && mkdir -p $(BENCH_DIR)/$(1) && cp -r rtl $(BENCH_DIR)/$(1)/
+	@sed -i -f tests/cases/$(1).sed $(BENCH_DIR)/$(1)/rtl/*.v
+	@! diff -rq rtl $(BENCH_DIR)/$(1)/rtl > /dev/null || { echo "$(1): the case changed nothing"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/%,$(BENCH_DIR)/$(1)/rtl/%,$(wildcard rtl/models/*.v) $(RTL_FILES)) $(BENCH_TB) \
+	  > $(BENCH_DIR)/$(1)/sources.f
+	@$(call simulate_bench,$(BENCH_DIR)/$(1)/sources.f,$(2),+$(subst $(comma), +,$(3))) > $(BENCH_DIR)/$(1)/run.log 2>&1; \
+	  grep -q '$(4)' $(BENCH_DIR)/$(1)/run.log && echo "$(1): failed as it should" \
+	  || { tail -5 $(BENCH_DIR)/$(1)/run.log; echo "$(1): the bad case was not caught"; exit 1; }
+endef
+
+bench-cases:
+	$(call bench_case,stub_queue_one_entry,3,test=empty,a write was lost)
+	$(call bench_case,rank_clear_on_insert,2,test=empty,BENCH FAIL)
 
 # sign-off
 # the whole block to GDS and views, then the sign-off command and the
