@@ -88,9 +88,21 @@ package finder_traffic_pkg;
     endfunction
 
     // words
+    // Tag bit 7 is left 0 here, because placement reads it as the mark of a misnumbered word.
     function logic [7:0] tag(logic [1:0] kind, logic last);
       logic [63:0] noise = random64();
-      return {noise[4:0], last, kind};
+      return {1'b0, noise[3:0], last, kind};
+    endfunction
+
+    // frame number in tag bits 5:3, from the frame's bx and the word's own offset
+    function logic [71:0] numbered(logic [71:0] word, int bx);
+      logic [63:0] noise = random64();
+      logic [2:0]  offset = word[71] ? word[69:67] : 3'd0;
+      return {noise[1:0], 3'(bx) + offset, word[66:0]};
+    endfunction
+
+    function logic [71:0] misnumbered(logic [71:0] word, int offset);
+      return {1'b1, word[70], 3'(offset), word[66:0]};
     endfunction
 
     function logic [71:0] header_word(int pt, int charge, int eta, int phi, int quality);
@@ -126,6 +138,10 @@ package finder_traffic_pkg;
 
     function void add_word(int stream, logic [71:0] word);
       frame_words[stream].push_back(word);
+    endfunction
+
+    function void add_misnumbered(int stream, logic [71:0] word, int offset);
+      frame_words[stream].push_back(misnumbered(word, offset));
     endfunction
 
     function void add_header(int stream, int pt, int charge, int eta, int phi, int quality);
@@ -202,7 +218,24 @@ package finder_traffic_pkg;
       core_reset_plan[start + length] = 1;
     endfunction
 
-    function void place_frame(int stream, int trailer_slot, int bx, int layout);
+    // A pin change moved to the next slot. A fall takes its rise along, so that the reset keeps its length.
+    function void defer_core_reset(bit level);
+      int slot;
+      if (!level && core_reset_plan.first(slot)) begin
+        do begin
+          if (slot >= drive_count && core_reset_plan[slot]) begin
+            core_reset_plan.delete(slot);
+            core_reset_plan[slot + 1] = 1;
+            break;
+          end
+        end while (core_reset_plan.next(slot));
+      end
+      core_reset_plan[drive_count] = level;
+    endfunction
+
+    // Frame words before the trailer slot. The trailer may carry another number or bx, or be lost.
+    function void place_frame(int stream, int trailer_slot, int bx, int layout, int number_offset = 0, int bx_offset = 0,
+                              bit lost = 0);
       int first = first_free(stream);
       int count = frame_words[stream].size();
       int slot = first;
@@ -221,13 +254,14 @@ package finder_traffic_pkg;
           position = slot;
           while (trailer_slot - position > count - i && pick(0, trailer_slot - position - 1) >= count - i) position++;
         end
-        put_slot(stream, position, {1'b1, frame_words[stream][i]});
+        put_slot(stream, position, {1'b1, numbered(frame_words[stream][i], bx)});
         slot = position + 1;
       end
-      put_slot(stream, trailer_slot, {1'b1, trailer_word(bx)});
+      frame_words[stream].delete();
+      if (lost) return;
+      put_slot(stream, trailer_slot, {1'b1, numbered(misnumbered(trailer_word(bx + bx_offset), number_offset), bx)});
       last_trailer[stream] = trailer_slot;
       trailer_history[stream].push_back(trailer_slot);
-      frame_words[stream].delete();
     endfunction
 
     // crossing within the contract, skew being the A trailer slot minus the B one
@@ -255,8 +289,9 @@ package finder_traffic_pkg;
     endfunction
 
     // frame words at consecutive slots from first, the trailer placed on its own
-    function void place_words(int stream, int first);
-      foreach (frame_words[stream][i]) put_slot(stream, first + i, {1'b1, frame_words[stream][i]});
+    function void place_words(int stream, int first, int bx);
+      for (int i = 0; i < frame_words[stream].size(); i++)
+        put_slot(stream, first + i, {1'b1, numbered(frame_words[stream][i], bx)});
       frame_words[stream].delete();
     endfunction
 
@@ -455,6 +490,12 @@ package finder_traffic_pkg;
             if (stream == 0) ids_a.push_back(id);
             else if (ids_a.size() != 0 && pick(0, 2) == 0) id = ids_a[pick(0, ids_a.size() - 1)];
             add_stub(stream, phi, chamber, pick(0, 3), pick(0, 7), id, i == stubs - 1 && !(broken && flaw <= 1));
+            // misnumbered header or stub inside the candidate
+            if (flawed && i < stubs - 1 && pick(0, 11) == 0) begin
+              int shared = ids_a.size() != 0 ? ids_a[pick(0, ids_a.size() - 1)] : id;
+              if (pick(0, 1)) add_misnumbered(stream, header_word(pt, 0, 0, a_phi, 15), pick(1, 7));
+              else add_misnumbered(stream, stub_word(phi, chamber, 0, 0, shared, pick(0, 1)), pick(1, 7));
+            end
           end
           // fifth stubs, open candidates, stray stubs
           if (broken && flaw == 0 && stubs == 4) begin

@@ -29,6 +29,22 @@ module overlap_refit_checks #(
     .depth        (bench.dut.u_stub_b.DEPTH)
   );
 
+  // resets that fall while the core holds a table write waiting for its lane
+  localparam logic [2:0] TABLE_STATE = 3'd3;
+  int waiting_at_apb_reset = 0;
+  int waiting_at_core_reset = 0;
+
+  always @(negedge bench.presetn)
+    if (bench.dut.u_regs.state === TABLE_STATE && bench.dut.u_regs.table_write === 1'b1) waiting_at_apb_reset++;
+
+  always @(negedge bench.core_rst_n)
+    if (bench.dut.u_regs.state === TABLE_STATE && bench.dut.u_regs.table_write === 1'b1) waiting_at_core_reset++;
+
+  final begin
+    $display("table writes waiting for their lane when presetn fell: %0d", waiting_at_apb_reset);
+    $display("table writes waiting for their lane when core_rst_n fell: %0d", waiting_at_core_reset);
+  end
+
 endmodule
 
 module write_queue_check (

@@ -10,6 +10,11 @@ module overlap_refit_tb;
   localparam logic [15:0] DET_FLOOR_ADDRESS = 16'h0008;
   localparam logic [15:0] COUNTER_ADDRESS   = 16'h0010;
   localparam logic [31:0] ID_VALUE          = 32'h4F52_0001;
+  localparam real         PCLK_PERIOD       = 10.0;
+  localparam real         PCLK_FIRST_RISE   = 8.3;
+  localparam real         EDGE_MARGIN       = 0.3;
+  localparam int          CORE_RESET_CYCLES = 27;
+  localparam real         APB_RESET_NS      = 40.0;
 
   logic        clk_core = 0;
   logic        core_rst_n = 0;
@@ -73,12 +78,18 @@ module overlap_refit_tb;
   end
 
   initial begin
-    #3.3;
+    #(PCLK_FIRST_RISE - PCLK_PERIOD / 2);
     forever begin
-      #5 pclk = 1;
-      #5 pclk = 0;
+      #(PCLK_PERIOD / 2) pclk = 1;
+      #(PCLK_PERIOD / 2) pclk = 0;
     end
   end
+
+  function automatic bit near_pclk_edge(real at);
+    real phase = at - PCLK_FIRST_RISE;
+    phase -= PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
+    return phase < EDGE_MARGIN || phase > PCLK_PERIOD - EDGE_MARGIN;
+  endfunction
 
   // verdict
   refit_model    model;
@@ -114,8 +125,9 @@ module overlap_refit_tb;
   end
 
   // finder streams and core reset
+  // The pin changes at a falling edge of clk_core. One that would come within EDGE_MARGIN of a pclk edge moves
+  // to the next slot, so that edge A and edge R are known in both domains.
   real core_fall_time = -1000;
-  bit  core_fall_pready = 0;
 
   always @(negedge clk_core) begin
     logic [72:0] next_a;
@@ -123,16 +135,50 @@ module overlap_refit_tb;
     bit          reset_change;
     bit          reset_level;
     traffic.next_slot(next_a, next_b, reset_change, reset_level);
-    if (reset_change) begin
+    if (reset_change && near_pclk_edge($realtime)) begin
+      traffic.defer_core_reset(reset_level);
+    end else if (reset_change) begin
       core_rst_n = reset_level;
-      if (!reset_level) begin
-        core_fall_time = $realtime;
-        core_fall_pready = apb_pready === 1'b1;
-      end
+      if (!reset_level) core_fall_time = $realtime;
     end
     {fa_valid, fa_data} = next_a;
     {fb_valid, fb_data} = next_b;
   end
+
+  // pclk edges A and R of both reset pins
+  int pclk_edge = 0;
+  bit core_pin_high = 1;
+  bit apb_pin_high = 1;
+  int core_fall_edge = -100;
+  int core_rise_edge = -100;
+  int apb_fall_edge = -100;
+  int apb_rise_edge = -100;
+
+  always @(posedge pclk) begin
+    pclk_edge++;
+    if (core_rst_n !== 1'b1 && core_pin_high) begin
+      core_fall_edge = pclk_edge;
+      core_rise_edge = 1 << 30;
+    end
+    if (core_rst_n === 1'b1 && !core_pin_high) core_rise_edge = pclk_edge;
+    if (presetn !== 1'b1 && apb_pin_high) begin
+      apb_fall_edge = pclk_edge;
+      apb_rise_edge = 1 << 30;
+    end
+    if (presetn === 1'b1 && !apb_pin_high) apb_rise_edge = pclk_edge;
+    core_pin_high = core_rst_n === 1'b1;
+    apb_pin_high = presetn === 1'b1;
+  end
+
+  // the APB outputs are 0 at edges A + 2 to R + 2 of the APB reset
+  function automatic bit apb_quiet(int edge_number);
+    return edge_number >= apb_fall_edge + 2 && edge_number <= apb_rise_edge + 2;
+  endfunction
+
+  // every access cycle ending at edges A + 3 to R + 2 of the core reset completes with PSLVERR
+  function automatic bit core_refusing(int edge_number);
+    return edge_number >= core_fall_edge + 3 && edge_number <= core_rise_edge + 2;
+  endfunction
 
   // core checker
   int             core_reset_edges = 0;
@@ -148,6 +194,9 @@ module overlap_refit_tb;
   int             latency_max = -1;
   int             measured_crossings = 0;
   int             measured_refits = 0;
+  bit             core_pin_sampled = 0;
+  int             core_fall_sample = -100;
+  int             words_after_fall = 0;
 
   always @(negedge clk_core) begin
     #(core_period / 4);
@@ -169,14 +218,20 @@ module overlap_refit_tb;
     seen = {mu_valid, mu_last, mu_data};
     // A start from an unknown state is judged once the reset has passed its synchronizer and every register.
     if (core_reset_edges >= 4) core_judging = 1;
-    if (core_rst_n !== 1'b1) begin
-      core_reset_edges++;
-      output_open = 0;
-    end
+    if (core_rst_n !== 1'b1) core_reset_edges++;
+    if (!model.expect_valid) output_open = 0;
     if (traffic.problems != 0 && errors + traffic.problems >= 20) finish_run();
+
+    // output words still due at edges A + 1 and A + 2 of a core reset
+    if (core_rst_n !== 1'b1 && core_pin_sampled) begin
+      core_fall_sample = this_edge;
+      words_after_fall = 0;
+    end
+    core_pin_sampled = core_rst_n === 1'b1;
+    if (model.expect_valid && (this_edge == core_fall_sample + 1 || this_edge == core_fall_sample + 2)) words_after_fall++;
     if (!core_judging) return;
 
-    if (seen !== expected && !(model.expect_may_be_zero && seen === 66'd0))
+    if (seen !== expected)
       fail($sformatf("output mismatch at edge %0d: expected %s, seen %s", this_edge,
                      describe(expected[65], expected[64], expected[63:0]), describe(seen[65], seen[64], seen[63:0])));
     if (model.expect_word != null && model.expect_word.refit && mu_valid === 1'b1 && mu_data[40] === 1'b1)
@@ -246,74 +301,83 @@ module overlap_refit_tb;
   endfunction
 
   // APB monitor
-  int  presetn_samples = 0;
-  bit  apb_judging = 0;
-  real presetn_fall_time = -1000;
-  real presetn_rise_time = -1000;
+  int presetn_samples = 0;
+  bit apb_judging = 0;
 
   always @(negedge pclk) begin
-    #2.5;
+    #(PCLK_PERIOD / 4);
     apb_sample();
   end
 
-  function automatic bit in_apb_reset();
-    return presetn !== 1'b1 || $realtime < presetn_rise_time + 15.0;
-  endfunction
-
+  // Each sample shows the values that the next rising edge of pclk takes.
   function automatic void apb_sample();
+    int edge_number = pclk_edge + 1;
+    bit access = apb_psel === 1'b1 && apb_penable === 1'b1;
     if (presetn_samples >= 3) apb_judging = 1;
     if (presetn !== 1'b1) presetn_samples++;
     if (!apb_judging) return;
     if (apb_pready !== 1'b0 && apb_pready !== 1'b1) fail("apb_pready is unknown");
-    if (apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1))
-      fail("apb_pready is 1 outside the access phase");
+    if (apb_pready === 1'b1 && !access) fail("apb_pready is 1 outside the access phase");
     if (apb_pready !== 1'b1 && (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
       fail($sformatf("apb_prdata %h or apb_pslverr %b not 0 outside the last cycle of an access", apb_prdata, apb_pslverr));
     if (apb_pready === 1'b1 && apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
       fail($sformatf("apb_prdata %h with PSLVERR", apb_prdata));
-    // The first sample after presetn falls may still show the old cycle.
-    if (apb_pready === 1'b1 && in_apb_reset() && $realtime > presetn_fall_time + 5.0)
-      fail("apb_pready during the APB reset or in the two cycles after it");
+
+    // reset outcomes, edge by edge
+    if (apb_quiet(edge_number)) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)
+        fail($sformatf("APB outputs %b %b %h at pclk edge A + %0d of the APB reset", apb_pready, apb_pslverr, apb_prdata,
+                       edge_number - apb_fall_edge));
+    end else if (access && core_refusing(edge_number) && !(apb_pready === 1'b1 && apb_pslverr === 1'b1)) begin
+      fail($sformatf("an access cycle at pclk edge A + %0d of the core reset (R at A + %0d) has PREADY %b PSLVERR %b",
+                     edge_number - core_fall_edge, core_rise_edge - core_fall_edge, apb_pready, apb_pslverr));
+    end
   endfunction
 
-  // One process serves every APB transfer, which keeps the call sites that Verilator inlines small.
-  logic [48:0] apb_requests [$];
+  // One process serves every APB transfer, which keeps the call sites that Verilator inlines small. A request
+  // is {start in the access phase, address, write, data}.
+  logic [49:0] apb_requests [$];
   logic [31:0] apb_result_data [int];
   bit          apb_result_error [int];
+  bit          apb_result_dropped [int];
+  int          apb_result_start [int];
+  int          apb_result_end [int];
   int          apb_posted = 0;
   int          apb_completed = 0;
   int          apb_phase = 0;
   bit          apb_abandon = 0;
-  int          last_cycles;
-  real         last_end_time;
-  bit          last_dropped;
+  event        apb_completing;
 
   initial begin
     forever begin
       @(negedge pclk);
       #0.1;
       while (apb_requests.size() != 0) begin
-        automatic logic [48:0] request = apb_requests.pop_front();
+        automatic logic [49:0] request = apb_requests.pop_front();
+        automatic int          ticket = apb_completed;
         automatic int          cycles = 0;
         automatic bit          late = 0;
         apb_psel = 1;
-        apb_penable = 0;
-        {apb_paddr, apb_pwrite, apb_pwdata} = request;
+        {apb_paddr, apb_pwrite, apb_pwdata} = request[48:0];
         if (!apb_pwrite) apb_pwdata = traffic.random64();
-        apb_phase = 1;
-        last_dropped = 0;
-        @(negedge pclk);
-        #0.1;
+        apb_result_dropped[ticket] = 0;
+        if (!request[49]) begin
+          apb_penable = 0;
+          apb_phase = 1;
+          @(negedge pclk);
+          #0.1;
+        end
         apb_penable = 1;
         apb_phase = 2;
+        apb_result_start[ticket] = pclk_edge + 1;
         forever begin
-          #2.4;
+          #(PCLK_PERIOD / 4 - 0.1);
           cycles++;
           // A transfer held through the APB reset is served after it, so the bound counts from there.
-          if (in_apb_reset()) cycles = 0;
+          if (pclk_edge + 1 <= apb_rise_edge + 2) cycles = 0;
           if (apb_pready === 1'b1) break;
           if (apb_abandon && presetn !== 1'b1) begin
-            last_dropped = 1;
+            apb_result_dropped[ticket] = 1;
             break;
           end
           if (cycles >= 16 && !late) begin
@@ -327,11 +391,11 @@ module overlap_refit_tb;
           @(negedge pclk);
           #0.1;
         end
-        apb_result_data[apb_completed] = apb_prdata;
-        apb_result_error[apb_completed] = apb_pslverr === 1'b1;
-        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr is unknown in the last cycle");
-        last_cycles = cycles;
-        last_end_time = $realtime + 2.5;
+        apb_result_end[ticket] = pclk_edge + 1;
+        apb_result_data[ticket] = apb_prdata;
+        apb_result_error[ticket] = apb_pslverr === 1'b1;
+        if (apb_pready === 1'b1) ->apb_completing;
+        if (apb_pready === 1'b1 && apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr is unknown in the last cycle");
         @(negedge pclk);
         #0.1;
         apb_completed++;
@@ -345,11 +409,19 @@ module overlap_refit_tb;
     end
   end
 
-  function automatic int apb_post(logic [15:0] address, bit write, logic [31:0] data);
-    apb_requests.push_back({address, write, data});
+  function automatic int apb_post(logic [15:0] address, bit write, logic [31:0] data, bit no_setup = 0);
+    apb_requests.push_back({no_setup, address, write, data});
     apb_posted++;
     return apb_posted - 1;
   endfunction
+
+  // a transfer whose setup phase is sampled at the given pclk edge, with the driver idle
+  task automatic apb_post_at(int setup_edge, logic [15:0] address, bit write, logic [31:0] data, output int ticket);
+    if (apb_completed != apb_posted) fail("bench: a timed transfer was posted behind another");
+    if (pclk_edge > setup_edge - 1) fail($sformatf("bench: pclk edge %0d is already past", setup_edge - 1));
+    wait (pclk_edge == setup_edge - 1);
+    ticket = apb_post(address, write, data);
+  endtask
 
   task automatic apb_transfer(input logic [15:0] address, input bit write, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error);
@@ -384,13 +456,18 @@ module overlap_refit_tb;
     repeat (count) @(negedge pclk);
   endtask
 
-  task automatic reset_apb(int cycles);
-    @(negedge pclk);
+  // APB reset of the given length from now, which must lie between two edges of pclk
+  task automatic reset_apb(real length = APB_RESET_NS);
+    if (near_pclk_edge($realtime)) fail("bench: presetn falls at a pclk edge");
     presetn = 0;
-    presetn_fall_time = $realtime;
-    repeat (cycles) @(negedge pclk);
+    #(length);
+    if (near_pclk_edge($realtime)) fail("bench: presetn rises at a pclk edge");
     presetn = 1;
-    presetn_rise_time = $realtime;
+  endtask
+
+  // core reset from the next falling edge of clk_core
+  task automatic reset_core(int length = CORE_RESET_CYCLES);
+    traffic.plan_core_reset(traffic.drive_count, length);
   endtask
 
   task automatic wait_idle(int extra);
@@ -784,14 +861,15 @@ module overlap_refit_tb;
 
   // merges with a frame that is later discarded
   task automatic run_dissolved_merges();
-    // Each variant runs twice, so that the frame of B meets both frame areas in variant 0.
+    // Each variant runs twice, so that the frame of B meets both frame areas in variant 0. Variant 1 loses its
+    // first frame of A to the trailer's number in round 1 and to the trailer's bx in round 3.
     for (int round = 0; round < 4; round++) begin
       int variant = round % 2;
       int first [4];
       int second [4];
       int ids [$];
-      int bx_old = traffic.next_bx();
       int bx = traffic.next_bx();
+      int bx_old = variant == 0 ? (bx + 4088) % 4096 : bx;
       int start = finder_traffic::max2(traffic.first_free_both() + 2, traffic.last_reference + 2);
       int trailer = start + 12;
       int reference;
@@ -804,11 +882,12 @@ module overlap_refit_tb;
         ids = '{first[i], traffic.next_stub_id()};
         traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(1, 15), ids);
       end
-      traffic.place_words(0, start);
-      traffic.place_frame(0, trailer, bx_old, EARLY_LAYOUT);
+      traffic.place_words(0, start, bx_old);
 
       if (variant == 0) begin
-        // B discards the waiting A frame and waits for the next one, whose candidates take B's
+        // A waits with a frame eight crossings old, of the same number as the open B frame. B's trailer discards
+        // it, and the next A frame merges with B afresh.
+        traffic.place_frame(0, trailer, bx_old, EARLY_LAYOUT);
         for (int k = 0; k < 4; k++) begin
           ids = '{first[k], second[(k + 3) % 4], traffic.next_stub_id()};
           traffic.id_candidate(1, traffic.pick(0, 511), traffic.pick(0, 15), ids);
@@ -818,27 +897,28 @@ module overlap_refit_tb;
           ids = '{second[i], traffic.next_stub_id()};
           traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(1, 15), ids);
         end
-        traffic.place_words(0, trailer + 11);
+        traffic.place_words(0, trailer + 11, bx);
         reference = trailer + 23;
         traffic.place_frame(0, reference, bx, EARLY_LAYOUT);
       end else begin
-        // the next A frame discards the waiting one, and later candidates of B merge with it
+        // the first A frame is dropped by its trailer and sent again, and later candidates of B merge with it
         for (int k = 0; k < 4; k++) begin
           ids = '{first[k], traffic.next_stub_id()};
           traffic.id_candidate(1, traffic.pick(0, 7), 0, ids);
         end
-        traffic.place_words(1, trailer + 1);
+        traffic.place_words(1, start + 1, bx);
+        traffic.place_frame(0, trailer, bx, EARLY_LAYOUT, round == 1 ? 3 : 0, round == 1 ? 0 : 5);
         for (int i = 0; i < 4; i++) begin
           ids = '{second[i], traffic.next_stub_id()};
           traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(1, 15), ids);
         end
-        traffic.place_words(0, trailer + 1);
+        traffic.place_words(0, trailer + 1, bx);
         traffic.place_frame(0, trailer + 22, bx, EARLY_LAYOUT);
         for (int k = 0; k < 4; k++) begin
           ids = '{second[(k + 1) % 4], traffic.next_stub_id()};
           traffic.id_candidate(1, traffic.pick(0, 511), traffic.pick(0, 15), ids);
         end
-        traffic.place_words(1, trailer + 23);
+        traffic.place_words(1, trailer + 23, bx);
         reference = trailer + 35;
         traffic.place_frame(1, reference, bx, EARLY_LAYOUT);
       end
@@ -851,13 +931,15 @@ module overlap_refit_tb;
       for (int i = 0; i < 4; i++)
         if (seen_words.size() != 4 || seen_words[i][40:39] !== 2'b11)
           fail($sformatf("dissolved merges, round %0d: word %0d is not a refit merge", round, i));
-      traffic.expect_counts($sformatf("dissolved merges, round %0d", round), 1, 1, 0, 0, 0, 0);
+      traffic.expect_counts($sformatf("dissolved merges, round %0d", round), 1, variant == 0 ? 1 : 0, 0, variant, 0, 0);
       check_counters($sformatf("dissolved merges, round %0d", round));
     end
   endtask
 
   // trailers of both streams at one edge while a frame waits
   task automatic run_double_trailers();
+    // Variant 0: the new frames are partners by number and merge. Variant 1: the waiting frame has the number of
+    // both new frames, so the open frames were never partners. Variant 2: the new frames differ in bx.
     for (int variant = 0; variant < 3; variant++) begin
       int waiting = variant == 1 ? 1 : 0;
       int first [4];
@@ -877,10 +959,9 @@ module overlap_refit_tb;
         ids = '{first[i], traffic.next_stub_id()};
         traffic.id_candidate(waiting, traffic.pick(64, 127), traffic.pick(0, 15), ids);
       end
-      traffic.place_words(waiting, start);
+      traffic.place_words(waiting, start, bx_waiting);
       traffic.place_frame(waiting, start + 12, bx_waiting, EARLY_LAYOUT);
 
-      // The new frames share stubs, but they were never partners.
       for (int i = 0; i < 4; i++) begin
         ids = '{second[i], traffic.next_stub_id()};
         traffic.id_candidate(waiting, traffic.pick(64, 127), traffic.pick(0, 15), ids);
@@ -889,8 +970,8 @@ module overlap_refit_tb;
         ids = '{first[k], second[(k + 1) % 4], traffic.next_stub_id()};
         traffic.id_candidate(1 - waiting, traffic.pick(64, 127), traffic.pick(0, 15), ids);
       end
-      traffic.place_words(0, start + 13);
-      traffic.place_words(1, start + 13);
+      traffic.place_words(0, start + 13, bx);
+      traffic.place_words(1, start + 13, bx_b);
       traffic.place_frame(0, reference, bx, EARLY_LAYOUT);
       traffic.place_frame(1, reference, bx_b, EARLY_LAYOUT);
       traffic.last_reference = reference;
@@ -901,10 +982,206 @@ module overlap_refit_tb;
       if (seen_words.size() != (variant == 2 ? 0 : 4))
         fail($sformatf("double trailers, variant %0d: %0d words sent", variant, seen_words.size()));
       foreach (seen_words[i])
-        if (seen_words[i][39] !== 1'b0) fail($sformatf("double trailers, variant %0d: word %0d is a merge", variant, i));
+        if (seen_words[i][40:39] !== (variant == 0 ? 2'b11 : 2'b00))
+          fail($sformatf("double trailers, variant %0d: word %0d is %h", variant, i, seen_words[i]));
       traffic.expect_counts($sformatf("double trailers, variant %0d", variant), variant == 2 ? 0 : 1,
                             variant == 2 ? 3 : 1, 0, 0, 0, 0);
       check_counters($sformatf("double trailers, variant %0d", variant));
+    end
+  endtask
+
+  // a crossing with the merges that the scenario expects, all refit when no candidate is left over
+  task automatic check_crossing(string where, int merges, bit all_merged, int crossings, int unpaired, int format_errors);
+    seen_words.delete();
+    wait_idle(0);
+    if (model.last_merges != merges)
+      fail($sformatf("%s: the model formed %0d merges, the scenario %0d", where, model.last_merges, merges));
+    if (all_merged && seen_words.size() != 4) fail($sformatf("%s: %0d words sent", where, seen_words.size()));
+    if (all_merged)
+      foreach (seen_words[i])
+        if (seen_words[i][40:39] !== 2'b11) fail($sformatf("%s: word %0d is %h, not a refit merge", where, i, seen_words[i]));
+    traffic.expect_counts(where, crossings, unpaired, 0, format_errors, 0, -1);
+    check_counters(where);
+  endtask
+
+  function automatic logic [71:0] stray_header();
+    return traffic.header_word(traffic.pick(64, 127), traffic.pick(0, 1), traffic.pick(0, 511), traffic.pick(0, 65535),
+                               traffic.pick(0, 15));
+  endfunction
+
+  function automatic logic [71:0] stray_stub(int id, logic last);
+    return traffic.stub_word(traffic.pick(0, 65535), traffic.pick(0, 23), traffic.pick(0, 3), traffic.pick(0, 7), id, last);
+  endfunction
+
+  // frame numbers
+  task automatic run_frame_numbers();
+    int x [5];
+    int y [8];
+    int shared [4];
+    int old_id;
+    int ids [$];
+    int base;
+
+    // Misnumbered headers and stubs are ignored, one FORMAT each. Headers with the last bit set and stubs
+    // without a candidate are errors of their own, whatever their number.
+    for (int i = 0; i < 5; i++) x[i] = traffic.next_stub_id();
+    for (int i = 0; i < 8; i++) y[i] = traffic.next_stub_id();
+    // header inside a candidate, which stays open
+    traffic.random_header(0);
+    traffic.random_stub(0, x[0], 1'b0);
+    traffic.add_misnumbered(0, stray_header(), 3);
+    traffic.random_stub(0, y[0], 1'b1);
+    // stub inside a candidate
+    traffic.random_header(0);
+    traffic.random_stub(0, x[1], 1'b0);
+    traffic.add_misnumbered(0, stray_stub(y[5], 1'b0), 5);
+    traffic.random_stub(0, y[1], 1'b1);
+    // last stub, which leaves the candidate open
+    traffic.random_header(0);
+    traffic.random_stub(0, x[2], 1'b0);
+    traffic.add_misnumbered(0, stray_stub(y[6], 1'b1), 1);
+    traffic.random_stub(0, y[2], 1'b1);
+    // header between candidates, its stub without a candidate
+    traffic.add_misnumbered(0, stray_header(), 2);
+    traffic.random_stub(0, y[7], 1'b1);
+    // header with the last bit set, which discards the open candidate
+    traffic.random_header(0);
+    traffic.random_stub(0, x[3], 1'b0);
+    traffic.add_misnumbered(0, stray_header() | (72'd1 << 66), 4);
+    traffic.random_stub(0, y[3], 1'b1);
+    traffic.random_header(0);
+    traffic.random_stub(0, y[4], 1'b1);
+    // B opens with a misnumbered stub and has a one-stub candidate for each ID of y
+    traffic.add_misnumbered(1, stray_stub(y[1], 1'b1), 6);
+    foreach (y[i]) begin
+      traffic.random_header(1);
+      traffic.random_stub(1, y[i], 1'b1);
+    end
+    traffic.send_crossing(traffic.next_bx(), traffic.pick(-6, 6), 0, RANDOM_LAYOUT);
+    check_crossing("misnumbered headers and stubs", 4, 0, 1, 0, 8);
+
+    // A misnumbered fifth stub does not complete its candidate, and a fifth stub of the right number does,
+    // with the first four.
+    for (int i = 0; i < 5; i++) x[i] = traffic.next_stub_id();
+    traffic.random_header(0);
+    for (int i = 0; i < 4; i++) traffic.random_stub(0, x[i], 1'b0);
+    traffic.add_misnumbered(0, stray_stub(traffic.next_stub_id(), 1'b1), 7);
+    traffic.random_stub(0, traffic.next_stub_id(), 1'b1);
+    traffic.random_header(0);
+    traffic.random_stub(0, x[4], 1'b1);
+    traffic.random_header(1);
+    traffic.random_stub(1, x[2], 1'b1);
+    traffic.random_header(1);
+    traffic.random_stub(1, x[4], 1'b1);
+    traffic.send_crossing(traffic.next_bx(), traffic.pick(-6, 6), 0, RANDOM_LAYOUT);
+    check_crossing("misnumbered fifth stub", 2, 0, 1, 0, 2);
+
+    // A misnumbered first header sets the frame's number, so the rest of the frame is ignored and its trailer
+    // discards it.
+    traffic.plain_frames(2);
+    traffic.frame_words[0][0] = traffic.misnumbered(traffic.frame_words[0][0], 2);
+    traffic.send_crossing(traffic.next_bx(), -4, 0, RANDOM_LAYOUT);
+    traffic.plain_frames(2);
+    traffic.send_crossing(traffic.next_bx(), 3, 0, RANDOM_LAYOUT);
+    check_crossing("misnumbered first header", 2, 0, 1, 1, 6);
+
+    // A trailer whose number or bx disagrees discards its frame, which never pairs: not with a trailer of the
+    // same bx at the same edge (variants 0, 1, 4, 5), nor with a waiting frame of that bx (variants 2, 3).
+    // Variant 5 is a frame of its trailer alone.
+    for (int variant = 0; variant < 6; variant++) begin
+      int stream = variant % 2;
+      int bx = traffic.next_bx();
+      int delay = variant == 2 || variant == 3 ? 6 : 0;
+      traffic.plain_frames(2);
+      if (variant == 5) traffic.frame_words[stream].delete();
+      base = finder_traffic::max2(traffic.first_free_both() + 12, traffic.last_reference + 22);
+      traffic.place_frame(stream, base + delay, bx, RANDOM_LAYOUT, variant < 4 ? 1 + variant : 0, variant < 4 ? 0 : 3);
+      traffic.place_frame(1 - stream, base, bx, RANDOM_LAYOUT);
+      traffic.last_reference = base + delay;
+      traffic.plain_frames(2);
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-5, 5), 0, RANDOM_LAYOUT);
+      check_crossing($sformatf("discarding trailer, variant %0d", variant), 2, 0, 1, 1, 1);
+    end
+
+    // A lost trailer joins the next frame to its own. That frame's words and trailer are errors, the trailer
+    // discards both, and the stream is in step from the frame after.
+    begin
+      int bx = traffic.next_bx();
+      int count;
+      traffic.plain_frames(3);
+      base = finder_traffic::max2(traffic.first_free_both() + 12, traffic.last_reference + 22);
+      traffic.place_frame(0, base, bx, RANDOM_LAYOUT, 0, 0, 1);
+      traffic.place_frame(1, base + 4, bx, RANDOM_LAYOUT);
+      bx = traffic.next_bx();
+      traffic.plain_frames(3);
+      count = traffic.frame_words[0].size();
+      traffic.place_frame(1, base + 26, bx, RANDOM_LAYOUT);
+      traffic.place_frame(0, base + 30, bx, RANDOM_LAYOUT);
+      bx = traffic.next_bx();
+      traffic.plain_frames(4);
+      traffic.last_reference = base + 30;
+      traffic.send_at(bx, bx, base + 52, base + 48, RANDOM_LAYOUT);
+      check_crossing("lost trailer", 4, 1, 1, 2, count + 1);
+    end
+
+    // B drops frame 101, and every stub of crossing 102 arrives while A's frame 101 waits. The frames of 102 are
+    // partners by number all the same, whichever trailer of 102 comes first.
+    for (int variant = 0; variant < 2; variant++) begin
+      base = finder_traffic::max2(traffic.first_free_both() + 12, traffic.last_reference + 22);
+      traffic.plain_frames(2);
+      traffic.frame_words[1].delete();
+      traffic.place_frame(0, base, 101, RANDOM_LAYOUT);
+      for (int i = 0; i < 4; i++) shared[i] = traffic.next_stub_id();
+      for (int i = 0; i < 4; i++) begin
+        ids = '{shared[i], traffic.next_stub_id()};
+        traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+        ids = '{traffic.next_stub_id(), shared[(i + 1) % 4]};
+        traffic.id_candidate(1, traffic.pick(0, 511), traffic.pick(0, 15), ids);
+      end
+      traffic.place_words(0, base + 1, 102);
+      traffic.place_words(1, variant == 0 ? base - 3 : base + 1, 102);
+      traffic.place_frame(0, variant == 0 ? base + 22 : base + 30, 102, EARLY_LAYOUT);
+      traffic.place_frame(1, variant == 0 ? base + 30 : base + 20, 102, EARLY_LAYOUT);
+      traffic.last_reference = base + 30;
+      traffic.reference_history.push_back(base + 30);
+      traffic.bx_serial = 102;
+      check_crossing($sformatf("frame 101 lost on B, %s trailer of 102 first", variant == 0 ? "A" : "B"), 4, 1, 1, 1, 0);
+    end
+
+    // Eight crossings lost: A's frame eight crossings back waits with the number of both open frames, and is
+    // the partner of B's until the first trailer of the new crossing discards it. The other stream sends two
+    // candidates before that edge and two after it, and only the later two merge.
+    for (int variant = 0; variant < 2; variant++) begin
+      int bx = traffic.next_bx();
+      int early = variant;
+      int switch_slot;
+      base = finder_traffic::max2(traffic.first_free_both() + 12, traffic.last_reference + 22);
+      old_id = traffic.next_stub_id();
+      ids = '{old_id, traffic.next_stub_id()};
+      traffic.id_candidate(0, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+      traffic.place_frame(0, base, bx, EARLY_LAYOUT);
+      bx = (bx + 8) % 4096;
+      traffic.bx_serial = bx;
+      for (int i = 0; i < 4; i++) shared[i] = traffic.next_stub_id();
+
+      // B's first candidate also shares a stub with the waiting frame.
+      switch_slot = base + 13 + variant;
+      for (int stream = 0; stream < 2; stream++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (stream == 0) ids = '{shared[i], traffic.next_stub_id()};
+          else ids = i == 0 ? '{old_id, shared[0]} : '{shared[i]};
+          traffic.id_candidate(stream, traffic.pick(64, 127), traffic.pick(0, 15), ids);
+          if (stream != early && i == 1)
+            traffic.place_words(stream, switch_slot - traffic.frame_words[stream].size(), bx);
+        end
+        if (stream == early) traffic.place_words(stream, base + 1, bx);
+        else traffic.place_words(stream, switch_slot + 1, bx);
+      end
+      traffic.place_frame(early, switch_slot, bx, EARLY_LAYOUT);
+      traffic.place_frame(1 - early, switch_slot + 7, bx, EARLY_LAYOUT);
+      traffic.last_reference = switch_slot + 7;
+      traffic.reference_history.push_back(switch_slot + 7);
+      check_crossing($sformatf("eight crossings lost, %s trailer first", early == 0 ? "A" : "B"), 2, 0, 1, 1, 0);
     end
   endtask
 
@@ -992,6 +1269,7 @@ module overlap_refit_tb;
     run_bare_trailers();
     run_dissolved_merges();
     run_double_trailers();
+    run_frame_numbers();
 
     // FORMAT stops at 0xFFFF
     base = traffic.first_free_both() + 4;
@@ -1134,170 +1412,387 @@ module overlap_refit_tb;
     end
   endtask
 
-  // resets in mid-traffic
+  // time of a pclk edge, counted as pclk_edge counts them
+  function automatic real pclk_edge_time(int edge_number);
+    return PCLK_FIRST_RISE + PCLK_PERIOD * (edge_number - 1);
+  endfunction
+
+  // first slot from two on whose falling edge of clk_core lies the given time after a pclk edge
+  function automatic int slot_after_pclk_edge(real delay);
+    int  best = traffic.drive_count + 2;
+    real best_miss = PCLK_PERIOD;
+    for (int slot = traffic.drive_count + 2; slot < traffic.drive_count + 40; slot++) begin
+      real phase = (slot + 1) * core_period - PCLK_FIRST_RISE;
+      real miss;
+      phase -= PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
+      miss = phase > delay ? phase - delay : delay - phase;
+      if (miss < best_miss) begin
+        best = slot;
+        best_miss = miss;
+      end
+    end
+    return best;
+  endfunction
+
+  // the pclk edges A and R of a core reset whose pin falls after pclk edge since
+  task automatic await_core_release(int since);
+    wait (core_fall_edge > since);
+    wait (core_rise_edge != (1 << 30));
+  endtask
+
+  task automatic await_apb_release(int since);
+    wait (apb_fall_edge > since);
+    wait (apb_rise_edge != (1 << 30));
+  endtask
+
+  function automatic void expect_result(int ticket, string where, bit error, logic [31:0] data);
+    if (apb_result_error[ticket] !== error || (!error && apb_result_data[ticket] !== data))
+      fail($sformatf("%s: PSLVERR %b data %h, expected PSLVERR %b data %h", where, apb_result_error[ticket],
+                     apb_result_data[ticket], error, data));
+  endfunction
+
+  // every table entry of every lane, loaded and then read back
+  task automatic load_every_entry();
+    for (int lane = 0; lane < lanes; lane++)
+      for (int table_index = 0; table_index < 2; table_index++)
+        for (int entry = 0; entry < 256; entry++)
+          if (!traffic.shadow_known[table_index][lane][entry] || traffic.shadow_either[table_index][lane][entry])
+            table_write(table_index, lane, entry, traffic.random64());
+  endtask
+
+  task automatic check_every_entry();
+    for (int lane = 0; lane < lanes; lane++)
+      for (int table_index = 0; table_index < 2; table_index++)
+        for (int entry = 0; entry < 256; entry++) table_check(table_index, lane, entry);
+  endtask
+
+  // resets in mid-traffic, of the minimum lengths
   task automatic run_resets();
     int          pt_bins [$] = '{1};
-    logic [31:0] data;
-    bit          error;
+    int          trailer_offsets [4] = '{4, 2, 1, 0};
+    int          ticket;
+    int          since;
+
     load_tables(24, -2000, 2000, 500, 100, 3000, pt_bins, 0);
-    for (int entry = 200; entry < 240; entry++) table_write_all(GEOMETRY, entry, traffic.random64());
+    for (int entry = 200; entry < 250; entry++) table_write_all(GEOMETRY, entry, traffic.random64());
     write_det_floor(32'h55);
 
-    // core reset before a trailer
-    queue_traffic(10);
+    // Core reset with the later trailer of a crossing at edge A + 4, A + 2, A + 1 or A. A crossing formed at
+    // A or A + 1 has no lasting effect.
+    foreach (trailer_offsets[k]) begin
+      queue_traffic(10);
+      begin
+        int trailer = traffic.reference_history[traffic.reference_history.size() - 6];
+        traffic.plan_core_reset(trailer - trailer_offsets[k], CORE_RESET_CYCLES);
+      end
+      wait_idle(0);
+      apb_expect(DET_FLOOR_ADDRESS, 32'd1);
+      check_counters($sformatf("core reset, a crossing's later trailer at edge A + %0d", trailer_offsets[k]));
+      write_det_floor(32'h55);
+    end
+
+    // The pin is first sampled low just before a crossing's words or at its first or second word. The words
+    // due at A + 1 and A + 2 are still sent, the rest are 0. A slot near a pclk edge would be deferred and
+    // miss a word, so the next choice is taken.
+    for (int word = 0; word < 2; word++) begin
+      int choices [3];
+      int reference;
+      if (word == 0) choices = '{44, 43, 45};
+      else choices = '{45, 44, 43};
+      queue_traffic(6);
+      reference = traffic.reference_history[traffic.reference_history.size() - 4];
+      foreach (choices[k]) begin
+        if (!near_pclk_edge((reference + choices[k] + 1) * core_period)) begin
+          traffic.plan_core_reset(reference + choices[k], CORE_RESET_CYCLES);
+          break;
+        end
+      end
+      wait_idle(0);
+      if (words_after_fall != 2)
+        fail($sformatf("bench: the core reset at edge %0d met %0d words at edges A + 1 and A + 2 of the crossing at %0d",
+                       core_fall_sample, words_after_fall, reference));
+      check_counters($sformatf("core reset at word %0d of a crossing", word));
+    end
+
+    // APB reset in each phase of a transfer: idle, setup, access and the completing cycle. A transfer held
+    // through the reset is served after it, from edge R + 2.
+    write_det_floor(32'h66);
+    queue_traffic(40);
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [31:0] value = 32'h6600 + phase;
+      since = pclk_edge;
+      case (phase)
+        0: begin
+          @(posedge pclk);
+          #3.0;
+          reset_apb();
+        end
+        1, 2: begin
+          ticket = apb_post(DET_FLOOR_ADDRESS, 1, value);
+          wait (apb_phase == phase);
+          #(phase == 1 ? 2.0 : 13.0);
+          reset_apb();
+          wait (apb_completed > ticket);
+          expect_result(ticket, $sformatf("a write held through an APB reset in phase %0d", phase), 0, 0);
+          if (apb_result_end[ticket] > apb_fall_edge + 1 && apb_result_end[ticket] <= apb_rise_edge + 2)
+            fail($sformatf("a write held through an APB reset ended at pclk edge A + %0d",
+                           apb_result_end[ticket] - apb_fall_edge));
+          model.det_floor = value;
+        end
+        default: begin
+          ticket = apb_post(DET_FLOOR_ADDRESS, 0, 0);
+          @(apb_completing);
+          #0.5;
+          reset_apb();
+          expect_result(ticket, "a read completing as the APB reset falls", 0, model.det_floor);
+          if (apb_result_end[ticket] != apb_fall_edge)
+            fail($sformatf("bench: the read ended at pclk edge A + %0d, not at A", apb_result_end[ticket] - apb_fall_edge));
+        end
+      endcase
+      await_apb_release(since);
+      if (phase == 0 || phase == 3) begin
+        apb_post_at(apb_rise_edge + 2, DET_FLOOR_ADDRESS, 0, 0, ticket);
+        wait (apb_completed > ticket);
+        expect_result(ticket, "a read whose setup is sampled at edge R + 2 of an APB reset", 0, model.det_floor);
+      end
+    end
+
+    // APB reset, transfer given up and the entry read at once, the read presented during the reset
     begin
-      int trailer = traffic.trailer_history[0][traffic.trailer_history[0].size() - 6];
-      traffic.plan_core_reset(trailer - 4, 4);
+      int read;
+      apb_abandon = 1;
+      ticket = apb_post(finder_traffic::table_address(GEOMETRY, lanes - 1, 201), 1, 32'hCAFE_0002);
+      wait (apb_phase == 2);
+      #3.0;
+      fork
+        reset_apb();
+      join_none
+      wait (apb_completed > ticket);
+      apb_abandon = 0;
+      if (!apb_result_dropped[ticket]) fail("bench: the transfer to give up ended before the APB reset");
+      traffic.table_undecided(GEOMETRY, lanes - 1, 201, 32'hCAFE_0002);
+      read = apb_post(finder_traffic::table_address(GEOMETRY, lanes - 1, 201), 0, 0, 1);
+      wait (apb_completed > read);
+      if (apb_result_error[read]) fail("a read held through the APB reset got PSLVERR");
+      traffic.table_read(GEOMETRY, lanes - 1, 201, apb_result_data[read]);
     end
     wait_idle(0);
-    apb_expect(DET_FLOOR_ADDRESS, 32'd1);
-    check_counters("core reset alone");
-
-    // core reset during output
-    queue_traffic(6);
-    traffic.plan_core_reset(traffic.reference_history[traffic.reference_history.size() - 4] + 45, 4);
-    wait_idle(0);
-    check_counters("core reset in the output");
-
-    // APB reset, idle and setup
-    write_det_floor(32'h66);
-    queue_traffic(30);
-    pclk_cycles(5);
-    reset_apb(4);
-    apb_expect(DET_FLOOR_ADDRESS, 32'h66);
-    fork
-      apb_write(DET_FLOOR_ADDRESS, 32'h77, 0);
-      begin
-        wait (apb_phase == 1);
-        reset_apb(4);
-      end
-    join
-    model.det_floor = 32'h77;
-    apb_expect(DET_FLOOR_ADDRESS, 32'h77);
-
-    // APB reset, transfer held
-    fork
-      apb_transfer(finder_traffic::table_address(GEOMETRY, 0, 200), 1, 32'hCAFE_0001, data, error);
-      begin
-        wait (apb_phase == 2);
-        reset_apb(4);
-      end
-    join
-    if (error) fail("a write held through the APB reset got PSLVERR");
-    traffic.table_written(GEOMETRY, 0, 200, 32'hCAFE_0001);
-    table_check(GEOMETRY, 0, 200);
-
-    // APB reset, transfer given up
-    apb_abandon = 1;
-    fork
-      undecided_write(GEOMETRY, lanes - 1, 201, 32'hCAFE_0002, error);
-      begin
-        wait (apb_phase == 2);
-        reset_apb(5);
-        void'(apb_post(finder_traffic::table_address(GEOMETRY, lanes - 1, 201), 0, 0));
-      end
-    join
-    apb_abandon = 0;
-    if (!last_dropped) fail("the transfer to give up ended before the APB reset");
-    wait (apb_completed == apb_posted);
-    if (apb_result_error[apb_posted - 1]) fail("an access in the first cycle after the APB reset got PSLVERR");
-    traffic.table_read(GEOMETRY, lanes - 1, 201, apb_result_data[apb_posted - 1]);
-    wait_idle(0);
-    apb_expect(DET_FLOOR_ADDRESS, 32'h77);
+    apb_expect(DET_FLOOR_ADDRESS, model.det_floor);
     check_counters("APB reset alone");
 
-    // core reset during transfers
-    queue_traffic(16);
-    for (int phase = 1; phase <= 2; phase++) begin
-      fork
-        undecided_write(GEOMETRY, 0, 210 + phase, 32'hBEEF_0000 + phase, error);
-        begin
-          wait (apb_phase == phase);
-          #0.5;
-          traffic.plan_core_reset(traffic.drive_count + 2, 4);
+    // Core reset in each phase of a transfer, and an access at the first edges after it. Accesses are refused
+    // from pclk edge A + 3 to R + 2, the monitor checks each cycle, and registers and counters are reset.
+    queue_traffic(40);
+    for (int phase = 0; phase < 4; phase++) begin
+      int          entry = 240 + phase;
+      logic [31:0] value = {16'hBEEF, 16'(phase)};
+      logic [31:0] old_value = traffic.shadow_value[GEOMETRY][0][entry];
+      logic [15:0] address = finder_traffic::table_address(GEOMETRY, 0, entry);
+      write_det_floor(32'h77);
+      since = pclk_edge;
+      case (phase)
+        0: begin
+          @(posedge pclk);
+          #4.0;
+          reset_core();
         end
-      join
-      if (last_end_time > core_fall_time + 20.5)
-        fail($sformatf("an access at a core reset in phase %0d ended %0.1f ns after it", phase, last_end_time - core_fall_time));
-      if (!error && !core_fall_pready)
-        fail($sformatf("an access at a core reset in phase %0d completed without PSLVERR", phase));
-      if (phase == 1 && last_cycles != 1)
-        fail($sformatf("an access whose setup met the core reset took %0d access cycles", last_cycles));
-      pclk_cycles(4);
-      table_check(GEOMETRY, 0, 210 + phase);
-    end
-
-    // accesses during core reset
-    begin
-      logic [31:0] old_value = traffic.shadow_value[GEOMETRY][0][220];
-      traffic.plan_core_reset(traffic.drive_count + 2, 120);
-      pclk_cycles(4);
-      apb_transfer(finder_traffic::table_address(GEOMETRY, 0, 220), 1, 32'hD00D_0001, data, error);
-      if (!error || last_cycles != 1) fail($sformatf("a write during the core reset: PSLVERR %b after %0d cycles", error, last_cycles));
-      apb_transfer(ID_ADDRESS, 0, 0, data, error);
-      if (!error || last_cycles != 1 || data !== 0)
-        fail($sformatf("a read during the core reset: PSLVERR %b data %h after %0d cycles", error, data, last_cycles));
-      while (core_rst_n !== 1'b1) @(negedge pclk);
-      apb_transfer(finder_traffic::table_address(GEOMETRY, 0, 220), 1, 32'hD00D_0002, data, error);
-      // The access right after the release may still meet the second pclk edge after it, so both outcomes pass,
-      // each with its own effect on the entry.
-      if (error && last_cycles != 1) fail("an access refused after the core reset did not end in its first cycle");
-      if (!error) traffic.table_written(GEOMETRY, 0, 220, 32'hD00D_0002);
-      table_check(GEOMETRY, 0, 220);
-      if (error && traffic.shadow_value[GEOMETRY][0][220] !== old_value) fail("a refused write changed its entry");
+        // The request is raised at the setup edge, after the core has taken its reset, so it is never
+        // performed.
+        1: begin
+          ticket = apb_post(address, 1, value);
+          wait (apb_phase == 1);
+          reset_core();
+          wait (apb_completed > ticket);
+          expect_result(ticket, "a write whose setup met the core reset", 1, 0);
+          if (apb_result_end[ticket] != core_fall_edge + 3)
+            fail($sformatf("a write whose setup met the core reset ended at pclk edge A + %0d",
+                           apb_result_end[ticket] - core_fall_edge));
+        end
+        // a write that may wait for its lane
+        2: begin
+          ticket = apb_post(address, 1, value);
+          wait (apb_phase == 2);
+          #7.0;
+          reset_core();
+          wait (apb_completed > ticket);
+          if (apb_result_error[ticket]) traffic.table_undecided(GEOMETRY, 0, entry, value);
+          else traffic.table_written(GEOMETRY, 0, entry, value);
+        end
+        default: begin
+          ticket = apb_post(address, 0, 0);
+          @(apb_completing);
+          reset_core();
+          wait (apb_completed > ticket);
+          expect_result(ticket, "a read completing as the core reset falls", 0, old_value);
+        end
+      endcase
+      await_core_release(since);
+      if (phase == 0 || phase == 3) begin
+        apb_post_at(core_rise_edge + 1, DET_FLOOR_ADDRESS, 0, 0, ticket);
+        wait (apb_completed > ticket);
+        expect_result(ticket, "a read whose setup is sampled at edge R + 1 of a core reset", 1, 0);
+        if (apb_result_end[ticket] != apb_result_start[ticket])
+          fail("a read refused after a core reset did not end in its first access cycle");
+      end else begin
+        apb_post_at(core_rise_edge + 2, DET_FLOOR_ADDRESS, 0, 0, ticket);
+        wait (apb_completed > ticket);
+        expect_result(ticket, "a read whose setup is sampled at edge R + 2 of a core reset", 0, 32'd1);
+      end
+      table_check(GEOMETRY, 0, entry);
+      if (phase == 1 && traffic.shadow_value[GEOMETRY][0][entry] !== old_value) fail("a refused write changed its entry");
     end
     wait_idle(0);
     apb_expect(DET_FLOOR_ADDRESS, 32'd1);
-    check_counters("core reset and APB");
+    check_counters("core reset in each phase");
 
-    // core reset in the last cycles of a read
+    // accesses during a longer core reset
+    begin
+      logic [31:0] old_value = traffic.shadow_value[GEOMETRY][0][220];
+      int          write;
+      int          read;
+      since = pclk_edge;
+      traffic.plan_core_reset(traffic.drive_count + 2, 120);
+      wait (core_fall_edge > since);
+      pclk_cycles(4);
+      write = apb_post(finder_traffic::table_address(GEOMETRY, 0, 220), 1, 32'hD00D_0001);
+      read = apb_post(ID_ADDRESS, 0, 0);
+      wait (apb_completed > read);
+      expect_result(write, "a write during the core reset", 1, 0);
+      expect_result(read, "a read during the core reset", 1, 0);
+      if (apb_result_end[write] != apb_result_start[write] || apb_result_end[read] != apb_result_start[read])
+        fail("an access during the core reset did not end in its first access cycle");
+      await_core_release(since);
+      wait (pclk_edge == core_rise_edge + 1);
+      table_check(GEOMETRY, 0, 220);
+      if (traffic.shadow_value[GEOMETRY][0][220] !== old_value) fail("a refused write changed its entry");
+    end
+    wait_idle(0);
+    check_counters("accesses during a core reset");
+
+    // Core reset in the last cycles of a read. A read that completes has its data, also when the core took its
+    // reset after answering and before the pclk side completed the read.
     begin
       real start_time;
       int  length;
-      fork
-        apb_transfer(ID_ADDRESS, 0, 0, data, error);
-        begin
-          wait (apb_phase == 2);
-          start_time = $realtime;
-        end
-      join
-      length = int'((last_end_time - start_time) / core_period);
+      int  answered = 0;
+      ticket = apb_post(ID_ADDRESS, 0, 0);
+      wait (apb_phase == 2);
+      start_time = $realtime;
+      wait (apb_completed > ticket);
+      length = int'((pclk_edge_time(apb_result_end[ticket]) - start_time) / core_period);
       for (int offset = length - 20; offset <= length + 1; offset++) begin
-        fork
-          apb_transfer(ID_ADDRESS, 0, 0, data, error);
-          begin
-            wait (apb_phase == 2);
-            traffic.plan_core_reset(traffic.drive_count + offset, 4);
-          end
-        join
-        if (error ? data !== 32'd0 : data !== ID_VALUE)
-          fail($sformatf("a read met by a core reset %0d cycles into its access phase: PSLVERR %b, data %h", offset, error, data));
+        ticket = apb_post(ID_ADDRESS, 0, 0);
+        wait (apb_phase == 2);
+        traffic.plan_core_reset(traffic.drive_count + offset, CORE_RESET_CYCLES);
+        wait (apb_completed > ticket);
+        if (apb_result_error[ticket] ? apb_result_data[ticket] !== 32'd0 : apb_result_data[ticket] !== ID_VALUE)
+          fail($sformatf("a read met by a core reset %0d cycles into its access phase: PSLVERR %b, data %h", offset,
+                         apb_result_error[ticket], apb_result_data[ticket]));
+        if (!apb_result_error[ticket] && pclk_edge_time(apb_result_end[ticket] - 1) > core_fall_time + 3 * core_period)
+          answered++;
         while (traffic.core_reset_plan.size() != 0) @(negedge clk_core);
         pclk_cycles(4);
       end
+      $display("core reset in a read: %0d reads completed after the core had taken its reset", answered);
+      if (answered == 0) fail("bench: no read completed after the core had taken its reset");
     end
     check_counters("core reset in a read");
 
-    // both resets together
+    // A request raised at pclk edge A + 1, before the pclk side knows of the core reset, is refused at A + 3
+    // and never performed, whatever the phase of the pin against pclk.
+    for (int step = 0; step < 10; step++) begin
+      int          entry = 244 + step % 5;
+      logic [31:0] value = 32'hACE0_0000 + step;
+      logic [31:0] old_value = traffic.shadow_value[GEOMETRY][0][entry];
+      bit          to_table = step % 2 == 1;
+      write_det_floor(32'h88);
+      since = pclk_edge;
+      traffic.plan_core_reset(slot_after_pclk_edge(0.5 + step), CORE_RESET_CYCLES);
+      wait (core_fall_edge > since);
+      ticket = apb_post(to_table ? finder_traffic::table_address(GEOMETRY, 0, entry) : DET_FLOOR_ADDRESS, 1, value);
+      wait (apb_completed > ticket);
+      expect_result(ticket, $sformatf("a write raised at pclk edge A + 1, step %0d", step), 1, 0);
+      if (apb_result_end[ticket] != core_fall_edge + 3)
+        fail($sformatf("a write raised at pclk edge A + 1 ended at A + %0d", apb_result_end[ticket] - core_fall_edge));
+      await_core_release(since);
+      pclk_cycles(3);
+      if (to_table) begin
+        table_check(GEOMETRY, 0, entry);
+        if (traffic.shadow_value[GEOMETRY][0][entry] !== old_value) fail("a write refused at a core reset was performed");
+      end else begin
+        apb_expect(DET_FLOOR_ADDRESS, 32'd1);
+      end
+    end
+
+    // both resets together, with a write held through them
     write_det_floor(32'h99);
     queue_traffic(12);
     repeat (100) @(negedge clk_core);
-    fork
-      undecided_write(GEOMETRY, 0, 230, 32'hF00D_0001, error);
-      begin
-        wait (apb_phase == 2);
-        traffic.plan_core_reset(traffic.drive_count + 2, 4);
-        reset_apb(4);
-        void'(apb_post(DET_FLOOR_ADDRESS, 0, 0));
-      end
-    join
-    wait (apb_completed == apb_posted);
-    if (apb_result_error[apb_posted - 1] || apb_result_data[apb_posted - 1] !== 32'd1)
-      fail($sformatf("DET_FLOOR right after both resets reads %h", apb_result_data[apb_posted - 1]));
-    table_check(GEOMETRY, 0, 230);
-    for (int lane = 0; lane < lanes; lane++) table_check(GEOMETRY, lane, 3);
+    begin
+      int read;
+      since = pclk_edge;
+      ticket = apb_post(finder_traffic::table_address(GEOMETRY, 0, 230), 1, 32'hF00D_0001);
+      wait (apb_phase == 2);
+      #3.0;
+      reset_core();
+      reset_apb();
+      read = apb_post(DET_FLOOR_ADDRESS, 0, 0);
+      wait (apb_completed > read);
+      if (apb_result_error[ticket]) traffic.table_undecided(GEOMETRY, 0, 230, 32'hF00D_0001);
+      else traffic.table_written(GEOMETRY, 0, 230, 32'hF00D_0001);
+      expect_result(read, "DET_FLOOR right after both resets", 0, 32'd1);
+      table_check(GEOMETRY, 0, 230);
+      for (int lane = 0; lane < lanes; lane++) table_check(GEOMETRY, lane, 3);
+    end
     wait_idle(0);
     check_counters("both resets");
+
+    // A table write waits for its lane while refits read the same table, presetn falls, the requester gives the
+    // write up and presents another one during the reset. The waiting entry may hold its old or new value and
+    // never the other transfer's, which is served after the reset.
+    begin
+      real delays [12] = '{1.5, 3.0, 6.5, 8.0, 11.0, 13.0, 16.5, 18.0, 21.0, 23.0, 26.5, 28.0};
+      int  workload_bins [$] = '{7};
+      int  base;
+      load_tables(32, -600, 600, 200, 256, 4095, workload_bins, 0);
+      load_every_entry();
+      base = finder_traffic::max2(traffic.first_free_both() + 30, traffic.last_reference + 22);
+      for (int k = 0; k < 40; k++) begin
+        int bx = traffic.next_bx();
+        traffic.workload_frames(2 * lanes);
+        traffic.send_at(bx, bx, base + 22 * k, base + 22 * k + 3, LATE_LAYOUT);
+      end
+      while (traffic.drive_count < base) @(negedge clk_core);
+      foreach (delays[trial]) begin
+        int          table_index = trial % 2;
+        int          lane = (trial / 2) % lanes;
+        int          entry = 100 + trial;
+        int          other = 160 + trial;
+        logic [31:0] value = traffic.random64();
+        logic [31:0] other_value = traffic.random64();
+        int          second;
+        since = pclk_edge;
+        apb_abandon = 1;
+        ticket = apb_post(finder_traffic::table_address(table_index, lane, entry), 1, value);
+        wait (apb_phase == 2);
+        #(delays[trial]);
+        fork
+          reset_apb();
+        join_none
+        wait (apb_completed > ticket);
+        apb_abandon = 0;
+        if (apb_result_dropped[ticket]) traffic.table_undecided(table_index, lane, entry, value);
+        else traffic.table_written(table_index, lane, entry, value);
+        second = apb_post(finder_traffic::table_address(table_index, lane, other), 1, other_value, 1);
+        wait (apb_completed > second);
+        if (apb_result_start[second] > apb_fall_edge + 4) fail("bench: the second transfer came after the APB reset");
+        expect_result(second, "a write presented during the APB reset", 0, 0);
+        traffic.table_written(table_index, lane, other, other_value);
+      end
+      wait_idle(0);
+      check_every_entry();
+      check_counters("APB reset with a write waiting for its lane");
+    end
   endtask
 
   // release between two trailers
@@ -1314,7 +1809,7 @@ module overlap_refit_tb;
       first_trailer = traffic.last_reference - 10;
       // The earlier trailer lands at the second, third or fourth edge after the release.
       release_slot = first_trailer - 1 - variant % 3;
-      traffic.plan_core_reset(release_slot - 4, 4);
+      traffic.plan_core_reset(release_slot - CORE_RESET_CYCLES, CORE_RESET_CYCLES);
       queue_traffic(4);
       wait_idle(0);
       check_counters($sformatf("release between trailers, variant %0d", variant));
@@ -1354,8 +1849,8 @@ module overlap_refit_tb;
           traffic.plain_frames(2 * lanes);
         end else if (step == 1) begin
           traffic.dense_frames(2);
-          traffic.place_words(early, traffic.first_free(early) + 1 - phase);
-          traffic.place_words(1 - early, traffic.first_free(1 - early));
+          traffic.place_words(early, traffic.first_free(early) + 1 - phase, bx);
+          traffic.place_words(1 - early, traffic.first_free(1 - early), bx);
         end
         if (early == 0) traffic.send_at(bx, bx, reference - 3, reference, EARLY_LAYOUT);
         else traffic.send_at(bx, bx, reference, reference - 3, EARLY_LAYOUT);
@@ -1401,11 +1896,15 @@ module overlap_refit_tb;
     model = new(3);
     traffic = new(model, seed);
 
-    // both resets from power-up
-    traffic.core_reset_plan[40] = 1;
-    repeat (6) @(negedge pclk);
+    // both resets from power-up, of the minimum lengths in the reset run
+    if (test_name == "resets") begin
+      traffic.core_reset_plan[CORE_RESET_CYCLES - 1] = 1;
+      #(APB_RESET_NS);
+    end else begin
+      traffic.core_reset_plan[40] = 1;
+      repeat (6) @(negedge pclk);
+    end
     presetn = 1;
-    presetn_rise_time = $realtime;
     pclk_cycles(4);
 
     apb_expect(ID_ADDRESS, ID_VALUE);

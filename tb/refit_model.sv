@@ -28,6 +28,8 @@ package refit_model_pkg;
   class frame_record;
     int              id;
     logic [11:0]     bx;
+    bit              numbered;
+    logic [2:0]      number;
     candidate_record candidates [8];
     int              candidate_count;
     int              open_index;
@@ -38,6 +40,8 @@ package refit_model_pkg;
     function new(int id);
       this.id = id;
       bx = 0;
+      numbered = 0;
+      number = 0;
       candidate_count = 0;
       open_index = -1;
       skipping = 0;
@@ -85,14 +89,15 @@ package refit_model_pkg;
     int          table_misses;
 
     int          edge_count;
-    bit          in_reset;
-    int          since_release;
+    bit          pin_one;
+    bit          pin_two;
     bit          syncing [2];
     frame_record open_frame [2];
     frame_record waiting_frame [2];
     int          frame_serial;
     bit          scheduled_before;
     int          last_reference;
+    int          last_merges;
     logic [63:0] shared_pairs [longint];
 
     logic [63:0]    planned_data [int];
@@ -104,7 +109,6 @@ package refit_model_pkg;
     bit          expect_last;
     logic [63:0] expect_data;
     word_record  expect_word;
-    bit          expect_may_be_zero;
 
     function new(int lanes);
       this.lanes = lanes;
@@ -117,14 +121,15 @@ package refit_model_pkg;
         geometry_known[i] = 0;
         weight_known[i] = 0;
       end
-      in_reset = 0;
+      pin_one = 0;
+      pin_two = 0;
+      last_merges = -1;
       clear_core();
     endfunction
 
     function void clear_core();
       for (int i = 0; i < 6; i++) counters[i] = 0;
       det_floor = 32'd1;
-      since_release = 0;
       for (int s = 0; s < 2; s++) begin
         syncing[s] = 1;
         open_frame[s] = null;
@@ -162,9 +167,10 @@ package refit_model_pkg;
       logic [63:0] stub_payload [2];
       int          stub_owner [2];
       bit          trailer [2];
+      bit          dropped [2];
       frame_record partner [2];
+      bit          in_reset;
 
-      expect_may_be_zero = 0;
       expect_word = null;
       expect_valid = 0;
       expect_last = 0;
@@ -179,25 +185,13 @@ package refit_model_pkg;
         planned_word.delete(edge_count);
       end
 
-      // core reset
-      if (!reset_n) begin
-        // The ports clear at the first edge of the reset, so the word sampled there is the old one or zero.
-        if (in_reset) begin
-          expect_valid = 0;
-          expect_last = 0;
-          expect_data = 0;
-          expect_word = null;
-        end else begin
-          expect_may_be_zero = 1;
-        end
+      // core reset, taken two edges after the pin is sampled
+      // The word due at this edge was loaded before it, so it is sent even at the edge that resets the core.
+      in_reset = !pin_two;
+      pin_two = pin_one;
+      pin_one = reset_n;
+      if (in_reset) begin
         clear_core();
-        in_reset = 1;
-        edge_count++;
-        return;
-      end
-      in_reset = 0;
-      if (since_release < 3) since_release++;
-      if (since_release < 3) begin
         edge_count++;
         return;
       end
@@ -206,25 +200,22 @@ package refit_model_pkg;
       valid[1] = b_valid;
       word[0] = a_word;
       word[1] = b_word;
+      find_partners(partner);
 
-      // partners before this edge's trailers
-      for (int s = 0; s < 2; s++) begin
-        partner[s] = null;
-        if (open_frame[s] != null && waiting_frame[s] == null)
-          partner[s] = waiting_frame[1 - s] != null ? waiting_frame[1 - s] : open_frame[1 - s];
-      end
-
-      // frame format per stream
+      // frame format and numbers per stream
       for (int s = 0; s < 2; s++) begin
         stub_arrived[s] = 0;
         trailer[s] = 0;
+        dropped[s] = 0;
         stub_owner[s] = -1;
         stub_payload[s] = 0;
         if (valid[s]) begin
           logic [1:0]  kind = word[s][65:64];
           bit          last = word[s][66];
+          logic [2:0]  number = word[s][69:67];
           logic [63:0] payload = word[s][63:0];
           frame_record frame = open_frame[s];
+          bit          foreign = frame != null && frame.numbered && number != frame.number;
 
           if (syncing[s]) begin
             if (kind == 2'd3) begin
@@ -243,8 +234,12 @@ package refit_model_pkg;
                   count(FORMAT, 1);
                   frame.skipping = 1;
                   frame.open_index = -1;
+                end else if (foreign) begin
+                  count(FORMAT, 1);
                 end else begin
                   if (frame.open_index >= 0) count(FORMAT, 1);
+                  frame.numbered = 1;
+                  frame.number = number;
                   frame.candidates[frame.candidate_count] = new(payload);
                   frame.open_index = frame.candidate_count;
                   frame.candidate_count++;
@@ -255,7 +250,7 @@ package refit_model_pkg;
                 // stubs after a header beyond the eighth are dropped without a count
                 if (frame.skipping) begin
                   stub_arrived[s] = 0;
-                end else if (frame.open_index < 0) begin
+                end else if (frame.open_index < 0 || foreign) begin
                   count(FORMAT, 1);
                 end else begin
                   candidate_record candidate = frame.candidates[frame.open_index];
@@ -276,12 +271,20 @@ package refit_model_pkg;
                 end
               end
               2'd3: begin
-                if (frame.open_index >= 0) begin
-                  count(FORMAT, 1);
-                  frame.open_index = -1;
+                bit broken = frame.open_index >= 0;
+                frame.open_index = -1;
+                if (!frame.numbered) begin
+                  frame.numbered = 1;
+                  frame.number = number;
                 end
-                frame.bx = payload[11:0];
-                trailer[s] = 1;
+                if (number != frame.number || payload[2:0] != frame.number) begin
+                  count(FORMAT, 1);
+                  dropped[s] = 1;
+                end else begin
+                  if (broken) count(FORMAT, 1);
+                  frame.bx = payload[11:0];
+                  trailer[s] = 1;
+                end
               end
             endcase
           end
@@ -306,6 +309,14 @@ package refit_model_pkg;
         if (stub_arrived[s]) begin
           open_frame[s].stub_ids.push_back(stub_payload[s][47:32]);
           open_frame[s].stub_owners.push_back(stub_owner[s]);
+        end
+      end
+
+      // A frame closed by a trailer of the wrong number or bx is gone before pairing, counted in FORMAT only.
+      for (int s = 0; s < 2; s++) begin
+        if (dropped[s]) begin
+          forget(open_frame[s]);
+          open_frame[s] = fresh_frame();
         end
       end
 
@@ -350,6 +361,27 @@ package refit_model_pkg;
       edge_count++;
     endfunction
 
+    // Partners carry one frame number, open or waiting. A waiting frame takes precedence over the open frame
+    // of its own stream, so there is one pair at most. partner[s] is the partner of the open frame of s.
+    function void find_partners(output frame_record partner [2]);
+      partner[0] = null;
+      partner[1] = null;
+      for (int s = 0; s < 2; s++) begin
+        frame_record waiting = waiting_frame[s];
+        frame_record open = open_frame[1 - s];
+        if (waiting != null && open != null && open.numbered && waiting.number == open.number) begin
+          partner[1 - s] = waiting;
+          return;
+        end
+      end
+      if (open_frame[0] == null || open_frame[1] == null) return;
+      if (!open_frame[0].numbered || !open_frame[1].numbered || open_frame[0].number != open_frame[1].number) return;
+      for (int s = 0; s < 2; s++)
+        if (waiting_frame[s] != null && waiting_frame[s].number == open_frame[s].number) return;
+      partner[0] = open_frame[1];
+      partner[1] = open_frame[0];
+    endfunction
+
     function longint pair_key(frame_record a, frame_record b);
       return {a.id, b.id};
     endfunction
@@ -389,6 +421,7 @@ package refit_model_pkg;
       shared = shared_pairs.exists(pair_key(a, b)) ? shared_pairs[pair_key(a, b)] : 64'd0;
       forget(a);
       forget(b);
+      last_merges = -1;
 
       // spacing rule
       if (scheduled_before && edge_count - last_reference < 22) begin
@@ -444,6 +477,8 @@ package refit_model_pkg;
           next_b = next_completed(b, next_b + 1);
         end
       end
+
+      last_merges = merge_count;
 
       // words of merges
       for (int k = 0; k < merge_count; k++) begin
