@@ -5,6 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan (R1 to R9). After the first
 synthesis and the specification, the changed plan was reviewed again in the
 same way (R10 to R18), and a third reading of the plan added R19 to R22.
+The fixes of R20 to R22 after the freeze changed the word format, the resets
+and the APB crossing, so the changed plan was reviewed once more in the same
+way before their RTL was written (R23 to R34).
 Each finding below was shown with a failing case. No requirement was
 eased.
 
@@ -173,40 +176,152 @@ eased.
        trailers. A bank cleared by its first insertion would send crossing
        n's muons again.
      - high
-     - Already handled: each bank is cleared when its crossing is scheduled
-       (cycle 2), whether or not anything is inserted.
-     - bench run ``test=random`` meets empty frames, but an empty crossing
-       right after a full one of the same parity is not yet a directed
-       case (open)
+     - Each bank is cleared when its crossing is scheduled (cycle 2),
+       whether or not anything is inserted. Fixed and shown.
+     - bench run ``test=empty``: five groups of a full crossing, an
+       ordinary one and a bare one 44 cycles after the first, meeting both
+       banks, with four zero words expected at cycle 44 to 47. A copy of
+       the RTL whose bank clears only on its first insertion fails this run
+       alone (``make bench-cases``)
    * - R20
      - B loses frame 101 and sends 102: B's stubs of 102 are compared with
-       A's frame 101 until B's trailer shows 102.
+       A's frame 101 until B's trailer shows 102, so crossing 102 loses its
+       duplicates.
      - medium
-     - Outside the contract the specification gives the outcome: the frame
-       is discarded and counted, every other crossing keeps its schedule,
-       and crossing 102 may miss duplicates whose stubs were compared
-       before the discard. Carrying the bx in spare tag bits would avoid
-       that and was not taken.
-     - bench run ``test=errors`` (dropped frame, counters)
+     - Every finder word carries its frame number (bx mod 8) in tag bits
+       5:3, frames are partners by number, and a word or trailer whose
+       number disagrees is a counted format error. The buffer areas and
+       ranker banks stay allocated by state (see R32). Fixed.
+     - bench run ``test=errors``: B drops frame 101 and crossing 102's
+       merges come out refit, as the model gives them, with misnumbered
+       headers, stubs and trailers and a lost trailer counted in FORMAT
    * - R21
      - core_rst_n falls just before a clock edge: the asynchronously
        asserted reset reaches an SRAM's address flops before the edge and
        its write-enable flop after it, so a table entry is written with a
        wrong address. presetn can do the same to the held request.
      - high
-     - Open: the fix is to assert each internal reset synchronously too,
-       at the cost of two cycles in the reset's outcome at the ports.
-     - none yet; timing does not see the race and simulation resets every
-       flop on one edge
+     - Each reset synchronizer samples its pin and asserts as well as
+       releases the internal reset at an edge, so static timing covers it
+       to every flop. The outcome is stated edge by edge; the core reset's
+       minimum is 30 ns and the APB reset's 40 ns. Fixed.
+     - bench run ``test=resets`` at the minimum lengths, alone and
+       together, checks the ports edge by edge around each reset; the
+       fault that restores the asynchronous assertion fails it (sign-off
+       ``faults``); sign-off ``crossings`` finds each pin feeding only a
+       synchronizer in functional mode
    * - R22
-     - presetn during a pending table write resets the held address and
-       data while the core still performs the write.
+     - presetn during a pending table write: a transfer that the requester
+       presents while presetn is low is captured into the held request and
+       can change a write that the core has not yet performed.
      - medium
-     - Partly handled: the held address and data have no reset, so a write
-       that the core still performs uses them. But a transfer that the
-       requester presents while presetn is low is captured into them, and
-       could change a write that the core has not yet performed; open.
-       The fix is to copy the request into clk_core registers as soon as it
-       is seen there.
-     - bench run ``test=resets`` accepts either outcome of the pending
-       write, so it does not show the case (open)
+     - The core copies command, address and data when it first sees the
+       request and performs the access from the copy, and the pclk side
+       captures nothing while its reset is asserted. Fixed.
+     - bench run ``test=resets``: a table write waits for its lane,
+       presetn falls and another transfer is presented during the reset;
+       every table entry of every lane is then read back and checked
+   * - R23
+     - A write is requested, core_rst_n falls and rises after 30 ns, and
+       the pclk side drops the request only at its own edge A + 2: the
+       core's request synchronizer, reset to 0, reads as "request seen
+       low", so the core performs the old write after its reset.
+     - high
+     - The core's request synchronizer has no reset and keeps sampling
+       during the reset, so "seen low" needs a real low. Fixed.
+     - bench run ``test=resets``: core reset in each phase of a transfer,
+       with the written entry or register checked afterwards
+   * - R24
+     - The core answers a read of ID and the pclk side has synchronized the
+       acknowledge when core_rst_n falls: the core's read data is cleared
+       at its edge A + 2 and the access completes with 0 and no error.
+     - high
+     - The core's read data and error have no reset and hold their value
+       until the next access. Fixed.
+     - bench run ``test=resets``: a core reset just after the core's answer
+       to a read
+   * - R25
+     - The APB reset text counted edges one earlier than the core reset
+       text, and a transfer whose access phase is sampled at edge A + 1 is
+       still performed while the requester never sees its completion.
+     - medium
+     - The text now gives edge A + 2 for both, and states that a transfer
+       sampled at edge A or A + 1 may take effect and be served again,
+       and that a repeated counter clear then loses the counts between.
+     - bench run ``test=resets`` checks the APB outputs from edge A + 2 and
+       accepts both outcomes for a transfer at A or A + 1
+   * - R26
+     - After an APB reset the requester holds psel and penable high: a
+       completer that starts only on a setup cycle never starts.
+     - medium
+     - The specification states that the completer starts at the first
+       edge with psel in idle, with or without a setup cycle. The RTL
+       already did so.
+     - bench run ``test=resets``: a transfer presented during presetn is
+       served after it
+   * - R27
+     - A lane's clock gate is closed when the core reset arrives, so its
+       flops would keep their state through the reset.
+     - medium
+     - None in the RTL: the lanes and ranker banks open their gates while
+       the reset is asserted, and the solver's gated flops carry data only
+       and have no reset value. The text now says "every flop that has a
+       reset value".
+     - ``make check-control`` (no unknown control output after reset) and
+       sign-off ``gatesim`` from random start states
+   * - R28
+     - A DET_FLOOR write waits when the core reset arrives: afterwards the
+       register reads its reset value, which is neither the old nor the new
+       value that the text promised.
+     - medium
+     - The text now says that a table entry holds the old or new value and
+       registers and counters hold their reset values.
+     - bench run ``test=resets``
+   * - R29
+     - B loses frame 8 and both streams lose 9 to 15: A's waiting frame and
+       both open frames carry number 0, and the open frames become partners
+       only when the waiting one is discarded, after B's stubs have
+       arrived.
+     - low
+     - The specification states the exception: such a crossing may miss
+       duplicates.
+     - bench run ``test=errors``, eight crossings lost in both orders of
+       the trailers: exactly the two merges whose stubs are compared after
+       the discard come out
+   * - R30
+     - The reason given for refusing four lanes said the refit would leave
+       the solver after the output starts; it reaches the ranker one cycle
+       after the output register is loaded.
+     - low
+     - Reworded.
+     - none needed
+   * - R31
+     - The held request fields change about 10 ns after the request rises
+       at the earliest, so their path into the core's copy must be bounded.
+     - low
+     - Every path between the clocks is already bounded to one core period
+       by the clock constraints, the field bus included.
+     - sign-off ``constrained`` and ``slack``
+   * - R32
+     - The plan argued that ranker banks chosen by number fail after a lost
+       frame; a lost frame puts crossing n + 2 44 cycles after n. The
+       failing case needs a finder that skips a bx.
+     - low
+     - Reworded; the banks and buffer areas stay allocated by state.
+     - bench run ``test=workload`` at 22-cycle spacing
+   * - R33
+     - Which words set a frame's number was open: a reserved word or a
+       stray stub first in a frame would discard the whole frame under one
+       reading.
+     - low
+     - The first header that opens a candidate sets the number, or the
+       trailer if no header did; words ignored for another format error
+       set none, and a word adds at most one to FORMAT.
+     - bench run ``test=errors``
+   * - R34
+     - A trailer that fails its number check at the same edge as the other
+       stream's trailer: it was open whether the both-trailers rule
+       applies.
+     - low
+     - It takes no part in pairing, so the other trailer is handled alone.
+     - bench run ``test=errors``

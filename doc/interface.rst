@@ -585,8 +585,9 @@ table write, the entry holds either the old or the new value, while
 registers and counters hold their reset values. After a core reset the core
 side takes no request until it has sampled the request low after the reset,
 so a request raised before the reset is never performed afterwards. An
-access that the core answered before its reset completes with that answer,
-because the core's read data and error are held through the reset.
+access whose acknowledge the pclk side has sampled before its edge A + 2
+completes with the core's answer, because the core's read data and error
+are held through the reset.
 
 *APB reset.* apb_pready, apb_pslverr and apb_prdata are 0 at pclk edges
 A + 2 to R + 2, and the APB completer takes its reset value at edge A + 2.
