@@ -97,7 +97,9 @@ set place_density 0.62
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set hold_margin 5
+# the chip times the port paths flat, where hold reads 4 to 6 ps worse than in
+# the block alone, so repair leaves 10 ps
+set hold_margin 10
 # routing costs the solver's product stages up to 50 ps against the placement
 # estimate, so repair before routing aims that far above zero
 set setup_margin 50
