@@ -232,6 +232,9 @@ bench-cases:
 # sign-off
 # the whole block to GDS and views, then the sign-off command and the
 # project's own checks on the same layout
+# SIGNOFF_ARGS adds options such as --record or --release
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 4
 signoff: all power-sources
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks
