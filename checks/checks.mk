@@ -85,6 +85,10 @@ case-abstract: stack
 	  || { cat $(CASES_OUT)/abstract_clear.log; exit 1; }
 	@$(call expect_fail,abstract_bands.py --lef ../tests/cases/abstract_narrow_bands.lef --tech-lef $(abspath $(CHECK_TECH_LEF)) \
 	  --report $(abspath $(CASES_OUT))/abstract_narrow_bands.rpt,$(CASES_OUT)/abstract_narrow_bands)
+	@$(call expect_fail,abstract_bands.py --lef ../tests/cases/abstract_wide_notch.lef --tech-lef $(abspath $(CHECK_TECH_LEF)) \
+	  --report $(abspath $(CASES_OUT))/abstract_wide_notch.rpt,$(CASES_OUT)/abstract_wide_notch)
+	@$(call expect_fail,abstract_bands.py --lef ../tests/cases/abstract_covered_pin.lef --tech-lef $(abspath $(CHECK_TECH_LEF)) \
+	  --report $(abspath $(CASES_OUT))/abstract_covered_pin.rpt,$(CASES_OUT)/abstract_covered_pin)
 
 case-straps: stack
 	@mkdir -p $(CASES_OUT)

@@ -13,11 +13,11 @@ EDGE_SHARE = 0.10
 MIN_KEEPOUT = units(1.0)
 CHAINS = 16
 PCLK_CHAIN = 15
-PIN_RULES = [
-    (r"fa_", "west", "M4"),
-    (r"fb_", "east", "M4"),
-    (r"mu_", "south", "M5"),
-    (r"(apb_|scan_|clk_core$|core_rst_n$|pclk$|presetn$)", "north", "M5"),
+PIN_SIDES = [
+    (r"fa_", "west"),
+    (r"fb_", "east"),
+    (r"mu_", "south"),
+    (r"(apb_|scan_|clk_core$|core_rst_n$|pclk$|presetn$)", "north"),
 ]
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_")
@@ -29,12 +29,44 @@ def plain(name):
     return name.replace("\\", "").replace("/", ".")
 
 
+def list_words(text):
+    # the words of a Tcl list, a braced word without its braces
+    words, depth, word = [], 0, ""
+    for character in text:
+        if character == "{":
+            depth += 1
+            if depth == 1:
+                continue
+        elif character == "}":
+            depth -= 1
+            if depth < 0:
+                return None
+            if depth == 0:
+                words.append(word)
+                word = ""
+                continue
+        if depth == 0 and character.isspace():
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += character
+    if depth:
+        return None
+    return words + ([word] if word else [])
+
+
 def settings_of(path):
     values = {}
     for number, line in enumerate(read_text(path, "flow settings").split("\n"), 1):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-        if match:
-            values[match[1]] = match[2].strip("{}").split()
+        match = re.match(r"\s*set\s+(\w+)\s+(\S.*?)\s*$", line)
+        if not match:
+            continue
+        value = list_words(match[2])
+        if value is not None and len(value) == 1 and match[2].startswith("{"):
+            values[match[1]] = list_words(value[0])
+        elif value is not None and len(value) == 1:
+            values[match[1]] = value
     return values
 
 
@@ -206,25 +238,59 @@ def check_keepouts(report, design, lef, placed, tables):
                 + (f": {'; '.join(open_channels)}" if open_channels else ""))
 
 
-def check_pins(report, design):
+def pin_settings(settings):
+    words = settings.get("pin_layers", [])
+    layers = dict(zip(words[::2], words[1::2]))
+    if len(words) % 2 or set(layers) != {"west", "east", "south", "north"}:
+        raise Unreadable(f"pin_layers in the settings names no layer for each edge: {words}")
+    try:
+        ranges = [tuple(int(value) for value in entry.split()) for entry in settings.get("m7_pin_tracks", [])]
+        spread = int(settings.get("m7_pin_distance", [""])[0])
+    except ValueError as error:
+        raise Unreadable(f"m7_pin_tracks or m7_pin_distance in the settings is not whole numbers: {error}")
+    if not ranges or any(len(entry) != 2 for entry in ranges):
+        raise Unreadable(f"m7_pin_tracks in the settings is not a list of first and last tracks: {ranges}")
+    return layers, ranges, spread
+
+
+def check_pins(report, design, settings):
+    layers, ranges, spread = pin_settings(settings)
     wrong = []
     counted = defaultdict(int)
+    tracks = defaultdict(list)
     for name, pin in design.pins.items():
-        rule = next(((side, layer) for pattern, side, layer in PIN_RULES if re.match(pattern, name)), None)
+        side = next((side for pattern, side in PIN_SIDES if re.match(pattern, name)), None)
         if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
             continue
-        if rule is None:
+        if side is None:
             wrong.append(f"{name} has no rule")
             continue
         if pin["place"] is None or pin["rect"] is None:
             wrong.append(f"{name} is not placed")
             continue
-        side = edge_of(pin_box(pin), design.die)
-        counted[rule[0]] += 1
-        if (side, pin["layer"]) != rule:
-            wrong.append(f"{name} on {side} {pin['layer']} ({rule[0]} {rule[1]})")
+        box = pin_box(pin)
+        found = edge_of(box, design.die)
+        counted[side] += 1
+        if (found, pin["layer"]) != (side, layers[side]):
+            wrong.append(f"{name} on {found} {pin['layer']} ({side} {layers[side]})")
+        if pin["layer"] == "M7":
+            tracks[found].append(((box[0] + box[2]) / 2 - design.die[0] - OFFSET) / PITCH)
     report.item("pins", not wrong and sum(counted.values()) > 0, f"{sum(counted.values())} pins by side {dict(counted)}, {len(wrong)} misplaced"
                 + (": " + "; ".join(wrong[:6]) if wrong else ""))
+
+    # M7 pins keep clear of the bands and the straps, and far enough apart for
+    # their notches in the abstract
+    off, close, total = [], [], 0
+    for side, found in tracks.items():
+        found.sort()
+        total += len(found)
+        off += [f"{side} track {track:g}" for track in found if track != int(track)
+                or not any(first <= int(track) % PERIOD_TRACKS <= last for first, last in ranges)]
+        close += [f"{side} tracks {one:g} and {other:g}" for one, other in zip(found, found[1:]) if other - one < spread]
+    report.item("pins/m7_tracks", not off and not close,
+                f"{total - len(off)} of {total} M7 pins on tracks {', '.join(f'{first} to {last}' for first, last in ranges)} of a period, "
+                f"{len(close)} pairs closer than {spread} tracks" + (": " + "; ".join((off + close)[:6]) if off or close else ""))
+
     clock = design.pins.get("clk_core")
     if clock and clock["place"]:
         middle = (design.die[0] + design.die[2]) / 2
@@ -302,7 +368,7 @@ def body(report):
     check_utilization(report, design, lef, settings, options["netlist"])
     placed, tables = check_macros(report, design, lef)
     check_keepouts(report, design, lef, placed, tables)
-    check_pins(report, design)
+    check_pins(report, design, settings)
     check_chains(report, design, lef, chains)
 
 

@@ -36,7 +36,8 @@ def body(report):
     if (width + 2 * OFFSET) % PITCH or block_tracks % PERIOD_TRACKS:
         raise Unreadable(f"{macro['name']} is {microns(width):.3f} um wide, not whole M7 periods less twice the track offset")
 
-    design = Def(options["def"])
+    design = Def(options["def"], connectivity=True)
+    net_of = {member: net for net, members in design.nets.items() for member in members}
     copies = {name: entry for name, entry in design.components.items() if entry["master"] == macro["name"]}
     if not copies:
         raise Unreadable(f"{options['def']} places no {macro['name']}")
@@ -78,8 +79,8 @@ def body(report):
         base = first // PITCH
         reserved = {base + (block_tracks - 1 - track if mirrored else track)
                     for track in range(block_tracks) if track % PERIOD_TRACKS in RESERVED}
-        obstructions = [placed(rect, copy, macro["size"]) for rect in macro["obs"].get("M7", [])]
-        obstructions += [placed(rect, copy, macro["size"]) for pin in macro["pins"].values()
+        obstructions = [placed(rect, copy, macro["size"]) + (None,) for rect in macro["obs"].get("M7", [])]
+        obstructions += [placed(rect, copy, macro["size"]) + (net_of.get((name, pin["name"])),) for pin in macro["pins"].values()
                          for pin_layer, rect in pin["shapes"] if pin_layer == "M7"]
         blocked = set()
         for shape in obstructions:
@@ -90,12 +91,15 @@ def body(report):
                     + (f"; tracks that differ: {differ[:12]}" if differ else ""))
 
         # chip wires over the copy
+        # a wire may join a pin of its own net
         footprint = (x, y, x + width, y + height)
         over = [wire for wire in wires if wire[0] < footprint[2] and wire[2] > footprint[0]
                 and wire[1] < footprint[3] and wire[3] > footprint[1]]
         offenders = []
         for wire in over:
             for shape in obstructions:
+                if shape[4] is not None and shape[4] == wire[4]:
+                    continue
                 reach = spacing_for(layer, max(min(wire[2] - wire[0], wire[3] - wire[1]), min(shape[2] - shape[0], shape[3] - shape[1])))
                 gap = max(shape[0] - wire[2], wire[0] - shape[2], shape[1] - wire[3], wire[1] - shape[3])
                 if gap < reach:

@@ -29,9 +29,13 @@ narrower than them by twice the track offset (32 nm), so its M7 tracks lie
 symmetrically: under the mirror, track n of the block lands on the chip's
 track 48P - 1 - n of the same frame (P periods), and the reserved bands
 (tracks 16 to 31 of every period) map onto themselves. Rotations by 90
-degrees are not allowed, because the block's M7 wiring is vertical. The
-north and south pins do not keep their M5 tracks under the mirror (see
-Placing the abstract).
+degrees are not allowed, because the block's M7 wiring is vertical.
+
+Every signal pin of a mirrored copy stays on the chip's tracks. The north
+and south pins are on M7, whose tracks the mirror keeps, and the west and
+east pins are on M4, which the mirror does not move in y. No die width
+centres the M5 or M3 tracks as well as those of M7, so a pin on either
+layer would land 8 or 24 nm off the chip's tracks in a mirrored copy.
 
 M7 reservation
 --------------
@@ -39,8 +43,13 @@ M7 reservation
 In each 48-track M7 period, counted from the block's west edge, tracks 16
 to 31 are free of every block shape from the south edge to the north edge.
 They carry chip nets that lost M8 and M9. The abstract obstructs M7
-everywhere else and leaves exactly these bands open. No other layer above
-M6 is used inside the block.
+everywhere else and leaves exactly these bands open, except for a notch at
+each M7 signal pin. The notch runs along the pin's track from the block
+edge to 0.072 um past the pin's inner end and is 0.072 um wider than the
+pin on each side, the spacing that the obstruction asks of a chip wire, so
+a chip wire on that track reaches the pin from outside the block. A notch
+opens no other track, and the pin's own track is open only where the pin
+is. No other layer above M6 is used inside the block.
 
 Supply
 ------
@@ -67,12 +76,19 @@ Pins
      - M4
      - fb_valid, fb_data
    * - south
-     - M5
+     - M7
      - mu_valid, mu_last, mu_data
    * - north
-     - M5
+     - M7
      - clk_core, core_rst_n, pclk, presetn, apb_*, scan_en, scan_mode,
        scan_in, scan_out
+
+An M7 pin is 0.032 um wide and 0.069 um long (clk_core 0.48 um) and lies
+on track 5 to 12 or 35 to 41 of a period, at least four tracks from the
+next M7 pin. A chip wire reaches it on M7 along its track from outside the
+block, through the pin's notch in the obstruction. clk_core is on the pin
+track nearest the middle of the north edge, at x = 114.000 um in the
+block.
 
 Timing
 ------
@@ -115,7 +131,7 @@ FF from the Liberty views with the budgets of the Timing section, counted
 from the midpoint of the earliest and latest insertion delay that the view
 gives for each clock pin.
 
-The integration trial on the views of commit f61a3f9 gave:
+The trial on the views with the north and south pins on M7 gave:
 
 .. list-table::
    :header-rows: 1
@@ -128,27 +144,24 @@ The integration trial on the views of commit f61a3f9 gave:
      - 0
    * - router violations
      - 0
+   * - port nets to the router, block pins left open
+     - 670, 0
    * - signal pins on the chip's tracks, ``u_ring0``
      - 335 of 335
    * - signal pins on the chip's tracks, ``u_ring1`` (mirrored)
-     - 146 of 335
+     - 335 of 335
    * - worst port setup slack, SS and FF
-     - +204.3 ps and +358.2 ps
+     - +174.6 ps and +357.8 ps
    * - worst port hold slack, SS and FF
-     - +28.4 ps and +8.4 ps
+     - +42.1 ps and +15.1 ps
 
-A mirrored copy cannot be wired to its north and south pins. They lie on
-the block's M5 tracks (offset 0.012 um, pitch 0.048 um), and under the
-mirror they land 0.008 um or 0.024 um off every chip M5 track for any
-origin that keeps the M7 bands on the chip's tracks, because no die width
-centres both the kit's M7 and its M5 tracks. The router finds no way into
-such a pin. Moving the copy by 0.008 um puts the pins on track
-and takes the bands off it: the router then left 92 violations, 74 of them
-M7 shorts against the obstruction. The trial leaves these 189 nets open
-and fails on them. The fix lies in the block: north and south pins that
-keep their tracks under the mirror, either moved to M4 on the west and east
-edges or placed on an M5 grid that block and chip share at offset 0.008 um.
-Until then only unmirrored copies can be placed.
+The first trial, on the views of commit f61a3f9, could not wire the
+mirrored copy's 189 north and south pins. They were on M5 and landed 8 or
+24 nm off the chip's M5 tracks, and the router found no way into them.
+The block was therefore laid out again with these pins on M7 (see Pins),
+and the abstract's M7 obstruction was given a notch at each of them (see
+M7 reservation). The bands and every other part of the obstruction are
+unchanged. Mirrored copies can now be placed.
 
 A band of 16 chip nets in 16 tracks is more than a global router counts in
 its gcells, which do not line up with the bands. Routed globally with the

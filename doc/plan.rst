@@ -281,16 +281,34 @@ macros.
 level with the lanes, with their pin edges facing the centre. Each lane is
 a column under its own pair of tables along the north edge, the two
 tables' pin edges facing the lane between them. The solver lies below the
-lanes, and the ranker and output registers along the south edge. Pins are
-on M4 on the west and east edges and on M5 on the north and south edges.
+lanes, and the ranker and output registers along the south edge.
+
+*Pins.* Pins are on M4 on the west and east edges and on M7 on the north
+and south edges. M7 is the only signal layer whose tracks lie
+symmetrically in the die, so a mirrored copy keeps its M7 pins on the
+chip's tracks. M5 and M3 pins would miss them by 8 or 24 nm. The mirror
+does not move the west and east pins in y, so they keep their M4 tracks.
+An M7 pin is 0.032 um wide and takes track 5 to 12 or 35 to 41 of a
+period. The strap on track 47 is 0.544 um wide and must keep the
+wide-metal spacing of 0.072 um from a pin, which closes tracks 42 to 47
+and tracks 0 to 4 of the next period. The abstract opens a notch of that
+spacing on both sides of each M7 pin (0.088 um from the track), and at
+least the M7 width of obstruction must remain between two openings.
+Tracks 12 and 35 leave 0.080 um before a band, tracks 13 and 34 only
+0.016 um. For the same reason neighbouring M7 pins stand at least four
+tracks apart, which leaves 0.080 um between their notches. clk_core takes
+the pin track nearest the middle of the north edge.
 
 *M7 reservation.* In each period of 48 M7 tracks counted from the die's
 west edge, tracks 16 to 31 are reserved for chip nets, as bands that run
 unbroken from the south edge to the north edge. Because the width is a
 whole number of periods, exactly a third of the tracks is reserved, and
 the band maps onto itself when a copy is mirrored. No block wire, via, pin,
-strap or fill touches a reserved track, and the LEF abstract leaves exactly
-these bands free.
+strap or fill touches a reserved track. The LEF abstract leaves exactly
+these bands free, and besides them only a notch at each M7 pin, from the
+die edge to 0.072 um past the pin's inner end and 0.072 um to either side
+of it, through which a chip wire on the pin's track reaches the pin. A
+notch opens no other track.
 
 *Power grid.* M1 rails, M6 straps (horizontal) and M7 straps (vertical,
 between the reserved bands), each on at most 20% of its layer's tracks. The

@@ -223,9 +223,48 @@ set_io_pin_constraint -region left:[expr {$core_bottom + $pin_edge_clearance}]-$
 set_io_pin_constraint -region right:[expr {$core_bottom + $pin_edge_clearance}]-$pin_top -pin_names [dict get $edges east]
 set_io_pin_constraint -region bottom:* -pin_names [dict get $edges south]
 set_io_pin_constraint -region top:* -pin_names [dict get $edges north]
-place_pin -pin_name clk_core -layer M5 -location [list [snap [expr {$die_width / 2}] 0.048] $die_height] \
-    -pin_size {0.024 0.48} -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $pin_edge_clearance -min_distance 2 -min_distance_in_tracks
+
+# M7 pin tracks and the closed stretches between them
+set pin_ranges {}
+for {set period 0} {$period < $periods} {incr period} {
+    foreach range $m7_pin_tracks {
+        lassign $range first last
+        lappend pin_ranges [list [expr {$period * $m7_period_tracks + $first}] [expr {$period * $m7_period_tracks + $last}]]
+    }
+}
+set closed {}
+set from 0.0
+foreach range $pin_ranges {
+    lassign $range first last
+    foreach edge {top bottom} {
+        lappend closed -exclude [format "%s:%.3f-%.3f" $edge $from [expr {$m7_offset + ($first - 0.5) * $m7_pitch}]]
+    }
+    set from [expr {$m7_offset + ($last + 0.5) * $m7_pitch}]
+}
+foreach edge {top bottom} {
+    lappend closed -exclude [format "%s:%.3f-%.3f" $edge $from $die_width]
+}
+
+# clk_core on the pin track nearest the middle of the north edge
+set middle [expr {($die_width / 2 - $m7_offset) / $m7_pitch}]
+set clock_track [lindex $pin_ranges 0 0]
+foreach range $pin_ranges {
+    lassign $range first last
+    set track [expr {max($first, min($last, round($middle)))}]
+    if {abs($track - $middle) < abs($clock_track - $middle)} {
+        set clock_track $track
+    }
+}
+set clock_x [expr {$m7_offset + $clock_track * $m7_pitch}]
+set m7_width [expr {[$m7 getWidth] / double($dbu)}]
+place_pin -pin_name clk_core -layer [dict get $pin_layers north] \
+    -location [list $clock_x $die_height] \
+    -pin_size [list $m7_width 0.48] -force_to_die_boundary
+# the other north pins keep their distance from it
+lappend closed -exclude [format "top:%.3f-%.3f" [expr {$clock_x - ($m7_pin_distance - 0.5) * $m7_pitch}] \
+    [expr {$clock_x + ($m7_pin_distance - 0.5) * $m7_pitch}]]
+place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] \
+    -corner_avoidance $pin_edge_clearance -min_distance $m7_pin_distance -min_distance_in_tracks {*}$closed
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -67,6 +67,15 @@ set hold_buffer_density 0.5
 set pin_edge_clearance 2.0
 set channel_blockage_depth 6.0
 
+# pins
+# north and south pins are on M7, the only layer whose tracks a mirrored copy keeps.
+# Tracks 5 to 12 and 35 to 41 of a period keep a pin clear of the straps by the wide
+# spacing and its notch in the abstract clear of the bands, and four tracks between
+# pins leave obstruction between their notches.
+set pin_layers {west M4 east M4 south M7 north M7}
+set m7_pin_tracks {{5 12} {35 41}}
+set m7_pin_distance 4
+
 # scan
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_skip_patterns {*u_sync* *u_reset*}

@@ -165,3 +165,169 @@ Not checked
   top and are untimed.
 - No GDS of the top was written and no DRC deck ran on it.
 - ``make ci`` does not run the top's check or its cases.
+
+Second trial
+------------
+
+The north and south pins were moved to M7, the only layer whose tracks are
+centred in the die, so that a mirrored copy keeps them on the chip's
+tracks. The floorplan closes every stretch of those two edges except
+tracks 5 to 12 and 35 to 41 of each period, places the pins there at least
+four tracks apart, and puts clk_core on track 1781 (x = 114.000 um), the
+pin track nearest the middle of the north edge. The abstract's M7
+obstruction keeps its bands and gains a notch around each of the 189 pins,
+0.072 um to either side of the pin and 0.072 um past its inner end. The
+west and east pins stay on M4. Their least distance grew from two to four
+M4 tracks, because the pin placer takes one distance in tracks for both
+layers. On the same netlist the wire length of the port nets at the
+floorplan rose from 7,637 um to 7,742 um.
+
+The layout ran on commit e5ee5fa with these edits, in a work tree of its
+own, with ``make all THREADS=4`` (8 min, 119,122 cells). The route ended
+with 0 violations, setup +66.0 ps and hold -4.4 ps. The ECO added 1,751
+hold buffers, routed 3,771 nets again and ended with::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    8_eco setup: worst slack 66.0 ps, total negative slack 0.0 ps
+    8_eco hold: worst slack 10.9 ps, total negative slack 0.0 ps
+
+The floorplan, M7 reservation and abstract checks passed: 189 of 189 M7
+pins on their tracks with no pair closer than four tracks, no M7 shape
+within spacing of a reserved track in the DEF or the GDS, and no track of
+the abstract open outside a band or a pin. ``make views-update`` refreshed
+the committed views from that layout, and ``make integration THREADS=4``
+passed in 12 s::
+
+    integration trial on the views of commit e5ee5fa with uncommitted views or trial files
+      die: 251.872 x 333.720 um
+      chip nets: 1184
+      port nets to the router: 670
+      block pins off the chip's tracks, left open: 0
+      router violations: 0
+      top_tracks: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first trial
+     - second trial
+   * - north and south pins
+     - M5
+     - M7
+   * - signal pins on the chip's tracks, ``u_ring0``
+     - 335 of 335
+     - 335 of 335
+   * - signal pins on the chip's tracks, ``u_ring1`` (mirrored)
+     - 146 of 335
+     - 335 of 335
+   * - block pins left open
+     - 189
+     - 0
+   * - port nets to the router
+     - 481
+     - 670
+   * - router violations
+     - 0
+     - 0
+   * - chip nets straight across both copies
+     - 1,184 of 1,184
+     - 1,184 of 1,184
+   * - chip M7 shapes within spacing of an obstruction or pin
+     - 0
+     - 0
+   * - top's check
+     - FAIL
+     - PASS
+   * - worst port setup slack, SS and FF
+     - +204.3 ps and +358.2 ps
+     - +174.6 ps and +357.8 ps
+   * - worst port hold slack, SS and FF
+     - +28.4 ps and +8.4 ps
+     - +42.1 ps and +15.1 ps
+
+The top's check now lets a chip wire touch a block pin of its own net. On
+the first trial no chip wire reached an M7 pin, so the rule did not arise.
+A count by hand on the top's DEF found a chip M7 wire of the pin's own
+net on every one of the 378 M7 pins of the two copies, and the router's
+own wiring check, run by hand on the top's database, found no open net.
+
+Timing of the second trial, from the midpoint of the insertion delays in
+the new views (clk_core 220.1 to 319.1 ps at SS, 131.4 to 205.8 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - ring0 finder inputs
+     - +194.0 ps
+     - +75.0 ps
+     - +368.8 ps
+     - +43.7 ps
+   * - ring0 muon outputs
+     - +329.5 ps
+     - +84.9 ps
+     - +411.4 ps
+     - +35.4 ps
+   * - ring0 APB inputs
+     - +1439.6 ps
+     - +45.3 ps
+     - +1552.9 ps
+     - +17.6 ps
+   * - ring0 APB outputs
+     - +1439.6 ps
+     - +208.8 ps
+     - +1552.9 ps
+     - +114.0 ps
+   * - ring1 finder inputs
+     - +174.6 ps
+     - +96.5 ps
+     - +357.8 ps
+     - +55.7 ps
+   * - ring1 muon outputs
+     - +270.7 ps
+     - +82.4 ps
+     - +368.9 ps
+     - +35.3 ps
+   * - ring1 APB inputs
+     - +1561.2 ps
+     - +42.1 ps
+     - +1629.7 ps
+     - +15.1 ps
+   * - ring1 APB outputs
+     - +1561.2 ps
+     - +111.9 ps
+     - +1629.7 ps
+     - +55.5 ps
+
+The ports of ``u_ring1`` now have wire of their own, so no net of the top
+is timed without wire. The two trials ran on views of different layouts
+(the first from a work tree at commit f2734dc with RTL edits not yet
+committed, and the hold margin of the repair has since gone from 5 to
+10 ps), so the changes in slack are not due to the pins alone. The
+finder inputs fa_data[71:70] and fb_data[71:70] have no arc in the new
+view and are untimed.
+
+Sign-off's ``drc``, ``lvs``, ``routing``, ``slack`` and ``rebuilt`` items
+passed on the new layout and views (20 min), with setup slack +76.3 ps
+(SS) and hold slack +10.6 ps (FF), against the +44.8 ps and +4.4 ps of
+run 12. The DRC deck ran on 74 of the die's 368 windows, as sign-off
+draws them.
+
+Not checked in the second trial:
+
+- The views in the work tree of the run were refreshed but not committed,
+  which the summary line states.
+- The block was not signed off in full. Only the items above ran, and
+  only nine of the 74 DRC windows reach the north or south edge, where the
+  M7 pins are.
+- No layout with the M5 pins was run on the same netlist, so the cost of
+  the move in the block's own timing is not measured.
+- The top still has no power grid, no clock tree and no GDS, and no DRC
+  deck ran on it, so the notches were judged by the router and the top's
+  check only.
+- ``make ci`` still does not run the top's check or its cases.

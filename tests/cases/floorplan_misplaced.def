@@ -235,7 +235,7 @@ END COMPONENTS
 PINS 5 ;
 - fa_valid + NET fa_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M5 ( -12 0 ) ( 12 54 ) + PLACED ( 5000 0 ) N ;
 - fb_valid + NET fb_valid + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -54 -12 ) ( 0 12 ) + PLACED ( 100000 30000 ) N ;
-- mu_valid + NET mu_valid + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M5 ( -12 0 ) ( 12 54 ) + PLACED ( 30000 0 ) N ;
+- mu_valid + NET mu_valid + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M7 ( -16 0 ) ( 16 69 ) + PLACED ( 1296 0 ) N ;
 - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -54 ) ( 12 0 ) + PLACED ( 5000 60000 ) N ;
 - apb_psel + NET apb_psel + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( 0 -12 ) ( 54 12 ) + PLACED ( 0 50000 ) N ;
 END PINS

@@ -13,12 +13,22 @@ MACRO overlap_refit
         RECT 0.000 0.288 0.054 0.312 ;
     END
   END data_in
+  PIN data_out
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M7 ;
+        RECT 2.560 0.000 2.592 0.069 ;
+    END
+  END data_out
   OBS
     LAYER M4 ;
       RECT 0.100 0.000 6.112 4.120 ;
     LAYER M7 ;
       RECT 0.000 0.000 0.952 4.120 ;
-      RECT 2.088 0.000 4.024 4.120 ;
+      RECT 2.088 0.000 2.488 4.120 ;
+      RECT 2.488 0.141 2.664 4.120 ;
+      RECT 2.664 0.000 4.024 4.120 ;
       RECT 5.160 0.000 6.112 4.120 ;
   END
 END overlap_refit

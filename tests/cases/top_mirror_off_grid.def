@@ -18,7 +18,7 @@ COMPONENTS 2 ;
 - u_ring0 overlap_refit + FIXED ( 3072 8640 ) N ;
 - u_ring1 overlap_refit + FIXED ( 3136 17280 ) FN ;
 END COMPONENTS
-NETS 32 ;
+NETS 33 ;
 - chip_south[0]
   + ROUTED M7 ( 4112 16 ) ( * 30024 ) ;
 - chip_south[1]
@@ -83,5 +83,7 @@ NETS 32 ;
   + ROUTED M7 ( 8080 16 ) ( * 30024 ) ;
 - chip_south[31]
   + ROUTED M7 ( 8144 16 ) ( * 30024 ) ;
+- ring0_data_out ( u_ring0 data_out )
+  + ROUTED M7 ( 5648 8000 ) ( * 8680 ) ;
 END NETS
 END DESIGN
