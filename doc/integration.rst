@@ -84,7 +84,7 @@ Pins
        scan_in, scan_out
 
 An M7 pin is 0.032 um wide and 0.069 um long (clk_core 0.48 um) and lies
-on track 5 to 12 or 35 to 41 of a period, at least four tracks from the
+on track 6 to 12 or 35 to 41 of a period, at least four tracks from the
 next M7 pin. A chip wire reaches it on M7 along its track from outside the
 block, through the pin's notch in the obstruction. clk_core is on the pin
 track nearest the middle of the north edge, at x = 114.000 um in the

@@ -272,10 +272,12 @@ extraction rules and the track file. A second script compares the result
 with the platform and fails on any other difference. Signals route on M2
 to M7.
 
-*Outline.* The die is 1.5 times as wide as it is tall, and its width is a
-whole number of 48-track M7 periods (3.072 um). The core is sized so that
-the standard cells after scan replacement fill 52% of the core less the
-macros.
+*Outline.* The outline was fixed at RTL freeze at 227.296 x 152.280 um
+(aspect 1.4926, inside the specification's 1.49 to 1.51), where the standard
+cells of the frozen netlist after scan replacement filled 52% of the core
+less the macros. The width is 74 periods of 48 M7 tracks (3.072 um) less
+twice the track offset, 3.072 P - 0.032 um, so the die holds exactly 3,552
+M7 tracks and they lie symmetrically in it.
 
 *Floorplan.* Stub buffer A stands at the west edge and B at the east edge,
 level with the lanes, with their pin edges facing the centre. Each lane is
@@ -286,12 +288,16 @@ lanes, and the ranker and output registers along the south edge.
 *Pins.* Pins are on M4 on the west and east edges and on M7 on the north
 and south edges. M7 is the only signal layer whose tracks lie
 symmetrically in the die, so a mirrored copy keeps its M7 pins on the
-chip's tracks. M5 and M3 pins would miss them by 8 or 24 nm. The mirror
-does not move the west and east pins in y, so they keep their M4 tracks.
-An M7 pin is 0.032 um wide and takes track 5 to 12 or 35 to 41 of a
-period. The strap on track 47 is 0.544 um wide and must keep the
-wide-metal spacing of 0.072 um from a pin, which closes tracks 42 to 47
-and tracks 0 to 4 of the next period. The abstract opens a notch of that
+chip's tracks. A mirrored copy's M5 pins would miss the chip's M5 tracks
+by 8 nm, and its M3 pins the M3 tracks by 24 nm. The mirror does not move
+the west and east pins in y, so they keep their M4 tracks. An M7 pin is
+0.032 um wide and takes track 6 to 12 or 35 to 41 of a period. The strap
+on track 47 is 0.544 um wide and must keep the wide-metal spacing of
+0.072 um from a pin, which closes tracks 42 to 47 and tracks 0 to 4 of the
+next period. Track 5 would also clear it, but the two ranges are chosen to
+map onto each other under the mirror (track t to 47 - t), so that in a
+mirrored copy, whose straps end on track 0 of a period instead of 47, the
+pins still clear a chip strap on either track. The abstract opens a notch of that
 spacing on both sides of each M7 pin (0.088 um from the track), and at
 least the M7 width of obstruction must remain between two openings.
 Tracks 12 and 35 leave 0.080 um before a band, tracks 13 and 34 only

@@ -69,11 +69,13 @@ set channel_blockage_depth 6.0
 
 # pins
 # north and south pins are on M7, the only layer whose tracks a mirrored copy keeps.
-# Tracks 5 to 12 and 35 to 41 of a period keep a pin clear of the straps by the wide
-# spacing and its notch in the abstract clear of the bands, and four tracks between
-# pins leave obstruction between their notches.
+# Tracks 6 to 12 and 35 to 41 of a period keep a pin clear of the straps by the wide
+# spacing and its notch in the abstract clear of the bands. The two ranges map onto
+# each other under the mirror (track t to 47 - t), so a chip strap on track 47 or on
+# track 0, where the two copies' straps end, clears the pins of both. Four tracks
+# between pins leave obstruction between their notches.
 set pin_layers {west M4 east M4 south M7 north M7}
-set m7_pin_tracks {{5 12} {35 41}}
+set m7_pin_tracks {{6 12} {35 41}}
 set m7_pin_distance 4
 
 # scan
