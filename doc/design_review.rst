@@ -7,7 +7,10 @@ synthesis and the specification, the changed plan was reviewed again in the
 same way (R10 to R18), and a third reading of the plan added R19 to R22.
 The fixes of R20 to R22 after the freeze changed the word format, the resets
 and the APB crossing, so the changed plan was reviewed once more in the same
-way before their RTL was written (R23 to R34).
+way before their RTL was written (R23 to R34). The integration trial of the
+abstract then found that a mirrored copy's pins miss the chip's tracks
+(R35); the pin change that followed was reviewed in the same way (R36 to
+R41).
 Each finding below was shown with a failing case. No requirement was
 eased.
 
@@ -325,3 +328,63 @@ eased.
      - low
      - It takes no part in pairing, so the other trailer is handled alone.
      - bench run ``test=errors``
+   * - R35
+     - Two copies, the second mirrored about its vertical axis on the
+       3.072 um grid that keeps the M7 bands on the chip's tracks: its 189
+       M5 pins on the north and south edges land 8 nm off the chip's M5
+       tracks, and no die width avoids it, so the router cannot reach them.
+     - high
+     - The north and south pins move to M7, the only layer whose tracks lie
+       symmetrically in the die, on tracks clear of the bands and straps,
+       and the abstract opens a notch at each.
+     - ``make integration``: the top's track check passes with every pin of
+       both copies on the chip's tracks and routed, and ``make
+       check-floorplan`` and ``make check-abstract`` hold the pins to their
+       tracks and notches
+   * - R36
+     - Pins on track 5 of a period: a mirrored copy's straps end on track 0
+       instead of 47, so a chip strap on track 47, which the unmirrored copy
+       needs, lies 0.032 um from the mirrored copy's track-42 pins.
+     - medium
+     - The pins take tracks 6 to 12 and 35 to 41, which the mirror maps
+       onto each other and which clear a strap on either track.
+     - ``make check-floorplan`` (pin tracks from the settings) and ``make
+       integration``; chip straps themselves are not in the trial (open)
+   * - R37
+     - The plan gave the die width as a whole number of periods; read
+       literally (227.328 um), every mirrored M7 track lies half a pitch off.
+     - medium
+     - The plan gives 3.072 P - 0.032 um, as the floorplan builds it.
+     - ``make check-m7`` (mirror item) on the routed layout
+   * - R38
+     - A strap on track 47 of the last period would reach 0.256 um past the
+       east edge, so "a strap on track 47 of each period" cannot hold.
+     - low
+     - The integration notes list the 73 straps of periods 0 to 72 and
+       where they land in a mirrored copy.
+     - ``make check-straps`` on the routed layout
+   * - R39
+     - The band openings leave block metal on tracks 15 and 32 at the
+       default spacing from a chip wire, and a pin's notch fits only a wire
+       of the default width: a wide chip net in a band, or a clock on a
+       double-width rule into clk_core's notch, would break the spacing
+       rule unseen.
+     - low
+     - The integration notes require the default rule for band nets and for
+       the last segment into a notch.
+     - none: a rule for the chip, stated in the integration notes
+   * - R40
+     - For a mirrored copy "origin" can mean the lower-left corner of the
+       outline or the cell's own reference point, which differ by the die
+       width and put every track 32 nm off under the second reading.
+     - low
+     - The notes define the origin as the outline's lower-left corner.
+     - ``make integration`` places by that corner
+   * - R41
+     - The notes said that a notch "opens no other track", while it
+       uncovers the neighbouring tracks' width over its length, and that
+       820 of 1,184 chip nets left their tracks, a figure of an earlier
+       trial.
+     - low
+     - Both sentences were reworded.
+     - none needed

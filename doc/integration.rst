@@ -24,7 +24,10 @@ offset 0.016 um, and on a standard-cell row boundary (0.270 um). Both
 conditions repeat every 8.64 um.
 
 A copy may be mirrored about its vertical axis, with its origin on the
-same 3.072 um grid. The die holds a whole number of 48-track periods and is
+same 3.072 um grid. Here the origin is the lower-left corner of the placed
+outline, as a DEF placement gives it; the reference point of a mirrored
+copy in GDS lies at its lower-right corner, 227.296 um further east, which
+is not on the grid. The die holds a whole number of 48-track periods and is
 narrower than them by twice the track offset (32 nm), so its M7 tracks lie
 symmetrically: under the mirror, track n of the block lands on the chip's
 track 48P - 1 - n of the same frame (P periods), and the reserved bands
@@ -47,16 +50,30 @@ everywhere else and leaves exactly these bands open, except for a notch at
 each M7 signal pin. The notch runs along the pin's track from the block
 edge to 0.072 um past the pin's inner end and is 0.072 um wider than the
 pin on each side, the spacing that the obstruction asks of a chip wire, so
-a chip wire on that track reaches the pin from outside the block. A notch
-opens no other track, and the pin's own track is open only where the pin
-is. No other layer above M6 is used inside the block.
+a chip wire on that track reaches the pin from outside the block. No chip
+wire can be routed on a neighbouring track through a notch, which is too
+narrow for a second wire, and outside its notch the pin's own track is
+obstructed. No other layer above M6 is used inside the block.
+
+The band openings and the notches are sized for chip wires of the default
+width and spacing (0.032 um wide, 0.032 um apart). The block routes on
+tracks 15 and 32 of a period, next to the bands, and the openings leave
+only the default spacing to that metal, so the chip's band nets and the
+last segment into every notch must use the default rule; a wider net in a
+band, a supply net for example, needs the block's own M7 kept off those
+tracks.
 
 Supply
 ------
 
 VDD and VSS enter at both ends of every M6 strap (west and east edges) and
 every M7 strap (south and north edges). The chip's M6 and M7 straps must
-meet them there. Sign-off of static drop assumes ideal sources at those
+meet them there. The abstract gives the strap ends as supply pins, which
+the M7 obstruction does not cover. The M7 straps are 0.544 um wide on
+track 47 of periods 0 to 72 (73 straps, centred at x = 3.072 p + 3.024 um);
+the last period has none, because its track 47 lies 16 nm from the east
+edge. In a mirrored copy they land on track 0 of the chip's periods 1 to
+73 of the block's frame. Sign-off of static drop assumes ideal sources at those
 points. The requirement's 3% limit is the block's share only; a chip-level
 budget must add the drop of its own grid to it.
 
@@ -168,8 +185,9 @@ its gcells, which do not line up with the bands. Routed globally with the
 rest, chip nets spilled onto M4 to M6 over the blocks and the route failed.
 The trial keeps the chip nets out of the global route, gives each a guide
 along its track and starts it as a straight M7 wire, and the detailed
-router keeps it there. From the guides alone, 820 of the 1,184 nets
-changed tracks in the margins and the channel.
+router keeps it there. In an earlier trial run with the guides alone and
+no starting wire, 820 of the 1,184 nets changed tracks in the margins and
+the channel.
 
 The block's own sign-off figures stand beside the trial's in
 ``integration/block_figures.tsv``, with a column for the final sign-off
