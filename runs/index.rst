@@ -142,3 +142,58 @@ beside this file.
      - 119,142
      - 57.5%
      - sign_off_pass.rst
+   * - 13
+     - f61a3f9 (synchronous reset assertion, APB copy, one-entry queue)
+     - GDS
+     - -2989.8
+     - -101,576
+     - +7.3
+     - 482
+     - 0
+     - 116,228
+     - 56.9%
+     - presetn_bound.rst
+   * - 14
+     - beea1ee (frame numbers)
+     - GDS, sign-off
+     - +67.6
+     - 0
+     - +5.5
+     - 401
+     - 0
+     - 113,895
+     - 56.9%
+     - closure.rst
+   * - 15
+     - 08862a2 with hold repaired to 10 ps
+     - GDS
+     - +66.3
+     - 0
+     - +8.5
+     - 414
+     - 0
+     - 114,824
+     - 57.1%
+     - closure.rst
+   * - 16
+     - e5ee5fa with the north and south pins on M7 tracks 5 to 12 and 35 to 41
+     - GDS, integration trial
+     - +66.0
+     - 0
+     - +10.9
+     - 515
+     - 0
+     - 119,122
+     - 58.4%
+     - integration_trial.rst
+   * - 17
+     - 585ea83 (pins on M7 tracks 6 to 12 and 35 to 41)
+     - GDS, sign-off
+     - +68.1
+     - 0
+     - +8.4
+     - 465
+     - 0
+     - 117,042
+     - 57.8%
+     - closure.rst
