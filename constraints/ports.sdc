@@ -77,7 +77,13 @@ if {"scan" in $timed_ports} {
 # in functional mode each pin is sampled only by the first stage of a reset
 # synchronizer (the core reset by one in each domain), so the path from the pin
 # is only bounded, to one period of the faster domain that samples it, and has
-# no hold relation to either clock
+# no hold relation to either clock. The pins still get a delay from the edge of
+# their own clock, because a first stage with no arrival on its D pin is an
+# unconstrained endpoint.
+set_input_delay {*}$core_edge -max 10 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_edge -max 10 [get_ports presetn]
+set_input_delay {*}$apb_edge -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000

@@ -98,6 +98,17 @@ modes = ["shift"]
 input_ns = [0.0, 0.005]
 output_ns = [0.0, 0.005]
 
+# the reset pins are asynchronous and bounded by a maximum delay; they are
+# timed 10 ps from the edge of their own clock only so that the synchronizers'
+# first stages have an arrival
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.005]
+
+[[timing.port]]
+name = "presetn"
+input_ns = [0.0, 0.005]
+
 [[allow]]
 what = "unread_input"
 names = ["fa_data[70]", "fa_data[71]", "fb_data[70]", "fb_data[71]"]
