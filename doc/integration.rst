@@ -45,6 +45,9 @@ M7 reservation
 
 In each 48-track M7 period, counted from the block's west edge, tracks 16
 to 31 are free of every block shape from the south edge to the north edge.
+In die coordinates, band p (0 to 73) holds the track centres from
+x = 3.072 p + 1.040 um to x = 3.072 p + 2.000 um, so the first band runs
+from 1.040 to 2.000 um and the last from 225.296 to 226.256 um.
 They carry chip nets that lost M8 and M9. The abstract obstructs M7
 everywhere else and leaves exactly these bands open, except for a notch at
 each M7 signal pin. The notch runs along the pin's track from the block
@@ -73,7 +76,11 @@ the M7 obstruction does not cover. The M7 straps are 0.544 um wide on
 track 47 of periods 0 to 72 (73 straps, centred at x = 3.072 p + 3.024 um);
 the last period has none, because its track 47 lies 16 nm from the east
 edge. In a mirrored copy they land on track 0 of the chip's periods 1 to
-73 of the block's frame. Sign-off of static drop assumes ideal sources at those
+73 of the block's frame. One strap end is missing: the VSS strap at
+x = 113.616 um stops 0.552 um short of the north edge, where the grid
+generator kept it clear of the 0.48 um clk_core pin six tracks to the
+west, so that strap is fed from its south end only, and sign-off feeds it
+there alone. Sign-off of static drop assumes ideal sources at those
 points. The requirement's 3% limit is the block's share only; a chip-level
 budget must add the drop of its own grid to it.
 
@@ -121,6 +128,54 @@ carries fast clock-to-output figures.
 
 The SRAM macros have typical-only Liberty; every figure that passes
 through them is an estimate with a 10% derate.
+
+The Liberty views of run 17 (commit 585ea83, the committed views) carry
+the following figures, in ps, over the input slews and output loads of
+their tables. Insertion delays are from the clock pin to the earliest and
+the latest register, and input constraints and output delays are taken
+at the block's clock pin, so they include the insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - clk_core insertion delay, earliest register
+     - 216 to 257
+     - 127 to 147
+   * - clk_core insertion delay, latest register
+     - 314 to 356
+     - 202 to 222
+   * - pclk insertion delay, earliest to latest register
+     - 65 to 119
+     - 39 to 71
+   * - clk_core minimum period
+     - 1,066
+     - 697
+   * - fa_data and fb_data setup, worst
+     - 154
+     - 65
+   * - fa_data and fb_data hold, worst
+     - 203
+     - 117
+   * - fa_valid and fb_valid setup, worst
+     - 195
+     - 87
+   * - apb_psel setup, worst
+     - 239
+     - 128
+   * - mu_* clock to output
+     - 308 to 654
+     - 178 to 340
+   * - apb_prdata clock to output
+     - 189 to 650
+     - 103 to 347
+   * - apb_penable to apb_pready
+     - 91 to 368
+     - 48 to 176
+
+@@PORTS@@
 
 Test
 ----

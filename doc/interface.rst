@@ -514,7 +514,8 @@ software loads every lane's copy.
 
 A transfer gets PSLVERR, with no effect and read data 0, when the address is
 not in the table above, when paddr bits 1:0 are not 0, when the lane number
-is LANES or more, or when it writes a read-only register.
+is LANES or more, or when it writes a read-only register. Every completion
+with PSLVERR, those caused by a core reset included, has read data 0.
 
 A table entry that is written while a refit reads it gives that refit either
 the old or the new value. A write of DET_FLOOR while refits are in flight
