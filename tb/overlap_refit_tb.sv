@@ -320,8 +320,8 @@ module overlap_refit_tb;
     if (apb_pready === 1'b1 && !access) fail("apb_pready is 1 outside the access phase");
     if (apb_pready !== 1'b1 && (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
       fail($sformatf("apb_prdata %h or apb_pslverr %b not 0 outside the last cycle of an access", apb_prdata, apb_pslverr));
-    if (apb_pready === 1'b1 && apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
-      fail($sformatf("apb_prdata %h with PSLVERR", apb_prdata));
+    if (access && apb_pready === 1'b1 && apb_pslverr === 1'b1 && apb_prdata !== 32'd0)
+      fail($sformatf("apb_prdata %h with PSLVERR in the completion at pclk edge %0d", apb_prdata, edge_number));
 
     // reset outcomes, edge by edge
     if (apb_quiet(edge_number)) begin
@@ -1434,6 +1434,17 @@ module overlap_refit_tb;
     return best;
   endfunction
 
+  // first pclk edge from the given one on that comes the given time after a falling edge of clk_core
+  function automatic int pclk_edge_at_core_phase(int from, real delay);
+    for (int edge_number = from; edge_number < from + 40; edge_number++) begin
+      real phase = pclk_edge_time(edge_number);
+      phase -= delay + core_period * $floor((phase - delay) / core_period);
+      if (phase < core_period / 16 || phase > core_period * 15 / 16) return edge_number;
+    end
+    fail($sformatf("bench: no pclk edge comes %0.3f ns after a falling edge of clk_core", delay));
+    return from;
+  endfunction
+
   // the pclk edges A and R of a core reset whose pin falls after pclk edge since
   task automatic await_core_release(int since);
     wait (core_fall_edge > since);
@@ -1670,28 +1681,33 @@ module overlap_refit_tb;
     check_counters("accesses during a core reset");
 
     // Core reset in the last cycles of a read. A read that completes has its data, also when the core took its
-    // reset after answering and before the pclk side completed the read.
+    // reset after answering and before the pclk side completed the read. Each pass starts its reads at one phase
+    // of clk_core against pclk, a quarter period from the pass before, so the pin falls in quarter steps from
+    // the setup phase to the end of the read, and some acknowledge reaches the pclk side at edge A + 2.
     begin
       real start_time;
       int  length;
       int  answered = 0;
-      ticket = apb_post(ID_ADDRESS, 0, 0);
-      wait (apb_phase == 2);
-      start_time = $realtime;
-      wait (apb_completed > ticket);
-      length = int'((pclk_edge_time(apb_result_end[ticket]) - start_time) / core_period);
-      for (int offset = length - 20; offset <= length + 1; offset++) begin
-        ticket = apb_post(ID_ADDRESS, 0, 0);
-        wait (apb_phase == 2);
-        traffic.plan_core_reset(traffic.drive_count + offset, CORE_RESET_CYCLES);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        real delay = (quarter + 0.5) * core_period / 4;
+        apb_post_at(pclk_edge_at_core_phase(pclk_edge + 2, delay), ID_ADDRESS, 0, 0, ticket);
+        wait (apb_phase == 1);
+        start_time = $realtime;
         wait (apb_completed > ticket);
-        if (apb_result_error[ticket] ? apb_result_data[ticket] !== 32'd0 : apb_result_data[ticket] !== ID_VALUE)
-          fail($sformatf("a read met by a core reset %0d cycles into its access phase: PSLVERR %b, data %h", offset,
-                         apb_result_error[ticket], apb_result_data[ticket]));
-        if (!apb_result_error[ticket] && pclk_edge_time(apb_result_end[ticket] - 1) > core_fall_time + 3 * core_period)
-          answered++;
-        while (traffic.core_reset_plan.size() != 0) @(negedge clk_core);
-        pclk_cycles(4);
+        length = int'((pclk_edge_time(apb_result_end[ticket]) - start_time) / core_period);
+        for (int offset = 0; offset <= length + 1; offset++) begin
+          apb_post_at(pclk_edge_at_core_phase(pclk_edge + 2, delay), ID_ADDRESS, 0, 0, ticket);
+          wait (apb_phase == 1);
+          traffic.plan_core_reset(traffic.drive_count + offset, CORE_RESET_CYCLES);
+          wait (apb_completed > ticket);
+          if (apb_result_error[ticket] ? apb_result_data[ticket] !== 32'd0 : apb_result_data[ticket] !== ID_VALUE)
+            fail($sformatf("a read met by a core reset %0d cycles after its setup, quarter %0d: PSLVERR %b, data %h",
+                           offset, quarter, apb_result_error[ticket], apb_result_data[ticket]));
+          if (!apb_result_error[ticket] && pclk_edge_time(apb_result_end[ticket] - 1) > core_fall_time + 3 * core_period)
+            answered++;
+          while (traffic.core_reset_plan.size() != 0) @(negedge clk_core);
+          pclk_cycles(4);
+        end
       end
       $display("core reset in a read: %0d reads completed after the core had taken its reset", answered);
       if (answered == 0) fail("bench: no read completed after the core had taken its reset");
