@@ -175,7 +175,35 @@ at the block's clock pin, so they include the insertion delay.
      - 91 to 368
      - 48 to 176
 
-@@PORTS@@
+The closing sign-off (run 18) read 11.0 ps of clk_core skew at the port
+registers and a latency of 246 ps at SS (145 ps at FF). On the port paths,
+which the chip times flat, the block keeps the following hold margin in
+functional mode (``make closing-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - hold at FF
+     - hold at SS
+   * - APB inputs to their first registers
+     - +10.5 ps
+     - +31.6 ps
+   * - finder inputs to their first registers
+     - +23.5 ps
+     - +65.6 ps
+   * - apb_penable to apb_pready
+     - +29.0 ps
+     - +63.5 ps
+   * - last registers to mu_* and APB outputs
+     - +45.3 ps
+     - +88.6 ps
+
+The block's own static drop at the workload's 37.8 mW (20 mW of it the
+SRAMs' assumed power) is 2.09% (14.6 mV) on the worst rail, fed ideally at
+the 164 VDD and 167 VSS strap ends that ``signoff/power_sources.toml``
+lists; the chip's drop down to those points adds to it.
+
 
 Test
 ----

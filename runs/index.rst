@@ -197,3 +197,14 @@ beside this file.
      - 117,042
      - 57.8%
      - closure.rst
+   * - 18
+     - f2eb1e7 (reset pins timed from their clock edge), clean clone
+     - GDS, sign-off PASS
+     - +69.7
+     - 0
+     - +9.2
+     - 500
+     - 0
+     - 117,237
+     - 57.9%
+     - closure.rst

@@ -12,6 +12,11 @@ The processor holds two copies, one per overlap ring.
 
 ![layout](doc/layout.png)
 
+The picture is drawn by `make picture` from the final DEF of run 18 and
+shows the M7 bands reserved for chip nets in orange. The router's
+congestion map of the same run, [doc/congestion.png](doc/congestion.png),
+comes from `make congestion`.
+
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
 [doc/design_review.rst](doc/design_review.rst), and the integration notes
@@ -20,95 +25,127 @@ floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
 
 ## Status
 
-The block is signed off: the whole sign-off run of run 12 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and every own check passed on the same layout. The figures below come from the layout of
-run 12 (commit 73d5061, `make all`) and its whole sign-off run
-(`signoff run signoff/overlap_refit.toml`), recorded in
-`runs/signoff.csv`; the project's own checks ran on the same layout
-(`make checks`). The run table and the record of every run that decided
-something are in [runs/](runs/index.rst).
+The block is signed off on run 18: `make signoff SIGNOFF_ARGS=--record`
+in a clean clone of commit f2eb1e7 rebuilt it from synthesis to GDS and
+views and ended in SIGNOFF PASS (30 checks passed; frozen, antenna and
+levels had nothing to judge, and record wrote `runs/signoff.csv`), and
+every own check passed on the same layout. The release run is recorded
+under Release below. The RTL was frozen at commit ca03d27 and changed
+after it only for review findings R19 to R22 and the findings of their
+review (doc/design_review.rst).
 
-The RTL is frozen at commit ca03d27. The block is flat, so no timing
-across levels is needed: sign-off times the whole block with its SRAMs.
+The block is flat, so no timing across levels is needed: sign-off times
+the whole block with its SRAMs.
 
-Open points:
+Open points and weaknesses:
 
-- The cell count is about twice the planned 50,000 (99,422 after
-  synthesis, 119,142 placed), because the solver forms its numerators
-  exactly; it is within the specification's ceiling and the size check.
-  The plan's rule then set two lanes, so the block has six SRAMs, not
-  eight, and refits four merges per crossing.
-- With four lanes the schedule does not close (the solver would need 11
-  stages); the RTL elaborates for 2 to 4, but only 2 and 3 meet the
-  44-cycle output.
-- Two mutants in control logic survive: a table address load in
-  `core_regs` that only an APB reset of under 25 ns could reach, and the
-  clock-gate enable of a ranker bank stuck on, which only adds loads.
-  The bars are met (30 of 30, 18 of 20).
-- Lines 61 to 66 of `rtl/stub_buffer.v` (the second write-queue entry) are
-  not reached with two lanes.
+- The cell count is about twice the planned 50,000 (99,380 after
+  synthesis, 117,278 placed), because the solver forms its numerators
+  exactly (about 49,000 cells); it is within the specification's ceiling
+  and the size check. The plan's rule then set two lanes, so the block
+  has six SRAMs, not eight, and refits four merges per crossing.
+- The unit is built with two or three lanes. With four the last refit
+  reaches the ranker one cycle after the output register is loaded, so
+  elaboration stops; `make bench-lanes3` shows the three-lane build meeting
+  44 cycles with two refits per lane.
+- The derived stack removes Pad as well as M8, M9 and V7 to V9, which the
+  requirements do not ask: with Pad left at routing level 8 and its
+  extraction patterns at level 10, extraction ends in a segmentation
+  fault. `make check-stack` prints every removed entry and names Pad as
+  the one extra removal.
 - SRAM timing and power rest on the macros' typical-only views and are
-  estimates.
-- Review findings R19 to R22 (doc/design_review.rst): the asynchronous
-  assertion of the core reset into synchronously reset flops can race a
-  table write (R21), and a transfer presented during an APB reset can
-  change a pending table write (R22); both are open. An empty crossing
-  right after a full one of the same parity has no directed test yet
-  (R19).
-- The ASAP7 deck shows 16 classes of markers that stock blocks also have;
-  sign-off does not count them. It ran on 74 of the die's 368 windows.
+  estimates. The ASAP7 DRC deck ran on a sample of 74 of the die's 368
+  windows, and shows classes of markers that stock blocks also have,
+  which sign-off does not count.
+- The write-queue assertion and the three-lane runs run beside sign-off
+  (`make bench-queue`, `make bench-lanes3`), because sign-off's bench may
+  not reach into the design or set its parameters.
+- Chip straps are not part of the integration trial, and the top it builds
+  has no grid, clock tree or DRC run (review finding R36). The top's
+  own check does not require that one chip net spans both copies; that was
+  seen in the DEF.
+- The specification leaves open whether a stub sampled at the edge where
+  the waiting frame of the eight-lost-crossings exception is discarded is
+  compared with the new partner; the bench does not test that edge.
+- Three control mutants survived the closing run (the bars, 85% and 70%,
+  are met at 100% and 85%). Mutant 102 is caught by the bench of commit
+  f533dc8, newer than that run; mutant 104 holds a ranker bank's clock
+  gate open, which changes no value at the ports; mutant 109 (bank 1
+  dropping its best held entry when two new entries beat it in one cycle)
+  has no directed case in the closing run's bench.
+- The VSS strap beside clk_core's M7 pin stops 0.552 um short of the north
+  edge and is fed from its south end only; sign-off feeds it there.
 
 ## Targets and results
 
+Figures of run 18 (commit f2eb1e7), from its whole sign-off run
+(`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit f2eb1e7, recorded in `runs/signoff.csv`) and the project's own checks on the same layout.
+
 | target | limit | measured | check |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +44.8 ps setup slack | sign-off slack, every mode and corner |
-| hold at FF | 0 ps, 8 ps uncertainty | +4.4 ps hold slack | sign-off slack |
+| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +80.5 ps setup slack | sign-off slack, every mode and corner |
+| hold at FF | 0 ps, 8 ps uncertainty | +8.9 ps hold slack; port paths +10.5 ps in, +45.3 ps out | sign-off slack; `make closing-report` |
 | port budgets | fa/fb 510 ps in, mu 620 ps out, APB 4.0 ns | met | sign-off sdc and slack |
-| skew at port registers | 5% or 30 ps | 16.6 ps | sign-off clocks |
-| clock-pin slew at TT | 60 ps | 30.7 ps | sign-off clocks |
+| skew at port registers | 5% or 30 ps | 11.0 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | 29.0 ps | sign-off clocks |
 | output latency | exactly 44 cycles | 44 to 44 | bench workload |
 | refits per lane per crossing | 2 | 2 | bench workload |
 | die aspect | 1.49 to 1.51 | 1.4926 (227.296 x 152.280 um) | sign-off goals |
-| starting utilization | 52% | 52.0% | `make check-floorplan` |
-| SLVT share | at most 28% | 5.6% (6,679 of 119,142) | `make check-vt` |
-| static IR drop per rail | at most 3% | 2.71% at 38.4 mW | sign-off ir |
+| die area | 34,520 to 34,700 um2 | 34,612.6 um2 | sign-off goals |
+| starting utilization | 52% (frozen outline) | 51.7% synthesized, 52.0% after scan replacement | `make check-floorplan` |
+| SLVT share | at most 28% | 0.2% (186 of 117,278) | `make check-vt` |
+| static IR drop per rail | at most 3% | 2.09% (14.6 mV) at 37.8 mW | sign-off ir |
 | M6 and M7 strap shares | at most 20% each | 19.3% and 18.5% | `make check-straps` |
 | M7 reservation | a third, unbroken | 1,184 of 3,552 tracks free in DEF, GDS and abstract | `make check-m7`, `make check-abstract` |
-| reduced stack | only M8, M9, V7 to V9 (and Pad) removed | 17 entries removed | `make check-stack` |
+| mirrored copy | every pin and band on the chip's tracks | 335 of 335 pins, 1,184 chip nets straight | `make integration` |
+| reduced stack | only M8, M9, V7 to V9 removed | those and Pad, 218 entries | `make check-stack` |
 | scan | 16 chains, 15 on clk_core, 1 on pclk | all shift through | `make check-scan-shift`, `make check-floorplan` |
 | control outputs after reset | no unknown | none | `make check-control` |
-| coverage | 90% lines and branches | 99.2% and 99.4% | sign-off coverage |
-| mutants | 85% and 70% | 100% and 90% | sign-off mutants |
-| cells (specification ceiling) | 100,000 planned-size ceiling, 1.5x for synthesis | 99,422 synthesized | sign-off size |
+| coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
+| mutants | 85% and 70% | 100% and 85% | sign-off mutants |
+| cells (specification ceiling) | 100,000 planned, 1.5x for synthesis | 99,380 synthesized | sign-off size |
 
 ## Building
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`, OpenROAD, KLayout with its Python module (`$PYTHON_EXE`),
-Tcl, GNU make, and the installed sign-off command `signoff`, which is the
-project's sign-off. Synthesis, layout, simulation and equivalence run on the
-team's tools; [tools/README.rst](tools/README.rst) names them, their
-versions and which runs each step, and `tools/tools.mk` holds their command
-lines.
+`$FLOW_HOME`, KLayout with its Python module (`$PYTHON_EXE`), Tcl, GNU
+make, and the installed sign-off command `signoff`, which is the project's
+sign-off. Synthesis, layout, simulation and equivalence run on the team's
+tools; [tools/README.rst](tools/README.rst) names them, their versions and
+which runs each step, and `tools/tools.mk` holds their command lines.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the project's checks on their bad inputs, the flow through placement, sign-off of lock, design, bench, coverage and mutants, equivalence of the placed netlist with the RTL, the early sign-off of the placed block, and the floorplan, threshold and scan checks |
 | `make all` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO, final database, GDS, picture and the hand-off views |
-| `make signoff` | `make all`, the sign-off feed points, the whole sign-off run and the project's own checks |
-| `make stack` | the seven-layer technology set-up in `build/kit` |
+| `make signoff` | `make all`, the sign-off feed points, the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` pass on) and the project's own checks |
 | `make checks` | the project's own checks on the current layout |
+| `make stack` | the seven-layer technology set-up in `build/kit` |
+| `make views-update` | copies the built abstract, Liberty models and mode SDC into `views/` |
+| `make integration` | places two copies of the committed abstract, one mirrored, with chip nets on every reserved M7 track, and times the pair |
+| `make closing-report` | the worst setup and hold paths of the final layout by unit, and the port paths |
+| `make picture`, `make congestion` | the layout picture and the global router's congestion map |
+| `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
 
 Stages rerun when the contents of their inputs change. `THREADS` (default
 8) sets the thread count of every layout step. `build/` holds every
 generated file and is never committed.
 
-The hand-off views land in `build/views`: the LEF abstract with the M7
-bands free (`overlap_refit.lef`), Liberty at the slow and fast corners
-(`overlap_refit_ss.lib`, `overlap_refit_ff.lib`), the netlist, SPEF for
-each corner, and the SDC of each mode. The GDS is
-`build/flow/final/overlap_refit.gds`, and the stack script is
-`flow/stack/derive_stack.tcl`.
+## Hand-off
+
+| view | where | notes |
+|---|---|---|
+| GDS | `build/flow/final/overlap_refit.gds` | `make all` |
+| LEF abstract | `views/overlap_refit.lef` (committed), `build/views/` | M7 obstructed except the reserved bands and a notch at each M7 pin |
+| Liberty, SS and FF | `views/overlap_refit_ss.lib`, `views/overlap_refit_ff.lib` (committed) | each corner written in its own session, from an SDC without driving cells |
+| SDC, func and shift | `views/overlap_refit.func.sdc`, `views/overlap_refit.shift.sdc` (committed) | |
+| netlist | `build/views/overlap_refit.v` | `make views` |
+| SPEF, SS and FF | `build/views/overlap_refit.slow.spef`, `overlap_refit.fast.spef` | `make views` |
+| stack script | `flow/stack/derive_stack.tcl` | `tclsh flow/stack/derive_stack.tcl OUTPUT_DIR` with `$FLOW_HOME` set |
+
+Sign-off proves the committed views equal to the ones just built
+(`[[rebuilt]]` in `signoff/overlap_refit.toml`). The integration notes give
+the placement grid, pins, supply feed points and port timing.
 
 ## Repository
 
@@ -118,8 +155,16 @@ each corner, and the SDC of each mode. The GDS is
 | `tb/` | the self-checking testbench and its reference model |
 | `constraints/` | SDC for the flow and the two sign-off modes |
 | `flow/` | the layout flow, one Tcl script per stage, with its settings and the stack script |
+| `integration/` | the trial of the abstract as chip integration places it |
+| `views/` | the committed hand-off views |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, with their bad inputs in `tests/cases/` |
+| `tests/faults/` | faults that sign-off plants to see them caught |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, plan, review and integration notes |
 | `runs/` | the run table and records |
+
+## Release
+
+Release 1.0 has not been made yet: its sign-off run with `--release` on
+this commit is still to run, and the tag and this section follow it.
