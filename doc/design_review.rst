@@ -388,3 +388,32 @@ eased.
      - low
      - Both sentences were reworded.
      - none needed
+
+Changes after the freeze that no review raised are listed here with their
+reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - change
+     - reason
+     - covering test or run
+   * - the second write-queue entry of each stub buffer is built only for
+       three lanes
+     - coverage showed it unreached at two lanes
+     - ``make bench-queue`` and ``make bench-lanes3``: no write reaches a
+       full queue, and three lanes do put a write behind another
+   * - elaboration stops for a lane count other than 2 or 3
+     - four lanes miss the 44-cycle output
+     - ``make bench-lanes3`` for three lanes; elaboration with four lanes
+       stops with its message
+   * - every completion with PSLVERR has read data 0 (specification)
+     - sign-off's mutant 102 survived, since the text gave read data 0 for
+       address errors only
+     - bench run ``test=resets``, core reset swept across a read's
+       acknowledge
+   * - the reset pins arrive 10 ps after their clock edge (constraints)
+     - CI's placement check found the synchronizers' first stages
+       unconstrained
+     - CI's placement check, sign-off ``constrained``

@@ -31,8 +31,10 @@ views and ended in SIGNOFF PASS (30 checks passed; frozen, antenna and
 levels had nothing to judge, and record wrote `runs/signoff.csv`), and
 every own check passed on the same layout. The release run is recorded
 under Release below. The RTL was frozen at commit ca03d27 and changed
-after it only for review findings R19 to R22 and the findings of their
-review (doc/design_review.rst).
+after it only for review findings R19 to R22, the findings of their
+review, and two changes with a reason of their own (the unreached second
+write-queue entry and the lane counts that miss the schedule), all listed
+in doc/design_review.rst.
 
 The block is flat, so no timing across levels is needed: sign-off times
 the whole block with its SRAMs.
