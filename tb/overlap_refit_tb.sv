@@ -807,6 +807,94 @@ module overlap_refit_tb;
     wait_idle(0);
     traffic.expect_counts("stub positions", 16, 0, 0, 0, 16 * (8 - 2 * lanes), -1);
     check_counters("stub positions");
+
+    // two words above the best held one
+    run_passing_pairs();
+  endtask
+
+  // The best of A_0 and B_0 is held when A_i and B_i, inserted together in cycle 2 + i, both rank above it, and
+  // it ends as the third word. Each pattern runs in two consecutive crossings, one on each ranker bank.
+  task automatic run_passing_pairs();
+    // pt and quality of A_0, B_0, A_i and B_i, and the passing pair i
+    int levels [3][8] = '{'{300, 4, 200, 9, 450, 0, 400, 0}, '{250, 7, 300, 2, 450, 1, 480, 3},
+                          '{300, 5, 300, 6, 300, 6, 300, 7}};
+    int passing [3] = '{1, 4, 7};
+    int expected_pt [8];
+    int expected_quality [8];
+    int expected_source [8];
+
+    wait_idle(0);
+    seen_words.delete();
+    for (int crossing = 0; crossing < 8; crossing++) begin
+      int pattern = crossing / 2;
+      int ids [$];
+      if (pattern < 3) begin
+        // pattern 2 passes B_0 by order number with A_7 and by quality with B_7
+        int count = pattern == 0 ? 2 : 8;
+        int pair = passing[pattern];
+        int pt [2][8];
+        int quality [2][8];
+        int best;
+        for (int stream = 0; stream < 2; stream++) begin
+          for (int i = 0; i < count; i++) begin
+            pt[stream][i] = traffic.pick(0, 100);
+            quality[stream][i] = traffic.pick(0, 15);
+          end
+          pt[stream][0] = levels[pattern][2 * stream];
+          quality[stream][0] = levels[pattern][2 * stream + 1];
+          pt[stream][pair] = levels[pattern][4 + 2 * stream];
+          quality[stream][pair] = levels[pattern][5 + 2 * stream];
+        end
+        for (int stream = 0; stream < 2; stream++) begin
+          for (int i = 0; i < count; i++) begin
+            ids = '{traffic.next_stub_id()};
+            traffic.id_candidate(stream, pt[stream][i], quality[stream][i], ids);
+          end
+        end
+        best = pt[1][0] > pt[0][0] || (pt[1][0] == pt[0][0] && quality[1][0] > quality[0][0]) ? 1 : 0;
+        expected_pt[crossing] = pt[best][0];
+        expected_quality[crossing] = quality[best][0];
+        expected_source[crossing] = best;
+      end else begin
+        // A_0 alone, merge k of A_k+1 and B_k, then A_7 in a merge beyond the refits and B_7 together
+        int shared [7];
+        for (int k = 0; k < 7; k++) shared[k] = traffic.next_stub_id();
+        ids = '{traffic.next_stub_id()};
+        traffic.id_candidate(0, 511, 5, ids);
+        for (int i = 1; i < 7; i++) begin
+          ids = '{shared[i - 1], traffic.next_stub_id()};
+          traffic.id_candidate(0, traffic.pick(64, 127), i < 5 ? 0 : i - 3, ids);
+        end
+        ids = '{shared[6]};
+        traffic.id_candidate(0, 511, 9, ids);
+        for (int k = 0; k < 7; k++) begin
+          ids = '{shared[k], traffic.next_stub_id()};
+          traffic.id_candidate(1, traffic.pick(0, 511), 0, ids);
+        end
+        ids = '{traffic.next_stub_id()};
+        traffic.id_candidate(1, 511, 7, ids);
+        expected_pt[crossing] = 511;
+        expected_quality[crossing] = 5;
+        expected_source[crossing] = 0;
+      end
+      traffic.send_crossing(traffic.next_bx(), traffic.pick(-3, 3), 0, RANDOM_LAYOUT);
+    end
+    wait_idle(0);
+
+    if (seen_words.size() != 32) begin
+      fail($sformatf("passing pairs: %0d words sent, expected 32", seen_words.size()));
+    end else begin
+      for (int crossing = 0; crossing < 8; crossing++) begin
+        logic [63:0] word = seen_words[4 * crossing + 2];
+        if (word[8:0] !== 9'(expected_pt[crossing]) || word[38:35] !== 4'(expected_quality[crossing])
+            || word[41:39] !== {1'(expected_source[crossing]), 2'b00})
+          fail($sformatf("passing pairs: word 2 of crossing %0d is %h, expected the held %s_0 of pt %0d quality %0d",
+                         crossing, word, expected_source[crossing] ? "B" : "A", expected_pt[crossing],
+                         expected_quality[crossing]));
+      end
+    end
+    traffic.expect_counts("passing pairs", 8, 0, 0, 0, 2 * (7 - 2 * lanes), -1);
+    check_counters("passing pairs");
   endtask
 
   // slots of a crossing against seven bare trailers and the frame after them
