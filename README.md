@@ -71,10 +71,11 @@ Open points and weaknesses:
   compared with the new partner; the bench does not test that edge.
 - Three control mutants survived the closing run (the bars, 85% and 70%,
   are met at 100% and 85%). Mutant 102 is caught by the bench of commit
-  f533dc8, newer than that run; mutant 104 holds a ranker bank's clock
-  gate open, which changes no value at the ports; mutant 109 (bank 1
-  dropping its best held entry when two new entries beat it in one cycle)
-  has no directed case in the closing run's bench.
+  f533dc8 and mutant 109 (bank 1 dropping its best held entry when two
+  new words beat it in one cycle) by that of commit d52f72f, both newer
+  than that run and shown on hand-mutated copies; mutant 104 holds a
+  ranker bank's clock gate open, which changes no value at the ports, so
+  no bench at the ports can catch it.
 - The VSS strap beside clk_core's M7 pin stops 0.552 um short of the north
   edge and is fed from its south end only; sign-off feeds it there.
 
