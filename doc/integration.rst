@@ -12,6 +12,11 @@ and sign-off proves them equal to the ones just built.
 Placement
 ---------
 
+The block is 227.296 um wide and 152.280 um tall (74 M7 periods less
+32 nm by 556 rows and two 1.08 um margins), with the finder A pins on the
+west edge, finder B on the east edge, the muon outputs on the south edge,
+and APB, clocks, resets and scan on the north edge (see Pins).
+
 The processor holds two copies, one per overlap ring. Each copy must be
 placed so that its west edge lies on an M7 track period boundary of the
 chip: the block's M7 tracks start 0.016 um from its west edge with a pitch
@@ -176,7 +181,9 @@ at the block's clock pin, so they include the insertion delay.
      - 48 to 176
 
 The closing sign-off (run 18) read 11.0 ps of clk_core skew at the port
-registers and a latency of 246 ps at SS (145 ps at FF). On the port paths,
+registers (5% of the period is allowed), 22.8 ps over all registers, and a
+mean latency of 246 ps at SS and 145 ps at FF; pclk's mean latency is
+78 ps at SS and 46 ps at FF. On the port paths,
 which the chip times flat, the block keeps the following hold margin in
 functional mode (``make closing-report``):
 
