@@ -208,3 +208,6 @@ beside this file.
      - 117,237
      - 57.9%
      - closure.rst
+
+Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
+with the release bars passed (release.rst).

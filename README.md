@@ -169,5 +169,21 @@ the placement grid, pins, supply feed points and port timing.
 
 ## Release
 
-Release 1.0 has not been made yet: its sign-off run with `--release` on
-this commit is still to run, and the tag and this section follow it.
+Release 1.0 is commit 59e0c86 (annotated tag `v1.0` where the tag is
+carried), the layout of run 18 with its records. Its whole sign-off run
+with the release bars (`signoff run signoff/overlap_refit.toml -j 4
+--release`, in the clean clone that had just built run 18 with `make
+signoff`) ended in SIGNOFF PASS (31 checks passed, record within 2% of
+`runs/signoff.csv`; frozen, antenna and levels had nothing to judge). The
+record is [runs/release.rst](runs/release.rst).
+
+- Closed: every target of the specification's limits and every own check,
+  on run 18; the review findings of doc/design_review.rst but R36's chip
+  straps; the integration trial of the abstract with one copy mirrored.
+- Open: about twice the planned cells, so two lanes and six SRAMs; Pad
+  removed from the stack as well; SRAM timing and power are estimates on
+  typical-only views; the DRC deck ran on a sample of windows; mutant 104
+  is invisible at the ports. See Status.
+- Every figure in this README comes from run 18 (commit f2eb1e7, `make
+  signoff` in a clean clone) unless it names another run; later commits
+  change only the bench, the records and the documents.
