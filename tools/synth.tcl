@@ -39,11 +39,14 @@ foreach line [split [read $channel] "\n"] {
     lappend sources $line
 }
 close $channel
-set parameters {}
-if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
-    lappend parameters -parameter LANES=$::env(LANES)
+# the build's macros, such as the derivative's lane count
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
 }
-read_rtl -top $top {*}$parameters {*}$sources
+read_rtl -top $top {*}$defines {*}$sources
 
 # a counting run keeps every module, for the cell count of each
 if {$::env(SYNTH_BY_MODULE)} {
