@@ -1,5 +1,26 @@
 DESIGN := overlap_refit
+
+# build selection: LANES=2 is the block, LANES=3 its three-lane derivative with
+# eight SRAMs; each build keeps every stage, stamp, view and sign-off folder of
+# its own
+LANES ?= 2
+ifeq ($(LANES),2)
+CONFIG := $(DESIGN)
 BUILD ?= build
+COMMITTED_VIEWS_DIR := views
+POWER_SOURCES_FILE := signoff/power_sources.toml
+RTL_DEFINES :=
+VARIANT_SETTINGS :=
+else ifeq ($(LANES),3)
+CONFIG := $(DESIGN)_lanes3
+BUILD ?= build/lanes3
+COMMITTED_VIEWS_DIR := views/lanes3
+POWER_SOURCES_FILE := signoff/power_sources_lanes3.toml
+RTL_DEFINES := OVERLAP_REFIT_LANES=3
+VARIANT_SETTINGS := flow/settings_lanes3.tcl
+else
+$(error LANES is $(LANES): the block is built with 2 lanes and its derivative with 3)
+endif
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -7,7 +28,6 @@ FINAL_DIR := $(FLOW_DIR)/final
 VIEWS_DIR := $(BUILD)/views
 STAMPS := $(BUILD)/stamps
 THREADS ?= 8
-LANES ?=
 
 RTL_LIST ?= rtl/files.f
 FLOW_SDC ?= constraints/flow.sdc
@@ -27,7 +47,7 @@ LAYOUT_LEFS := $(KIT_DIR)/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_2
                $(PLATFORM)/lef/fakeram7_256x32.lef
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-export KIT_DIR FLOW_DIR VIEWS_DIR SYNTH_NETLIST FLOW_SDC THREADS LANES SCAN_CHAINS
+export KIT_DIR FLOW_DIR VIEWS_DIR SYNTH_NETLIST FLOW_SDC THREADS LANES COMMITTED_VIEWS_DIR RTL_DEFINES VARIANT_SETTINGS SCAN_CHAINS
 
 include tools/tools.mk
 -include checks/checks.mk
@@ -49,7 +69,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 KIT_FILES := $(addprefix $(KIT_DIR)/,asap7_tech_1x_201209.lef setRC.tcl make_tracks.tcl rcx_patterns.rules)
-FLOW_COMMON := flow/settings.tcl flow/session.tcl $(wildcard constraints/*.sdc) $(KIT_FILES) \
+FLOW_COMMON := flow/settings.tcl $(VARIANT_SETTINGS) flow/session.tcl $(wildcard constraints/*.sdc) $(KIT_FILES) \
                $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 RTL_FILES = $(shell sed -e 's|//.*||; s|\#.*||' $(RTL_LIST) 2>/dev/null)
 
@@ -63,7 +83,7 @@ $(KIT_DIR)/asap7_tech_1x_201209.lef: $(STAMPS)/stack.sha
 $(filter-out %.lef,$(KIT_FILES)): $(KIT_DIR)/asap7_tech_1x_201209.lef
 
 # synthesis
-$(eval $(call stamp,synth,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) $(KIT_DIR)/asap7_tech_1x_201209.lef,lanes=$(LANES)))
+$(eval $(call stamp,synth,tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) $(KIT_DIR)/asap7_tech_1x_201209.lef,defines=$(RTL_DEFINES)))
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -147,7 +167,7 @@ closing-report: $(FINAL_DIR)/$(DESIGN).odb
 # supply feed points for sign-off, from the routed layout or else the placed one
 power-sources:
 	@mkdir -p $(FLOW_DIR)/logs
-	POWER_DEF=$(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACED_DEF)) POWER_SOURCES=signoff/power_sources.toml \
+	POWER_DEF=$(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACED_DEF)) POWER_SOURCES=$(POWER_SOURCES_FILE) \
 	  $(call run_layout,flow/power_sources.tcl,$(FLOW_DIR)/logs/power_sources.log)
 
 # hand-off views
@@ -168,8 +188,8 @@ $(ABSTRACT_LEF): $(STAMPS)/views.sha
 # copied as built, so that a refresh never starts the layout
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).func.sdc $(DESIGN).shift.sdc
 views-update:
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEWS_DIR)/
 
 # CI, through placement and the placed block's checks
 place-ci: $(FLOW_DIR)/4_place.odb
@@ -236,5 +256,5 @@ bench-cases:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 signoff: all power-sources
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks

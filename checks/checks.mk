@@ -12,7 +12,7 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 CONTROL_NETLIST ?= $(SYNTH_NETLIST)
 # the simulator's command line for gate netlists comes from the tools' include
 SIMULATE_GATES ?=
-SIGNOFF_CONFIG := signoff/overlap_refit.toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
 run_check = ( cd checks && $(PYTHON_EXE) $(1) )
 # a bad input must end in FAIL, not in an error of the check itself
@@ -119,11 +119,11 @@ case-control:
 
 # sign-off steps of CI
 signoff-ci:
-	@test -f signoff/power_sources.toml || $(MAKE) --no-print-directory power-sources
+	@test -f $(POWER_SOURCES_FILE) || $(MAKE) --no-print-directory power-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early-ci:
-	@test -f signoff/power_sources.toml || $(MAKE) --no-print-directory power-sources
+	@test -f $(POWER_SOURCES_FILE) || $(MAKE) --no-print-directory power-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # the CI flow stops after placement, so the chains are shifted through the

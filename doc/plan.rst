@@ -341,3 +341,81 @@ so no wire changes.
 cut pitch and at most four cut columns, and each M1-M2 via of the grid gets
 an M2 pad 5 nm past its cuts, which the deck's V1 corner rule asks where a
 signal via stands near.
+
+Three-lane derivative
+---------------------
+
+The project also builds the block with three lanes and eight SRAMs, the
+specification's planned refit capacity: six merged candidates a crossing
+refitted, against four with two lanes. Its top module, ports, clocks, modes
+and instance names are the block's. Only the lane count differs. The
+derivative's design file defines the macro OVERLAP_REFIT_LANES as 3, which
+the top takes as the default of LANES (2 when the macro is not defined), so
+the bench, equivalence and every other tool see three lanes without a
+parameter override. ``make LANES=3`` builds it in a folder of its own, and
+its sign-off has a configuration of its own.
+
+*Size.* The first synthesis at three lanes (flat, LVT at the slow corner,
+the block's script) gave 108,243 cells, 16,537 of them registers, for
+20,632 um2. After scan replacement the standard cells take 16,738.5 um2 and
+the eight SRAMs 5,218.9 um2 (two stub buffers of 33.25 x 46.8 um, six
+tables of 8.36 x 42.0 um).
+
+*Schedule.* The schedule table above is written for three lanes: round-1
+reads in cycles 2, 3 and 4, round-2 reads in 13, 14 and 15, the last
+refit (lane 2, round 2) through the solver in cycles 30 to 41, and the
+output from cycle 44. The solver takes the lanes' sums in lane order each
+round, one lane a cycle, so the third lane adds one cycle to each round and
+no stage. The stub buffers' write queue has two entries.
+
+*Outline.* 239.584 x 159.840 um, aspect 1.4989. The width is 78 M7 periods
+less twice the track offset (78 x 3.072 - 0.032 um), so the die holds 3,744
+M7 tracks, 1,248 of them reserved, and the bands map onto themselves under
+the mirror. The height is 584 rows of 0.270 um and the two 1.08 um margins.
+The core is 237.384 x 157.680 um (4,396 sites by 584 rows); the standard
+cells of the netlist after scan replacement take 51.96% of it less the
+SRAMs. The outline is fixed from here on: later netlists report the
+utilization that they reach in it. Die area 38,295.1 um2.
+
+*Floorplan.* As for the block, with one change at the corners. Stub
+buffer A stands at the west edge, mirrored so that its pin edge faces east,
+and B at the east edge, pins facing west. The six tables stand along the
+north edge between the two stub buffers, in three columns of 56.961 um
+(the span of 170.884 um between the stub buffers' pin edges, divided by
+three). In each column the lane's geometry table (mirrored, pins east) and
+weight table (pins west) face each other across a channel of 38.081 um,
+and neighbouring lanes' tables stand back to back, 2.16 um apart. The lanes
+fill the columns under their tables, the solver lies below the lanes, and
+the ranker and output registers along the south edge.
+
+*Corner channels.* In the block each stub buffer's top stands 1.08 um
+under the table row, so the cells in the corner above a stub buffer (33 by
+43 um, bounded by the die edges, the stub buffer and the outer table) reach
+the core on M2 to M4 only through the gap where the stub buffer's corner
+meets the outer table's. Half of the block's last global-route overflow lay
+there, at the east end of the table row beside stub buffer B, and a further
+part at the same corner on the west side. The derivative therefore lowers
+each stub buffer by a 6 um channel under the table row, from its first
+layout, and keeps the channel under a soft blockage from the core edge to
+6 um past the stub buffer's pin edge. As in the block, soft blockages 6 um
+deep line both sides of each lane's channel over the table row's height, so
+that only hold and repair buffers stand in front of the table pins. The
+floorplan is judged at global route, by the congestion map and the overflow,
+before detailed routing.
+
+*Pins.* The block's sides and track rules: M4 on the west and east edges
+(finder A west and B east, below the stub buffers), M7 on the north and
+south edges on tracks 6 to 12 and 35 to 41 of a period, at least four
+tracks apart, with clk_core on the pin track nearest the middle of the
+north edge (track 1,865, x = 119.376 um). 78 periods give 312 north and
+312 south pin places for 122 north and 66 south pins; the west and east
+pins stand below the stub buffers, whose bottoms are at y = 63.936 um.
+
+*M7 reservation.* Tracks 16 to 31 of each of the 78 periods, as bands from
+the south to the north edge, in the layout and in the abstract.
+
+*Power grid.* As for the block: M6 straps every 12 rows, M7 straps of
+0.544 um on track 47 of each period, each at most 20% of its layer's
+tracks, fed at both ends of every strap. The eight SRAMs draw 16 mW by the
+specification's assumption (2 mW each), instead of 12; the drop limit stays
+3% a rail. The drop is read on the first routed layout.

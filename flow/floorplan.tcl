@@ -131,7 +131,14 @@ lassign [macro_size [dict get $tables [lindex $lanes 0] geometry]] table_width t
 set m4_pitch 0.048
 set table_bottom [snap_down [expr {$core_top - $table_height}] $m4_pitch]
 lassign [macro_size [dict get $stub_buffers a]] stub_width stub_height
-set stub_bottom [snap_down [expr {$table_bottom - $macro_row_halo - $stub_height}] $m4_pitch]
+# the block keeps a halo between the stub buffers' tops and the table row; the
+# derivative leaves a channel there (stub_table_channel), so that the corners
+# above the stub buffers reach the core through more than the gap between two
+# macros' corners
+if {![info exists stub_table_channel]} {
+    set stub_table_channel $macro_row_halo
+}
+set stub_bottom [snap_down [expr {$table_bottom - $stub_table_channel - $stub_height}] $m4_pitch]
 if {$stub_bottom < $core_bottom} {
     error "the core is too low for a stub buffer under the table row"
 }
@@ -176,6 +183,22 @@ foreach inst [$block getInsts] {
 
 # channel blockages
 # soft, so that hold and repair buffers may still be legalized in front of the pins
+set corner_channels {}
+if {$stub_table_channel > $macro_row_halo} {
+    # the channels between the stub buffers' tops and the table row, from the
+    # core edge to a blockage depth past the stub buffers' pin edges
+    set stub_top [expr {$stub_bottom + $stub_height}]
+    set corner_channels [list \
+        [list $core_left $stub_top [expr {$core_left + $stub_width + $channel_blockage_depth}] $table_bottom] \
+        [list [expr {$core_right - $stub_width - $channel_blockage_depth}] $stub_top $core_right $table_bottom]]
+    foreach corner $corner_channels {
+        lassign $corner x1 y1 x2 y2
+        set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        $blockage setSoft
+    }
+    puts [format "corner channels: %.2f um between the stub buffers and the table row" [expr {$table_bottom - $stub_top}]]
+}
 foreach channel $channels {
     lassign $channel x1 y1 x2 y2
     if {$x2 - $x1 > 2 * $channel_blockage_depth} {

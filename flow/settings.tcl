@@ -122,3 +122,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set route_end_iteration 64
+
+# the build's own settings, such as the derivative's outline, come last
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+    source $::env(VARIANT_SETTINGS)
+}

@@ -1,5 +1,11 @@
+// lane count of the build: two for the block, three for its derivative, whose
+// design file defines OVERLAP_REFIT_LANES
+`ifndef OVERLAP_REFIT_LANES
+`define OVERLAP_REFIT_LANES 2
+`endif
+
 module overlap_refit #(
-    parameter LANES = 2
+    parameter LANES = `OVERLAP_REFIT_LANES
 ) (
     input  wire         clk_core,
     input  wire         core_rst_n,
