@@ -76,8 +76,9 @@ Supply
 
 VDD and VSS enter at both ends of every M6 strap (west and east edges) and
 every M7 strap (south and north edges). The chip's M6 and M7 straps must
-meet them there. The abstract gives the strap ends as supply pins, which
-the M7 obstruction does not cover. The M7 straps are 0.544 um wide on
+meet them there. The abstract gives each strap as a supply pin that reaches
+both edges; the M7 obstruction covers the straps inside the block, so a chip
+strap meets a strap end at the edge, at the strap's full width. The M7 straps are 0.544 um wide on
 track 47 of periods 0 to 72 (73 straps, centred at x = 3.072 p + 3.024 um);
 the last period has none, because its track 47 lies 16 nm from the east
 edge. In a mirrored copy they land on track 0 of the chip's periods 1 to

@@ -3,11 +3,12 @@ set block_design overlap_refit
 set kit $::env(KIT_DIR)
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set out $::env(INTEGRATION_DIR)
+set views $::env(INTEGRATION_VIEWS)
 set_thread_count $::env(THREADS)
 
 read_lef [file join $kit asap7_tech_1x_201209.lef]
 read_lef [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef]
-read_lef views/$block_design.lef
+read_lef [file join $views $block_design.lef]
 read_verilog integration/top.v
 link_design $design
 set block [ord::get_db_block]
@@ -48,7 +49,8 @@ place_macro -macro_name u_ring0 -location [list $left $lower] -orientation R0 -e
 place_macro -macro_name u_ring1 -location [list $left $upper] -orientation MY -exact
 
 # chip pins
-# one pin at each end of every reserved track of the bands
+# one pin at each end of every reserved track of the bands; the nets are made
+# here rather than in the netlist, because their number follows the abstract
 set pin_length 0.2
 set chip_tracks {}
 lassign $reserved_tracks first_reserved last_reserved
@@ -60,11 +62,14 @@ for {set period 0} {$period < $block_periods} {incr period} {
 set chip_nets {}
 foreach x $chip_tracks {
     set index [llength $chip_nets]
+    set net [odb::dbNet_create $block "chip_south\[$index\]"]
+    [odb::dbBTerm_create $net "chip_south\[$index\]"] setIoType INPUT
+    [odb::dbBTerm_create $net "chip_north\[$index\]"] setIoType OUTPUT
     place_pin -pin_name "chip_south\[$index\]" -layer M7 -location [list $x [expr {$pin_length / 2}]] \
         -pin_size [list 0.032 $pin_length]
     place_pin -pin_name "chip_north\[$index\]" -layer M7 -location [list $x [expr {$die_height - $pin_length / 2}]] \
         -pin_size [list 0.032 $pin_length]
-    lappend chip_nets [$block findNet "chip_south\[$index\]"]
+    lappend chip_nets $net
 }
 
 # chip wires
@@ -82,6 +87,155 @@ foreach net $chip_nets x $chip_tracks {
     $encoder addPoint $position [expr {round($die_height * $dbu) - $end_extension}]
     $encoder end
 }
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# strap ends
+# the abstract gives the end of each M7 strap on the north and south edges as a
+# supply pin shape; they are taken here in die coordinates, per copy and edge
+set block_top [expr {round($block_height * $dbu)}]
+set strap_ends {}
+foreach inst [$block getInsts] {
+    set origin_x [lindex [$inst getLocation] 0]
+    set mirrored [expr {[$inst getOrient] eq "MY"}]
+    set copy_bottom [lindex [$inst getLocation] 1]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set net [[$inst findITerm [$mterm getName]] getNet]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M7"} continue
+                if {$mirrored} {
+                    set x1 [expr {$origin_x + [$master getWidth] - [$box xMax]}]
+                    set x2 [expr {$origin_x + [$master getWidth] - [$box xMin]}]
+                } else {
+                    set x1 [expr {$origin_x + [$box xMin]}]
+                    set x2 [expr {$origin_x + [$box xMax]}]
+                }
+                if {[$box yMin] == 0} {
+                    dict set strap_ends [$inst getName] south $x1 [list $x2 $copy_bottom $net]
+                }
+                if {[$box yMax] == $block_top} {
+                    dict set strap_ends [$inst getName] north $x1 [list $x2 [expr {$copy_bottom + $block_top}] $net]
+                }
+            }
+        }
+    }
+}
+
+# chip straps
+# Each strap continues a copy's strap end at its full width, because M7 takes
+# rectangles only and a narrower or shifted strap would leave a jog where it
+# meets the end. The margin straps run to the die edges.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m6 [[ord::get_db_tech] findLayer M6]
+set die_top [expr {round($die_height * $dbu)}]
+set straps {}
+dict for {x1 end} [dict get $strap_ends u_ring0 south] {
+    lassign $end x2 y net
+    lappend straps [list $net $m7 $x1 0 $x2 $y]
+}
+dict for {x1 end} [dict get $strap_ends u_ring1 north] {
+    lassign $end x2 y net
+    lappend straps [list $net $m7 $x1 $y $x2 $die_top]
+}
+
+# channel straps
+# The copies' ends in the channel lie one track apart (track 47 of the
+# unmirrored copy, track 0 of the next period of the mirrored one), so each
+# copy's strap stops at a bridge on M6 in the middle of the channel, a spacing
+# short of the other's, and vias join both to the bridge. The two ends of a
+# bridge must be of one net, which holds while the block is an even number of
+# periods wide.
+set bridge_width [expr {round(0.416 * $dbu)}]
+set bridge_gap [expr {round(0.072 * $dbu)}]
+set m6_grid [$block findTrackGrid $m6]
+set channel_middle [expr {round(($lower + $block_height + $upper) / 2 * $dbu)}]
+set bridge_centre 0
+foreach y [$m6_grid getGridY] {
+    if {abs($y - $channel_middle) < abs($bridge_centre - $channel_middle)} {
+        set bridge_centre $y
+    }
+}
+set lower_end [expr {$bridge_centre - $bridge_gap / 2}]
+set upper_end [expr {$lower_end + $bridge_gap}]
+set bridge_bottom [expr {$bridge_centre - $bridge_width / 2}]
+set bridge_top [expr {$bridge_bottom + $bridge_width}]
+
+# bridge vias
+# two rows of cuts under each stub's end, which covers them by the 11 nm end
+# enclosure of V6
+set end_enclosure [expr {round(0.011 * $dbu)}]
+set cut_size [expr {round(0.032 * $dbu)}]
+set cut_spacing [expr {round(0.048 * $dbu)}]
+set cut_rows 2
+set cut_columns 7
+set via_height [expr {$cut_rows * $cut_size + ($cut_rows - 1) * $cut_spacing}]
+set via_rule [[ord::get_db_tech] findViaGenerateRule M7_M6]
+set bridge_via [odb::dbVia_create $block chip_bridge_via]
+set params [$bridge_via getViaParams]
+$params setBottomLayer $m6
+$params setCutLayer [[ord::get_db_tech] findLayer V6]
+$params setTopLayer $m7
+$params setXCutSize $cut_size
+$params setYCutSize $cut_size
+$params setXCutSpacing $cut_spacing
+$params setYCutSpacing $cut_spacing
+$params setNumCutRows $cut_rows
+$params setNumCutCols $cut_columns
+$params setXBottomEnclosure 0
+$params setYBottomEnclosure 0
+$params setXTopEnclosure 0
+$params setYTopEnclosure $end_enclosure
+$bridge_via setViaParams $params
+$bridge_via setViaGenerateRule $via_rule
+
+# an end without a partner, where the other copy's strap stops short of its
+# edge, keeps its stub and gets no bridge
+set vias {}
+set lower_ends [dict get $strap_ends u_ring0 north]
+set upper_ends [dict get $strap_ends u_ring1 south]
+dict for {x1 end} $lower_ends {
+    lassign $end x2 y net
+    lappend straps [list $net $m7 $x1 $y $x2 $lower_end]
+}
+dict for {a1 end} $upper_ends {
+    lassign $end a2 y net
+    lappend straps [list $net $m7 $a1 $upper_end $a2 $y]
+}
+dict for {x1 end} $lower_ends {
+    lassign $end x2 - net
+    dict for {a1 other} $upper_ends {
+        lassign $other a2 - other_net
+        if {$a1 >= $x2 || $a2 <= $x1} continue
+        if {$other_net ne $net} {
+            error "the channel bridge at x [expr {double($x1) / $dbu}] um would join [$net getName] to [$other_net getName]"
+        }
+        lappend straps [list $net $m6 [expr {min($x1, $a1)}] $bridge_bottom [expr {max($x2, $a2)}] $bridge_top]
+        lappend vias [list $net [expr {($x1 + $x2) / 2}] [expr {$lower_end - $end_enclosure - $via_height / 2}]]
+        lappend vias [list $net [expr {($a1 + $a2) / 2}] [expr {$upper_end + $end_enclosure + $via_height / 2}]]
+    }
+}
+
+set strap_count [dict create VDD 0 VSS 0]
+foreach strap $straps {
+    lassign $strap net layer x1 y1 x2 y2
+    if {[llength [$net getSWires]] == 0} {
+        odb::dbSWire_create $net ROUTED
+    }
+    odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 STRIPE
+    if {$layer eq $m7} {
+        dict incr strap_count [$net getName]
+    }
+}
+foreach via $vias {
+    lassign $via net x y
+    odb::dbSBox_create [lindex [$net getSWires] 0] $bridge_via $x $y STRIPE
+}
+puts "chip straps on M7: VDD [dict get $strap_count VDD], VSS [dict get $strap_count VSS]"
 
 # port pins
 place_pins -hor_layers M4 -ver_layers M5
@@ -170,7 +324,13 @@ write_verilog [file join $out $design.v]
 set channel [open [file join $out layout.rpt] w]
 puts $channel [format "die: %.3f x %.3f um" $die_width $die_height]
 puts $channel "chip nets: [llength $chip_nets]"
-puts $channel "port nets to the router: [expr {[llength [$block getNets]] - [llength $chip_nets] - [llength $off_track]}]"
+puts $channel "chip straps on M7: VDD [dict get $strap_count VDD], VSS [dict get $strap_count VSS]"
+puts $channel "channel bridges on M6: [expr {[llength $vias] / 2}]"
+set signal_nets 0
+foreach net [$block getNets] {
+    incr signal_nets [expr {![$net isSpecial]}]
+}
+puts $channel "port nets to the router: [expr {$signal_nets - [llength $chip_nets] - [llength $off_track]}]"
 puts $channel "block pins off the chip's tracks, left open: [llength $off_track]"
 puts $channel "router violations: $violations"
 close $channel

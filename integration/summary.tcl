@@ -27,9 +27,20 @@ foreach corner {ss ff} {
     dict set trial $corner insertion [field $lines {^insertion clk_core: .*midpoint ([0-9.]+) ps}]
 }
 set layout [lines_of [file join $out layout.rpt]]
-set verdict [lindex [lines_of [file join $out top_tracks.rpt]] end]
+set verdicts {}
+foreach check {top_tracks top_straps} {
+    lappend verdicts [lindex [lines_of [file join $out $check.rpt]] end]
+}
+set nearest {}
+foreach line [lines_of [file join $out top_straps.rpt]] {
+    if {[regexp {nearest strap ([0-9.]+) um from a signal pin} $line -> distance]} {
+        lappend nearest $distance
+    }
+}
 
-set rows [lrange [lines_of $figures] 1 end]
+set table [lines_of $figures]
+set columns [lrange [split [lindex $table 0] "\t"] 1 end]
+set rows [lrange $table 1 end]
 if {[llength $rows] != 3} {
     error "$figures must hold the setup, hold and latency rows"
 }
@@ -41,14 +52,26 @@ set text "integration trial on the views of commit $commit\n"
 foreach line $layout {
     append text "  $line\n"
 }
-append text "  $verdict\n\n"
-append text [format "%-20s  %-30s  %-12s  %s\n" figure trial "run 12" "final run"]
+if {[llength $nearest] > 0} {
+    append text [format "  nearest chip strap to a signal pin: %.3f um\n" [tcl::mathfunc::min {*}$nearest]]
+}
+foreach verdict $verdicts {
+    append text "  $verdict\n"
+}
+append text "\n"
+set row_format "%-20s  %-30s"
+foreach column [lrange $columns 0 end-1] {
+    append row_format "  %-[expr {max(12, [string length $column])}]s"
+}
+append row_format "  %s\n"
+append text [format $row_format figure trial {*}$columns]
 foreach row $rows value $trial_values {
-    lassign [split $row "\t"] name run final
-    if {$final eq ""} {
-        set final "not yet recorded"
+    set fields [split $row "\t"]
+    set recorded {}
+    foreach column $columns field [lrange $fields 1 end] {
+        lappend recorded [expr {$field eq "" ? "not yet recorded" : $field}]
     }
-    append text [format "%-20s  %-30s  %-12s  %s\n" $name $value $run $final]
+    append text [format $row_format [lindex $fields 0] $value {*}$recorded]
 }
 puts -nonewline $text
 set channel [open [file join $out summary.txt] w]

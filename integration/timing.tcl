@@ -6,11 +6,12 @@ set out $::env(INTEGRATION_DIR)
 set corner $::env(TIMING_CORNER)
 set_thread_count $::env(THREADS)
 
-set model views/${block_design}_$corner.lib
+set views $::env(INTEGRATION_VIEWS)
+set model [file join $views ${block_design}_$corner.lib]
 set buffers [file join $platform lib NLDM asap7sc7p5t_INVBUF_LVT_[string toupper $corner]_nldm_220122.lib.gz]
 read_lef [file join $kit asap7_tech_1x_201209.lef]
 read_lef [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef]
-read_lef views/$block_design.lef
+read_lef [file join $views $block_design.lef]
 read_liberty $model
 read_liberty $buffers
 read_db [file join $out $design.odb]

@@ -44,13 +44,8 @@ module overlap_refit_pair (
     input  wire          ring1_scan_en,
     input  wire          ring1_scan_mode,
     input  wire [15:0]   ring1_scan_in,
-    output wire [15:0]   ring1_scan_out,
-    input  wire [1183:0] chip_south,
-    output wire [1183:0] chip_north
+    output wire [15:0]   ring1_scan_out
 );
-
-    // chip nets on the reserved M7 tracks, straight across both copies
-    assign chip_north = chip_south;
 
     overlap_refit u_ring0 (
         .clk_core    (ring0_clk_core),
