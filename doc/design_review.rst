@@ -10,7 +10,9 @@ and the APB crossing, so the changed plan was reviewed once more in the same
 way before their RTL was written (R23 to R34). The integration trial of the
 abstract then found that a mirrored copy's pins miss the chip's tracks
 (R35); the pin change that followed was reviewed in the same way (R36 to
-R41).
+R41). The three-lane derivative's outline, floorplan, grid and pins were
+written into the plan before its first layout and reviewed in the same way,
+together with the schedule at three lanes (R42 to R45).
 Each finding below was shown with a failing case. No requirement was
 eased.
 
@@ -388,6 +390,44 @@ eased.
      - low
      - Both sentences were reworded.
      - none needed
+   * - R42
+     - Derivative: the middle of the north edge falls halfway between
+       tracks 1,865 and 1,878, and clk_core took the western one, six
+       tracks from the strap of period 38; the grid generator cut that VSS
+       strap 0.552 um short of the north edge, so one strap was fed at one
+       end and 153 M7 feed points were listed, not 154. The plan also gave
+       a strap on each of the 78 periods, where the last has none.
+     - medium
+     - In the derivative a tie goes to the track farther from a strap
+       (track 1,878), so no strap is cut; the plan gives 77 straps. The
+       block keeps its released pin and its cut strap, which the
+       integration notes state.
+     - the derivative's power grid: 77 M7 straps, none short of an edge;
+       sign-off ``grid`` and ``ir`` with a feed point at both ends of every
+       strap
+   * - R43
+     - Derivative: the plan gave 312 pin places on the north and south
+       edges for 122 north pins; the 2 um corner keep-out closes one range
+       at each end (308 places), and the layout has 123 north pins with
+       clk_core.
+     - low
+     - The plan gives 308 places and 123 north pins.
+     - ``make check-floorplan`` on the derivative's placed layout
+   * - R44
+     - Derivative: the plan gave 2.16 um between back-to-back tables; the
+       site grid gives 2.170 and 2.116 um, and the VDD strap at the lane 1
+       weight table's east edge covers its supply pins by 10 nm, where no
+       via is placed (35 failed vias), so that table's VDD joins one strap.
+     - low
+     - The plan gives the built gaps and the table's single VDD strap.
+     - sign-off ``ir`` on the derivative's routed layout
+   * - R45
+     - Derivative: the plan's synthesis area (20,632 um2) holds 5,099 um2
+       of SRAM, so read as written scan replacement shrank the cells.
+     - low
+     - The plan gives the standard-cell area (15,534 um2) and the SRAMs'
+       share.
+     - none needed
 
 Changes after the freeze that no review raised are listed here with their
 reason:
@@ -413,6 +453,12 @@ reason:
        address errors only
      - bench run ``test=resets``, core reset swept across a read's
        acknowledge
+   * - the top takes its lane count from the macro OVERLAP_REFIT_LANES, 2
+       when undefined
+     - the derivative's sign-off may not override a parameter, and its
+       design file defines the macro as 3; no other logic changed
+     - the block's synthesized netlist is byte for byte the same; the
+       derivative's sign-off bench runs at three lanes
    * - the reset pins arrive 10 ps after their clock edge (constraints)
      - CI's placement check found the synchronizers' first stages
        unconstrained

@@ -356,10 +356,12 @@ parameter override. ``make LANES=3`` builds it in a folder of its own, and
 its sign-off has a configuration of its own.
 
 *Size.* The first synthesis at three lanes (flat, LVT at the slow corner,
-the block's script) gave 108,243 cells, 16,537 of them registers, for
-20,632 um2. After scan replacement the standard cells take 16,738.5 um2 and
-the eight SRAMs 5,218.9 um2 (two stub buffers of 33.25 x 46.8 um, six
-tables of 8.36 x 42.0 um).
+the block's script) gave 108,243 cells, 16,537 of them registers. Their
+area of 20,632 um2 holds 5,099 um2 of SRAM by the Liberty views, so the
+standard cells take 15,534 um2, and 16,738.5 um2 after scan replacement,
+whose scan flops are wider. The eight SRAMs take 5,218.9 um2 of the core by
+their LEF outlines (two stub buffers of 33.25 x 46.8 um, six tables of
+8.36 x 42.0 um).
 
 *Schedule.* The schedule table above is written for three lanes: round-1
 reads in cycles 2, 3 and 4, round-2 reads in 13, 14 and 15, the last
@@ -384,7 +386,9 @@ north edge between the two stub buffers, in three columns of 56.961 um
 (the span of 170.884 um between the stub buffers' pin edges, divided by
 three). In each column the lane's geometry table (mirrored, pins east) and
 weight table (pins west) face each other across a channel of 38.081 um,
-and neighbouring lanes' tables stand back to back, 2.16 um apart. The lanes
+and neighbouring lanes' tables stand back to back, 2.170 um (lanes 0 and
+1) and 2.116 um (lanes 1 and 2) apart, because each table's position is
+taken to the 0.054 um site grid and the table is 8.36 um wide. The lanes
 fill the columns under their tables, the solver lies below the lanes, and
 the ranker and output registers along the south edge.
 
@@ -406,16 +410,25 @@ before detailed routing.
 *Pins.* The block's sides and track rules: M4 on the west and east edges
 (finder A west and B east, below the stub buffers), M7 on the north and
 south edges on tracks 6 to 12 and 35 to 41 of a period, at least four
-tracks apart, with clk_core on the pin track nearest the middle of the
-north edge (track 1,865, x = 119.376 um). 78 periods give 312 north and
-312 south pin places for 122 north and 66 south pins; the west and east
-pins stand below the stub buffers, whose bottoms are at y = 63.936 um.
+tracks apart. The middle of the north edge falls halfway between track
+1,865 (track 41 of period 38) and track 1,878 (track 6 of period 39).
+clk_core takes track 1,878 (x = 120.208 um), seven tracks from the strap
+of period 38, because the grid generator cuts a strap back from the
+0.48 um clock pin six tracks away (as in the block, whose clk_core stands
+on track 41). With the 2 um corner keep-out, each of the north and south
+edges has 308 pin places, for 123 north pins (clk_core among them) and 66
+south pins. The west and east pins stand below the stub buffers, whose
+bottoms are at y = 63.936 um.
 
 *M7 reservation.* Tracks 16 to 31 of each of the 78 periods, as bands from
 the south to the north edge, in the layout and in the abstract.
 
 *Power grid.* As for the block: M6 straps every 12 rows, M7 straps of
-0.544 um on track 47 of each period, each at most 20% of its layer's
-tracks, fed at both ends of every strap. The eight SRAMs draw 16 mW by the
+0.544 um on track 47 of periods 0 to 76 (77 straps, since track 47 of the
+last period lies on the east edge), each at most 20% of its layer's
+tracks, fed at both ends of every strap. The VDD strap at x = 147.408 um
+covers the lane 1 weight table's supply pins by only 10 nm at the table's
+east edge, where the grid generator places no via, so that table's VDD
+joins the grid through its other VDD strap alone. The eight SRAMs draw 16 mW by the
 specification's assumption (2 mW each), instead of 12; the drop limit stays
 3% a rail. The drop is read on the first routed layout.

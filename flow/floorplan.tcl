@@ -269,15 +269,29 @@ foreach edge {top bottom} {
 }
 
 # clk_core on the pin track nearest the middle of the north edge
+# The grid generator cuts a strap back from the long clock pin six tracks
+# away. With clock_pin_tie set to clear, the track farther from a strap wins a
+# tie, otherwise the western one, as in the released block.
+proc strap_distance {track} {
+    global m7_period_tracks m7_strap_track
+    set offset [expr {($track - $m7_strap_track) % $m7_period_tracks}]
+    expr {min($offset, $m7_period_tracks - $offset)}
+}
+if {![info exists clock_pin_tie]} {
+    set clock_pin_tie west
+}
 set middle [expr {($die_width / 2 - $m7_offset) / $m7_pitch}]
 set clock_track [lindex $pin_ranges 0 0]
 foreach range $pin_ranges {
     lassign $range first last
     set track [expr {max($first, min($last, round($middle)))}]
-    if {abs($track - $middle) < abs($clock_track - $middle)} {
+    set nearer [expr {abs($track - $middle) < abs($clock_track - $middle) - 1e-9}]
+    set equal [expr {abs(abs($track - $middle) - abs($clock_track - $middle)) < 1e-9}]
+    if {$nearer || ($equal && $clock_pin_tie eq "clear" && [strap_distance $track] > [strap_distance $clock_track])} {
         set clock_track $track
     }
 }
+puts [format "clk_core: M7 track %d, x %.3f um" $clock_track [expr {$m7_offset + $clock_track * $m7_pitch}]]
 set clock_x [expr {$m7_offset + $clock_track * $m7_pitch}]
 set m7_width [expr {[$m7 getWidth] / double($dbu)}]
 place_pin -pin_name clk_core -layer [dict get $pin_layers north] \

@@ -9,3 +9,7 @@ set core_rows 584
 # a channel between each stub buffer's top and the table row, under a soft
 # blockage, in place of the block's halo
 set stub_table_channel 6.0
+
+# the middle of the north edge falls between two pin tracks; the eastern one
+# keeps the clock pin seven tracks from a strap, so that no strap is cut back
+set clock_pin_tie clear
