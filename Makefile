@@ -258,3 +258,8 @@ SIGNOFF_JOBS ?= 4
 signoff: all power-sources
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks
+
+# the three-lane derivative, in build/lanes3
+.PHONY: signoff-lanes3
+signoff-lanes3:
+	$(MAKE) --no-print-directory signoff LANES=3

@@ -22,7 +22,7 @@ expect_fail = ( cd checks && $(PYTHON_EXE) $(1) ) > $(abspath $(2)).log 2>&1; \
 
 .PHONY: checks check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control \
         check-cases case-stack case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
-        signoff-ci early-ci ci
+        signoff-ci signoff-ci-lanes3 early-ci ci
 
 checks: check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control
 
@@ -118,17 +118,23 @@ case-control:
 	  --work $(abspath $(CASES_OUT))/control --report $(abspath $(CASES_OUT))/control_unknown.rpt,$(CASES_OUT)/control_unknown)
 
 # sign-off steps of CI
+SIGNOFF_CI_GROUPS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	@test -f $(POWER_SOURCES_FILE) || $(MAKE) --no-print-directory power-sources
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_GROUPS)
 
 early-ci:
 	@test -f $(POWER_SOURCES_FILE) || $(MAKE) --no-print-directory power-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# the derivative's sources in CI: its design file and the bench at three lanes
+signoff-ci-lanes3:
+	$(MAKE) --no-print-directory signoff-ci LANES=3 SIGNOFF_CI_GROUPS=lock,design,bench
+
 # the CI flow stops after placement, so the chains are shifted through the
 # placed netlist there
-CI_STEPS := check-cases check-stack place-ci signoff-ci equiv-ci early-ci check-floorplan check-vt check-scan-shift check-control
+CI_STEPS := check-cases check-stack place-ci signoff-ci equiv-ci early-ci check-floorplan check-vt check-scan-shift check-control \
+            signoff-ci-lanes3
 
 ci:
 	@passed=0; failed=0; \
