@@ -22,7 +22,7 @@ expect_fail = ( cd checks && $(PYTHON_EXE) $(1) ) > $(abspath $(2)).log 2>&1; \
 
 .PHONY: checks check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control \
         check-cases case-stack case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
-        signoff-ci signoff-ci-lanes3 early-ci ci
+        signoff-ci signoff-ci-lanes3 early-ci early-ci-lanes3 ci
 
 checks: check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control
 
@@ -127,14 +127,18 @@ early-ci:
 	@test -f $(POWER_SOURCES_FILE) || $(MAKE) --no-print-directory power-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# the derivative's sources in CI: its design file and the bench at three lanes
+# the derivative in CI: its design file and the bench at three lanes, then its
+# flow through placement and the early sign-off of the placed layout
 signoff-ci-lanes3:
 	$(MAKE) --no-print-directory signoff-ci LANES=3 SIGNOFF_CI_GROUPS=lock,design,bench
+
+early-ci-lanes3:
+	$(MAKE) --no-print-directory place-ci early-ci LANES=3
 
 # the CI flow stops after placement, so the chains are shifted through the
 # placed netlist there
 CI_STEPS := check-cases check-stack place-ci signoff-ci equiv-ci early-ci check-floorplan check-vt check-scan-shift check-control \
-            signoff-ci-lanes3
+            signoff-ci-lanes3 early-ci-lanes3
 
 ci:
 	@passed=0; failed=0; \
