@@ -350,8 +350,13 @@ eased.
      - medium
      - The pins take tracks 6 to 12 and 35 to 41, which the mirror maps
        onto each other and which clear a strap on either track.
-     - ``make check-floorplan`` (pin tracks from the settings) and ``make
-       integration``; chip straps themselves are not in the trial (open)
+     - ``make check-floorplan`` (pin tracks from the settings), and
+       ``make integration`` and ``make integration LANES=3`` with the
+       chip's M7 straps on track 47 and track 0 at every strap end of both
+       copies: router 0 violations against either copy's abstract, and the
+       strap check finds no chip strap on a band or in a notch, the nearest
+       0.160 um from a signal pin (views of commits 7abc2bd and c775c10;
+       closed)
    * - R37
      - The plan gave the die width as a whole number of periods; read
        literally (227.328 um), every mirrored M7 track lies half a pitch off.

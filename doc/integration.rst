@@ -117,7 +117,7 @@ An M7 pin is 0.032 um wide and 0.069 um long (clk_core 0.48 um) and lies
 on track 6 to 12 or 35 to 41 of a period, at least four tracks from the
 next M7 pin. A chip wire reaches it on M7 along its track from outside the
 block, through the pin's notch in the obstruction. clk_core is on the pin
-track nearest the middle of the north edge, at x = 114.000 um in the
+track nearest the middle of the north edge, at x = 113.232 um in the
 block.
 
 Timing
@@ -135,11 +135,13 @@ carries fast clock-to-output figures.
 The SRAM macros have typical-only Liberty; every figure that passes
 through them is an estimate with a 10% derate.
 
-The Liberty views of run 17 (commit 585ea83, the committed views) carry
-the following figures, in ps, over the input slews and output loads of
-their tables. Insertion delays are from the clock pin to the earliest and
-the latest register, and input constraints and output delays are taken
-at the block's clock pin, so they include the insertion delay.
+The committed Liberty views carry the following figures, in ps, over the
+input slews and output loads of their tables (``make liberty-figures``
+prints this table from the views; the block's views are those of run 18,
+commit f2eb1e7). Insertion delays are from the clock pin to the earliest
+and the latest register, and input constraints and output delays are taken
+at the block's clock pin, so they include the insertion delay. The
+derivative's figures are under Three-lane derivative.
 
 .. list-table::
    :header-rows: 1
@@ -148,38 +150,41 @@ at the block's clock pin, so they include the insertion delay.
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 216 to 257
-     - 127 to 147
+     - 212 to 256
+     - 124 to 146
    * - clk_core insertion delay, latest register
-     - 314 to 356
-     - 202 to 222
-   * - pclk insertion delay, earliest to latest register
-     - 65 to 119
-     - 39 to 71
+     - 310 to 354
+     - 198 to 220
+   * - pclk insertion delay, earliest register
+     - 60 to 105
+     - 36 to 60
+   * - pclk insertion delay, latest register
+     - 65 to 110
+     - 41 to 64
    * - clk_core minimum period
-     - 1,066
-     - 697
+     - 1,064
+     - 692
    * - fa_data and fb_data setup, worst
-     - 154
-     - 65
+     - 125
+     - 79
    * - fa_data and fb_data hold, worst
-     - 203
-     - 117
+     - 192
+     - 115
    * - fa_valid and fb_valid setup, worst
-     - 195
-     - 87
+     - 243
+     - 135
    * - apb_psel setup, worst
-     - 239
-     - 128
+     - 234
+     - 135
    * - mu_* clock to output
-     - 308 to 654
-     - 178 to 340
+     - 318 to 752
+     - 184 to 394
    * - apb_prdata clock to output
-     - 189 to 650
-     - 103 to 347
+     - 162 to 587
+     - 90 to 310
    * - apb_penable to apb_pready
-     - 91 to 368
-     - 48 to 176
+     - 60 to 339
+     - 31 to 169
 
 The closing sign-off (run 18) read 11.0 ps of clk_core skew at the port
 registers (5% of the period is allowed), 22.8 ps over all registers, and a
@@ -222,46 +227,191 @@ both are 1 and the 16 chains run from scan_in to scan_out at up to
 invert (the scan flop has only an inverting output), so a shift pattern
 comes out complemented when its chain holds an odd number of flops.
 
+Three-lane derivative
+---------------------
+
+The derivative is handed over in the same form as the block, with its
+committed views in ``views/lanes3`` and every built file under
+``build/lanes3`` (``make LANES=3``). Ports, pin sides, track rules, modes,
+clocks and the test interface are the block's; only what follows differs.
+
+*Placement.* The derivative is 239.584 um wide and 159.840 um tall (78 M7
+periods less 32 nm by 584 rows and two 1.08 um margins). The placement
+grid is the block's (origin at x = 3.072 n um, y on the 8.64 um grid), and
+the mirror maps its tracks and bands onto themselves in the same way, with
+track n landing on the chip's track 3,743 - n.
+
+*M7 reservation.* Band p (0 to 77) holds the track centres from
+x = 3.072 p + 1.040 um to x = 3.072 p + 2.000 um, the last from 237.584 to
+238.544 um, 1,248 tracks in all.
+
+*Supply.* The M7 straps are 0.544 um wide on track 47 of periods 0 to 76
+(77 straps, centred at x = 3.072 p + 3.024 um), and in a mirrored copy they
+land on track 0 of periods 1 to 77. Every M6 and M7 strap reaches both
+edges: ``signoff/power_sources_lanes3.toml`` lists 172 VDD and 176 VSS
+strap ends.
+
+*Pins.* clk_core is on track 1,878 (track 6 of period 39) at
+x = 120.208 um, because the middle of the north edge falls halfway between
+that track and track 1,865, and the track farther from a strap was taken.
+The west and east pins lie below the stub buffers, whose bottoms are at
+y = 63.936 um.
+
+*Timing.* The derivative's committed Liberty views (run D2) carry the
+following figures, in ps, as for the block (``make liberty-figures
+LANES=3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - clk_core insertion delay, earliest register
+     - 211 to 252
+     - 126 to 146
+   * - clk_core insertion delay, latest register
+     - 298 to 340
+     - 182 to 203
+   * - pclk insertion delay, earliest register
+     - 54 to 99
+     - 33 to 57
+   * - pclk insertion delay, latest register
+     - 58 to 103
+     - 36 to 59
+   * - clk_core minimum period
+     - 1,064
+     - 693
+   * - fa_data and fb_data setup, worst
+     - 241
+     - 128
+   * - fa_data and fb_data hold, worst
+     - 210
+     - 126
+   * - fa_valid and fb_valid setup, worst
+     - 171
+     - 114
+   * - apb_psel setup, worst
+     - 219
+     - 130
+   * - mu_* clock to output
+     - 375 to 763
+     - 217 to 400
+   * - apb_prdata clock to output
+     - 159 to 656
+     - 88 to 341
+   * - apb_penable to apb_pready
+     - 94 to 379
+     - 50 to 187
+
+The port paths keep this hold margin in functional mode (``make
+closing-report LANES=3`` on run D2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - hold at FF
+     - hold at SS
+   * - APB inputs to their first registers
+     - +11.1 ps
+     - +33.8 ps
+   * - finder inputs to their first registers
+     - +23.3 ps
+     - +46.6 ps
+   * - apb_penable to apb_pready
+     - +47.9 ps
+     - +98.2 ps
+   * - last registers to mu_* and APB outputs
+     - +52.5 ps
+     - +108.4 ps
+
+The derivative's sign-off run on run D2 read 9.6 ps of clk_core skew at
+the port registers, 23.2 ps over all registers, and a mean latency of
+251 ps at SS and 147 ps at FF; pclk's mean latency is 70 ps at SS and
+41 ps at FF. Its own static drop at the workload's 42.9 mW (24.6 mW of it
+the eight SRAMs' assumed power) is 2.82% (19.7 mV) on VSS and 2.16% on
+VDD, fed ideally at the strap ends. The worst VSS point is a clock buffer
+near the west end of a rail that begins at stub buffer A's halo and meets
+its first via stack 4.2 um further east, and on run D1 the same kind of
+point read 3.19%, so the margin to the 3% limit rests on where the clock
+tree's buffers land.
+
 Placing the abstract
 --------------------
 
 ``make integration`` places two copies as the processor will, from the
 committed views, the derived technology set-up and the kit's cells alone,
-and writes its results to ``build/integration``. The top
-(``overlap_refit_pair``) stands both copies in one column of a die of
-251.872 um x 333.720 um, so that chip nets cross both on the same tracks:
-``u_ring0`` unmirrored at (12.288, 8.640) um and ``u_ring1`` mirrored about
-its vertical axis at (12.288, 172.800) um, with a channel of 11.88 um
+and writes its results to ``build/integration`` (``make integration
+LANES=3`` does the same for the derivative, from ``views/lanes3``, in
+``build/lanes3/integration``). The top (``overlap_refit_pair``) stands both
+copies in one column, so that chip nets cross both on the same tracks:
+``u_ring0`` unmirrored and ``u_ring1`` mirrored about its vertical axis
+above it, four periods from the west edge of the die, with a channel
 between them. One chip net runs on M7 from the south edge of the die to
-the north edge on every reserved track of every band (1,184 nets), and the
-ports of each copy go to top pins of their own. The top is timed at SS and
-FF from the Liberty views with the budgets of the Timing section, counted
-from the midpoint of the earliest and latest insertion delay that the view
-gives for each clock pin.
+the north edge on every reserved track of every band, and the ports of
+each copy go to top pins of their own.
 
-The trial on the views with the north and south pins on M7 gave:
+The top also carries the chip's M7 straps. Each continues a copy's strap
+end at the strap's full width (0.544 um), on track 47 of the block's
+periods for ``u_ring0`` and on track 0 of the next period for the mirrored
+``u_ring1``, through the margins to the die edges. In the channel the two
+copies' ends lie one track apart, and M7 takes rectangles only, so each
+copy's strap runs to the middle of the channel and an M6 bridge with V6
+cuts joins it to the other copy's strap of the same net. The two ends of a
+bridge are always of one net, because both builds are an even number of
+periods wide. ``checks/top_straps.py`` then finds every strap end of both
+copies met by a chip strap of its own net, and no chip strap within
+spacing of a reserved track or in a pin's notch. The top is timed at SS
+and FF from the Liberty views with the budgets of the Timing section,
+counted from the midpoint of the earliest and latest insertion delay that
+the view gives for each clock pin.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - result
+     - block
+     - derivative
+   * - views of commit
+     - 7abc2bd
+     - c775c10
+   * - die of the top
+     - 251.872 x 333.720 um
+     - 264.160 x 349.920 um
    * - chip nets straight on their reserved track across both copies
      - 1,184 of 1,184
-   * - chip M7 shapes within spacing of a block's obstruction
-     - 0
+     - 1,248 of 1,248
+   * - chip M7 straps (VDD, VSS), M6 bridges in the channel
+     - 144, 146, 72
+     - 152, 156, 77
+   * - strap ends of each copy met by a chip strap
+     - every one
+     - every one
+   * - nearest chip strap to a signal pin
+     - 0.160 um
+     - 0.160 um
    * - router violations
+     - 0
      - 0
    * - port nets to the router, block pins left open
      - 670, 0
-   * - signal pins on the chip's tracks, ``u_ring0``
-     - 335 of 335
-   * - signal pins on the chip's tracks, ``u_ring1`` (mirrored)
-     - 335 of 335
+     - 670, 0
+   * - signal pins on the chip's tracks, both copies
+     - 335 and 335
+     - 335 and 335
    * - worst port setup slack, SS and FF
-     - +174.6 ps and +357.8 ps
+     - +114.4 ps and +331.5 ps
+     - +140.7 ps and +328.5 ps
    * - worst port hold slack, SS and FF
-     - +42.1 ps and +15.1 ps
+     - +39.4 ps and +14.3 ps
+     - +40.6 ps and +14.7 ps
+
+Chip straps over a copy's outline are not in the trial, because the
+abstract obstructs M7 there; the chip meets the block at its strap ends.
+The trial builds no chip grid below M7, no clock tree and no GDS of the
+top, and no DRC deck runs on it, so the router's own rule check is the
+only one on the straps, bridges and vias.
 
 The first trial, on the views of commit f61a3f9, could not wire the
 mirrored copy's 189 north and south pins. They were on M5 and landed 8 or
@@ -280,6 +430,5 @@ router keeps it there. In an earlier trial run with the guides alone and
 no starting wire, 820 of the 1,184 nets changed tracks in the margins and
 the channel.
 
-The block's own sign-off figures stand beside the trial's in
-``integration/block_figures.tsv``, with a column for the final sign-off
-run.
+Each build's own sign-off figures stand beside the trial's in
+``integration/block_figures.tsv`` and ``integration/block_figures_lanes3.tsv``.

@@ -5,7 +5,7 @@ INTEGRATION_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status 
 TOP_TRACKS_ARGS = --abstract $(abspath $(COMMITTED_VIEWS_DIR)/$(DESIGN).lef) --tech-lef $(abspath $(CHECK_TECH_LEF))
 run_integration = INTEGRATION_DIR=$(INTEGRATION_DIR) INTEGRATION_VIEWS=$(COMMITTED_VIEWS_DIR) $(call run_layout,$(1),$(2))
 
-.PHONY: integration integration-views integration-cases
+.PHONY: integration integration-views integration-cases liberty-figures
 
 # two copies of the block as chip integration places them, from the committed views
 integration: integration-views integration-cases
@@ -39,3 +39,7 @@ integration-cases: stack
 	  > $(INTEGRATION_DIR)/cases/top_straps_clear.log 2>&1 || { cat $(INTEGRATION_DIR)/cases/top_straps_clear.log; exit 1; }
 	@$(call expect_fail,top_straps.py --def ../tests/cases/top_straps_misplaced.def --abstract ../tests/cases/top_straps_abstract.lef \
 	  --tech-lef $(abspath $(CHECK_TECH_LEF)) --report $(abspath $(INTEGRATION_DIR))/cases/top_straps_misplaced.rpt,$(INTEGRATION_DIR)/cases/top_straps_misplaced)
+
+# the port figures of the committed Liberty views, for the integration notes
+liberty-figures: integration-views
+	@$(PYTHON_EXE) integration/liberty_figures.py $(COMMITTED_VIEWS_DIR)/$(DESIGN)_ss.lib $(COMMITTED_VIEWS_DIR)/$(DESIGN)_ff.lib
