@@ -211,3 +211,47 @@ beside this file.
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
 with the release bars passed (release.rst).
+
+Three-lane derivative
+---------------------
+
+The derivative's runs (``make LANES=3``) are numbered D1 up, with the same
+columns. ``signoff.csv`` holds the recorded figures of both
+configurations, by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - D1
+     - 0056d78 (corner channels under the stub buffers)
+     - GDS; static drop read, VSS 3.19% (fails)
+     - +65.1
+     - 0
+     - +8.4
+     - 426
+     - 0
+     - 127,195
+     - 57.6%
+     - lanes3_layout.rst
+   * - D2
+     - 3de2e9a (clk_core clear of the straps), views c775c10
+     - GDS, sign-off (record then written from a clean clone)
+     - +70.5
+     - 0
+     - +7.1
+     - 465
+     - 0
+     - 128,456
+     - 58.2%
+     - lanes3_layout.rst, lanes3_closure.rst
