@@ -130,7 +130,7 @@ early-ci:
 # the derivative in CI: its design file and the bench at three lanes, then its
 # flow through placement and the early sign-off of the placed layout
 signoff-ci-lanes3:
-	$(MAKE) --no-print-directory signoff-ci LANES=3 SIGNOFF_CI_GROUPS=lock,design,bench
+	$(MAKE) --no-print-directory stack signoff-ci LANES=3 SIGNOFF_CI_GROUPS=lock,design,bench
 
 early-ci-lanes3:
 	$(MAKE) --no-print-directory place-ci early-ci LANES=3
