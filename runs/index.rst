@@ -210,7 +210,10 @@ beside this file.
      - closure.rst
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
-with the release bars passed (release.rst).
+with the release bars passed (release.rst). Release 1.1 is commit d580f2d,
+with the block of run 18 and the derivative of run D2; both sign-off runs
+with the release bars passed, each after a rebuild in a clean clone
+(release.rst).
 
 Three-lane derivative
 ---------------------

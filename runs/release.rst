@@ -1,5 +1,98 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit d580f2d, which holds the block of release 1.0,
+unchanged in its layout, configuration and views, and its three-lane
+derivative with eight SRAMs, signed off on run D2. Both configurations
+were run with the release bars at that commit, each in a clean clone that
+first rebuilt its build from synthesis to GDS and views:
+
+- block: ``make signoff SIGNOFF_ARGS=--release``, which rebuilt run 18's
+  layout, ran ``signoff run signoff/overlap_refit.toml -j 3 --release``
+  and the project's own checks::
+
+      PASS  lock         2 of 2 items passed
+      PASS  rebuilt      5 of 5 items passed
+      PASS  slack        36 of 36 items passed
+      PASS  ir           2 of 2 items passed
+      PASS  mutants      2 of 2 items passed
+      PASS  record       21 of 21 items passed
+      SIGNOFF PASS overlap_refit: 31 passed; not applicable: frozen,
+          antenna, levels
+
+  and every own check passed (stack, M7 reservation, abstract, straps,
+  threshold share, floorplan, scan shift, control outputs).
+
+- derivative: ``make signoff-lanes3 SIGNOFF_ARGS=--release``, which
+  rebuilt run D2's layout, ran ``signoff run
+  signoff/overlap_refit_lanes3.toml -j 3 --release`` and the project's
+  own checks on the derivative's layout::
+
+      PASS  lock         2 of 2 items passed
+      PASS  rebuilt      5 of 5 items passed
+      PASS  ir           2 of 2 items passed
+      PASS  goals        9 of 9 items passed
+      PASS  record       21 of 21 items passed
+      SIGNOFF PASS overlap_refit_lanes3: 31 passed; not applicable:
+          frozen, antenna, levels
+
+  and every own check passed, as for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block, release run
+     - derivative, release run
+   * - setup slack, SS
+     - +80.5 ps
+     - +80.8 ps
+   * - hold slack, worst, FF
+     - +8.9 ps
+     - +7.5 ps
+   * - port-register skew, clk_core at SS
+     - 11.0 ps
+     - 9.6 ps
+   * - static drop, worst rail
+     - 2.09% (VSS)
+     - 2.82% (VSS)
+   * - power, workload at TT
+     - 37.8 mW
+     - 42.9 mW
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 100% and 100%
+   * - mutants, all and control
+     - 100% and 95% (104 survived)
+     - 100% and 95% (105 survived)
+   * - synthesized cells
+     - 99,380
+     - 108,235
+   * - time of the clean-clone run, build and sign-off
+     - 85 minutes
+     - 100 minutes
+
+The derivative's record (``runs/signoff.csv``) was written by ``make
+signoff-lanes3 SIGNOFF_ARGS=--record`` in a clean clone of commit 7abc2bd,
+which ended in SIGNOFF PASS with every own check passing, and committed in
+d580f2d. The annotated tag ``v1.1`` names commit d580f2d in the
+repository where it was made.
+
+Closed in 1.1: the derivative's targets and own checks on run D2, its
+views proved rebuilt, the integration trial of both builds with the
+chip's M7 straps (R36), and the review of the derivative's plan (R42 to
+R45).
+
+Open in 1.1, besides what release 1.0 left open: the derivative's VSS drop
+of 2.82% rests on where the clock tree's buffers land beside the macros'
+halos (run D1 read 3.19%); mutant 105, a ranker bank's clock gate held
+open, changes nothing at the ports.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 59e0c86, whose whole sign-off run with the release
 bars (``signoff run signoff/overlap_refit.toml -j 4 --release``, in the

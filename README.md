@@ -90,7 +90,8 @@ Open points and weaknesses of the block:
   new words beat it in one cycle) by that of commit d52f72f, both newer
   than that run and shown on hand-mutated copies; mutant 104 holds a
   ranker bank's clock gate open, which changes no value at the ports, so
-  no bench at the ports can catch it.
+  no bench at the ports can catch it. The release 1.1 run caught every
+  mutant but 104 (100% and 95%).
 - The VSS strap beside clk_core's M7 pin stops 0.552 um short of the north
   edge and is fed from its south end only; sign-off feeds it there.
 
@@ -183,6 +184,11 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make picture`, `make congestion` | the layout picture and the global router's congestion map |
 | `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
 
+`make ci` took 18 minutes from a clean clone of commit 24aebb9 (with the
+stack fix of 7e6ec3e applied to the derivative's step) while a sign-off
+run shared the machine; the derivative's flow through placement and its
+early sign-off are part of it.
+
 Every target builds the block by default and the derivative with
 `LANES=3`, whose stages, stamps, views and sign-off folder are its own
 (`build/lanes3`). Stages rerun when the contents of their inputs change.
@@ -227,6 +233,29 @@ placement grid, pins, supply feed points and port timing of both builds.
 
 ## Release
 
+Release 1.1 is commit d580f2d (annotated tag `v1.1` where the tag is
+carried): the block of release 1.0, unchanged, and its three-lane
+derivative on run D2. At that commit, in a clean clone for each, `make
+signoff SIGNOFF_ARGS=--release` rebuilt the block and `make signoff-lanes3
+SIGNOFF_ARGS=--release` the derivative from synthesis to GDS and views,
+and both whole sign-off runs with the release bars ended in SIGNOFF PASS
+(31 checks passed each, lock and record among them; frozen, antenna and
+levels had nothing to judge), with every own check passing on each
+layout. Their figures equal those in the table above. The record is
+[runs/release.rst](runs/release.rst).
+
+- Closed in 1.1: the derivative's targets and own checks, its views proved
+  rebuilt, the integration trial of both builds with the chip's M7 straps
+  (R36), the review of the derivative's plan (R42 to R45), and the block
+  rebuilt from a clean clone to SIGNOFF PASS.
+- Open in 1.1: the weaknesses listed under Status for each build, among
+  them the derivative's drop margin at the rail ends beside the macros
+  and the ranker's clock-gate mutants, which no test at the ports can
+  see.
+- Block figures in this README come from run 18 (commit f2eb1e7) and
+  derivative figures from run D2 (layout of commit 3de2e9a), unless a row
+  names another run; the release runs of 1.1 reproduced both.
+
 Release 1.0 is commit 59e0c86 (annotated tag `v1.0` where the tag is
 carried), the layout of run 18 with its records. Its whole sign-off run
 with the release bars (`signoff run signoff/overlap_refit.toml -j 4
@@ -242,6 +271,5 @@ record is [runs/release.rst](runs/release.rst).
   removed from the stack as well; SRAM timing and power are estimates on
   typical-only views; the DRC deck ran on a sample of windows; mutant 104
   is invisible at the ports. See Status.
-- Every figure in this README comes from run 18 (commit f2eb1e7, `make
-  signoff` in a clean clone) unless it names another run; later commits
-  change only the bench, the records and the documents.
+- Its figures came from run 18 (commit f2eb1e7, `make signoff` in a
+  clean clone).
