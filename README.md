@@ -184,10 +184,10 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make picture`, `make congestion` | the layout picture and the global router's congestion map |
 | `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
 
-`make ci` took 18 minutes from a clean clone of commit 24aebb9 (with the
-stack fix of 7e6ec3e applied to the derivative's step) while a sign-off
-run shared the machine; the derivative's flow through placement and its
-early sign-off are part of it.
+`.ci/run` passed all 12 steps of `make ci` in 19.5 minutes from a clean
+clone of commit 66b75c3 with an empty HOME; the derivative's flow through
+placement and its early sign-off are part of it, within the 20 minutes
+that CI is given.
 
 Every target builds the block by default and the derivative with
 `LANES=3`, whose stages, stamps, views and sign-off folder are its own
