@@ -453,13 +453,14 @@ All registers are 32 bits wide and live in the clk_core domain. paddr bits
    * - 0x0000
      - ID
      - RO
-     - 0x4F520001
+     - 0x4F5200, revision
      - bits 31:8 identification (0x4F5200), bits 7:0 revision
    * - 0x0004
      - CONFIG
-     - RO
+     - RO, bit 8 RW from revision 3
      - LANES
-     - bits 2:0 number of refit lanes
+     - bits 2:0 number of refit lanes (read-only), bit 8 CLEAR_ON_READ
+       (revision 3 on; 0 before)
    * - 0x0008
      - DET_FLOOR
      - RW
@@ -510,16 +511,51 @@ The revision in ID bits 7:0 is 0x01 in the base layers. Each of its bits is
 set in the metal layers alone, so a metal-only revision of the chip changes it
 and software can read which revision it runs on.
 
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - change
+   * - 1
+     - 0x4F520001
+     - the base layers and their metal
+   * - 2
+     - 0x4F520002
+     - ID only
+   * - 3
+     - 0x4F520003
+     - CONFIG bit 8, CLEAR_ON_READ, and clear-on-read counters
+
 The counters (RC) are 16 bits wide, read in bits 15:0, and stop at 0xFFFF. A
 write of any value clears a counter; an event at the edge of the clear is not
 counted. Counter events are counted per edge: two format errors at one edge
 (one in each stream) add two. Each lane has its own copy of both tables, and
 software loads every lane's copy.
 
+From revision 3, CONFIG bit 8 (CLEAR_ON_READ) can be written and is cleared
+by a core reset. A CONFIG write sets it from pwdata bit 8, ignores the other
+bits and completes without PSLVERR. Bits 2:0 still read LANES and cannot be
+written. With CLEAR_ON_READ at 1, a read of a counter returns its count and
+clears the counter at the clk_core edge at which the read data is taken. An
+event at that edge is counted after the clear, so the counter then reads 1,
+or 2 for two format errors, and no event is lost between two reads. At the
+ports, every event is counted once, either in a value that a read returns
+or in the count that the read leaves. A write still clears a counter as
+described above, at either setting. With CLEAR_ON_READ at 0, revision 3
+behaves as revision 2 in every other respect. In revisions 1 and 2, CONFIG
+is read-only and bit 8 reads 0.
+
+A core reset clears CLEAR_ON_READ together with the counters, and later
+reads return running counts again; an APB reset leaves it unchanged. Software that sums counter reads must
+read CONFIG back after any completion with PSLVERR, and write bit 8 again
+when it reads 0.
+
 A transfer gets PSLVERR, with no effect and read data 0, when the address is
 not in the table above, when paddr bits 1:0 are not 0, when the lane number
-is LANES or more, or when it writes a read-only register. Every completion
-with PSLVERR, those caused by a core reset included, has read data 0.
+is LANES or more, or when it writes a read-only register (ID, and CONFIG in
+revisions 1 and 2). Every completion with PSLVERR, those caused by a core
+reset included, has read data 0.
 
 A table entry that is written while a refit reads it gives that refit either
 the old or the new value. A write of DET_FLOOR while refits are in flight
@@ -601,7 +637,9 @@ table entry unchanged, and waits until the reset ends; it is then served as
 a new transfer. A transfer whose access phase is sampled at edge A or A + 1
 is still taken and may take effect, and when the requester has not seen
 its completion, it is served again after the reset (a repeated counter
-clear then loses the events counted between the two clears). A write that
+clear then loses the events counted between the two clears, and with
+CLEAR_ON_READ at 1 a repeated counter read returns only the events counted
+after the first read, whose count is lost). A write that
 was waiting when presetn fell may or may not take effect, and when it does,
 it writes the address and data of its own transfer. The core keeps
 refitting and sending crossings.
