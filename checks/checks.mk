@@ -44,11 +44,13 @@ check-straps:
 # spare islands of the routed layout, and the island table
 SPARE_REACH := 25
 SPARE_DEF ?= $(ROUTED_DEF)
+SPARE_USED ?=
 SPARE_TABLE = $(CHECKS_OUT)/spare_islands.tsv
 spare-report:
 	@mkdir -p $(CHECKS_OUT)
 	$(call run_check,spare_islands.py --def $(abspath $(SPARE_DEF)) --lef $(abspath $(CHECK_TECH_LEF)) $(CHECK_LEF_ARGS) \
-	  --reach $(SPARE_REACH) --table $(abspath $(SPARE_TABLE)) --report $(abspath $(CHECKS_OUT))/spare_islands.rpt)
+	  --reach $(SPARE_REACH) --table $(abspath $(SPARE_TABLE)) --report $(abspath $(CHECKS_OUT))/spare_islands.rpt \
+	  $(if $(SPARE_USED),--used $(abspath $(SPARE_USED))))
 	@cat $(SPARE_TABLE)
 
 RAIL_DEF ?= $(ROUTED_DEF)
@@ -175,7 +177,7 @@ early-ci-lanes3:
 # the CI flow stops after placement, so the chains are shifted through the
 # placed netlist there
 CI_STEPS := check-cases check-stack place-ci signoff-ci equiv-ci early-ci check-floorplan spare-report-placed rail-ends-placed check-vt check-scan-shift check-control \
-            signoff-ci-lanes3 early-ci-lanes3
+            signoff-ci-lanes3 early-ci-lanes3 signoff-ci-rev3 bench-rev3-lanes3
 
 ci:
 	@passed=0; failed=0; \

@@ -59,12 +59,26 @@ def farthest(rows, points):
 
 
 def body(report):
-    options = arguments({"def": "one", "lef": "many", "reach": "one", "table": "one", "report": "one"})
+    options = arguments({"def": "one", "lef": "many", "reach": "one", "table": "one", "report": "one", "used": "one"})
     report.path = options["report"]
     if options["reach"] is None:
         raise Unreadable("no --reach given")
     reach = units(options["reach"])
     library = Lef(options["lef"])
+
+    # spares that a change list puts to use
+    used = {}
+    if options["used"]:
+        try:
+            with open(options["used"]) as stream:
+                for line in stream:
+                    words = line.split()
+                    if words[:1] == ["use"] and ISLAND_CELL.match(words[1]):
+                        used[words[1]] = words[7] if len(words) > 7 else ""
+        except OSError as error:
+            raise Unreadable(f"cannot read {options['used']}: {error}")
+        if not used:
+            raise Unreadable(f"{options['used']} names no island spare")
     design = Def(options["def"], connectivity=True)
 
     def size(name):
@@ -125,14 +139,19 @@ def body(report):
     for net, members in design.nets.items():
         for instance, pin in members:
             owner.setdefault(instance, []).append((pin, net))
-    spare_names = {cell[0] for island in islands.values() for cell in island["cells"]}
+    all_spares = {cell[0] for island in islands.values() for cell in island["cells"]}
+    missing = sorted(set(used) - all_spares)
+    if missing:
+        report.item("used", False, f"the change list uses spares that the layout lacks: {', '.join(missing[:10])}")
+    spare_names = all_spares - set(used)
     mixed = []
     for net, members in design.nets.items():
         touched = [instance for instance, _ in members if instance in spare_names]
         if not touched:
             continue
         islands_on_net = {ISLAND_CELL.match(instance).group(1) for instance in touched}
-        others = [instance for instance, _ in members if instance not in spare_names and instance != "PIN"]
+        others = [instance for instance, _ in members if instance not in spare_names and instance != "PIN"
+                  and not (instance in used and net == ISLAND_CELL.match(instance).group(1) + "_low")]
         if others or len(islands_on_net) > 1 or not net.endswith("_low"):
             mixed.append(net)
     report.item("isolation", not mixed, f"{len(mixed)} nets join spare pins to other logic or another island"
@@ -142,6 +161,11 @@ def body(report):
         for pin, net in owner.get(name, []):
             if not net.endswith("_low"):
                 driven.append(f"{name}/{pin}")
+    if used:
+        idle = sorted(name for name in set(used) & all_spares
+                      if not any(not net.endswith("_low") for pin, net in owner.get(name, [])))
+        report.item("used", not idle, f"{len(used)} spares in use by the change list"
+                    + (f"; on no working net: {', '.join(idle[:10])}" if idle else ""))
     report.item("outputs", not driven, f"{len(driven)} spare pins on working nets" + (f": {', '.join(sorted(driven)[:10])}" if driven else ""))
 
     # revision pairs
@@ -175,22 +199,32 @@ def body(report):
         points = []
         for island in islands.values():
             for name, component, width, height in island["cells"]:
-                if ISLAND_CELL.match(name).group(2) == kind:
+                if ISLAND_CELL.match(name).group(2) == kind and name not in used:
                     points.append((component["x"] + width // 2, component["y"] + height // 2))
         distance, where = farthest(rows, points)
         lines.append((kind, distance, where))
-        report.item(f"reach {kind}", distance <= reach, f"{microns(distance):.1f} um at most from a row position to the nearest "
-                    f"(at {microns(where[0]):.1f}, {microns(where[1]):.1f}; limit {microns(reach):.1f} um)")
+        text = (f"{microns(distance):.1f} um at most from a row position to the nearest "
+                f"(at {microns(where[0]):.1f}, {microns(where[1]):.1f}; limit {microns(reach):.1f} um)")
+        if used:
+            # what a change leaves is reported against the planned reach, not judged
+            report.note(f"reach left {kind}: {text}" + ("" if distance <= reach else ", beyond the planned reach"))
+        else:
+            report.item(f"reach {kind}", distance <= reach, text)
 
     # table
     with open(options["table"], "w") as stream:
-        stream.write("island\tx_um\ty_um\tcells\tcontents\n")
+        stream.write("island\tx_um\ty_um\tcells\tused\tcontents\n")
         for name in sorted(islands):
             island = islands[name]
             x = min(component["x"] for _, component, _, _ in island["cells"])
             y = min(component["y"] for _, component, _, _ in island["cells"])
             contents = " ".join(f"{kind}:{count}" for kind, count in sorted(island["kinds"].items()))
-            stream.write(f"{name}\t{microns(x):.3f}\t{microns(y):.3f}\t{len(island['cells'])}\t{contents}\n")
+            in_use = sum(1 for cell in island["cells"] if cell[0] in used)
+            stream.write(f"{name}\t{microns(x):.3f}\t{microns(y):.3f}\t{len(island['cells'])}\t{in_use}\t{contents}\n")
+        if used:
+            stream.write("\nspare\tkind\tuse\n")
+            for name in sorted(used):
+                stream.write(f"{name}\t{ISLAND_CELL.match(name).group(2)}\t{used[name]}\n")
         stream.write("\nkind\tfarthest_um\tat_x_um\tat_y_um\n")
         for kind, distance, where in lines:
             stream.write(f"{kind}\t{microns(distance):.1f}\t{microns(where[0]):.1f}\t{microns(where[1]):.1f}\n")
