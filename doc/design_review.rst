@@ -14,7 +14,8 @@ R41). The three-lane derivative's outline, floorplan, grid and pins were
 written into the plan before its first layout and reviewed in the same way,
 together with the schedule at three lanes (R42 to R45). Release 1.1 was
 then reviewed for what a change in the metal layers alone would need (R46
-to R50).
+to R50). Before the revision 3 ECO, its specification change, patched RTL
+and change list were reviewed in the same way (R51 to R57).
 Each finding below was shown with a failing case. No requirement was
 eased.
 
@@ -489,6 +490,78 @@ eased.
        holds; beside clk_core it leaves 0.096 um against 0.072 um.
      - ``make check-abstract`` and sign-off ``grid`` with a feed point at
        both ends of every strap (168 VSS points in the block)
+   * - R51
+     - Revision 3, change list: applied to revision 2's database, the list
+       cannot build revision 3, because revision 2 already holds the spare
+       tie of revision bit 1 and sets bit 0 to 0.
+     - ambiguity
+     - Revision 3 is made from the base metal of release 1.2, as revision 2
+       was, and not on top of revision 2. Its RTL sets REVISION to 0x03, so
+       the list moves bit 1 only. The ECO stage checks every spare and every
+       disconnected pin against the list before it changes anything.
+     - ``make rev3-case-base`` (the list on revision 2's database stops at
+       ``spare_revision_1 already drives``); sign-off ``frozen`` from the
+       base's final DEF; the revision 3 bench reads 0x4F520003
+   * - R52
+     - Revision 3, scan: the spare flop joins chain 8 in front of
+       ``u_regs.det_floor[16]``, so the chain is one flop longer and
+       inverts once more; a chain description of the base shifts every bit
+       after the flop one slot late and inverted.
+     - medium
+     - The revision writes its own chain list (``build/rev3/scan_chains.tsv``
+       from the change list), with the flop at chain 8, position 95, and the
+       chains after it renumbered.
+     - ``make rev3-checks`` (scan shift through the revision's netlist with
+       its chain list); sign-off ``slack`` in shift mode at FF
+   * - R53
+     - Revision 3, change list: the meaning of each base net was given only
+       per group of gates. Read another way, the "known register" net
+       without its register-space term clears CROSSINGS on a read of
+       0x4010 (13,444 mismatches in 200,000 random cycles of the reviewer's
+       model).
+     - medium
+     - ``eco/revision_3.eco`` gives each base net it uses as an RTL
+       expression, and equivalence compares the revision's netlist with the
+       synthesis of the patched RTL register by register.
+     - sign-off ``equiv`` and ``rtl`` of ``signoff/overlap_refit_rev3.toml``
+   * - R54
+     - Revision 3: with CLEAR_ON_READ at 1, an APB reset after the access
+       phase of a counter read lets the core clear the counter while the
+       requester never sees the completion; the read served again after
+       the reset returns only later events, so the count is lost.
+     - ambiguity
+     - The interface specification states the case beside the repeated
+       clear of a write (APB reset). The core cannot tell that a completion
+       went unseen, so the RTL is unchanged.
+     - revision 3 bench, run ``test=apb,clear_on_read`` (APB reset during a
+       clearing read)
+   * - R55
+     - Revision 3: "the edge at which the read data is taken" is inside the
+       core, so a test at the ports cannot place an event at it.
+     - low
+     - The specification adds the rule at the ports: every event is counted
+       once, either in a value that a read returns or in the count that the
+       read leaves.
+     - revision 3 bench, run ``test=apb,clear_on_read`` (clear-edge sweeps
+       per counter, a steady stream of two format errors an edge, reads under
+       traffic summed against the model)
+   * - R56
+     - Revision 3: a core reset clears CLEAR_ON_READ between two polls, so
+       later reads return running counts (5, then 8) and software that sums
+       its reads counts 13 events for 8.
+     - low
+     - The specification tells software to read CONFIG back after any
+       completion with PSLVERR and to write bit 8 again when it reads 0.
+     - revision 3 bench, run ``test=apb,clear_on_read`` (bit 8 after a core
+       reset, and reads that no longer clear)
+   * - R57
+     - Revision 3 RTL: ``clear_on_read`` was used in the register decode
+       before its declaration; a strict reader (Icarus Verilog) stops with
+       "Unable to bind wire/reg/memory".
+     - low
+     - The declaration moved up to the decode's.
+     - the same reader accepts the patched RTL; sign-off ``design`` of the
+       revision
 
 Changes after the freeze that no review raised are listed here with their
 reason:
