@@ -208,7 +208,20 @@ diff --git a/tb/overlap_refit_checks.sv b/tb/overlap_refit_checks.sv
    // resets that fall while the core holds a table write waiting for its lane
    localparam logic [2:0] TABLE_STATE = 3'd3;
    int waiting_at_apb_reset = 0;
-@@ -76,3 +131,35 @@
+@@ -40,6 +95,12 @@
+   always @(negedge bench.core_rst_n)
+     if (bench.dut.u_regs.state === TABLE_STATE && bench.dut.u_regs.table_write === 1'b1) waiting_at_core_reset++;
+ 
++  // The bench sees a clearing read lost to an APB reset only by the count that it leaves, so the clear is shown here.
++  always @(posedge bench.dut.u_regs.clk)
++    if (bench.presetn === 1'b0 && bench.dut.u_regs.read_clear === 1'b1)
++      $display("read of %h cleared a count of %0d while presetn was low, at %0.3f ns", bench.dut.u_regs.copy_address,
++               bench.dut.u_regs.register_value[15:0], $realtime);
++
+   final begin
+     $display("table writes waiting for their lane when presetn fell: %0d", waiting_at_apb_reset);
+     $display("table writes waiting for their lane when core_rst_n fell: %0d", waiting_at_core_reset);
+@@ -76,3 +137,35 @@
    final $display("write queue %m: %0d writes waited behind another", waited);
  
  endmodule
@@ -265,7 +278,7 @@ diff --git a/tb/overlap_refit_tb.sv b/tb/overlap_refit_tb.sv
  
      // none of them had an effect
      apb_expect(ID_ADDRESS, ID_VALUE);
-@@ -1990,10 +1990,419 @@
+@@ -1990,10 +1990,576 @@
      check_counters("empty crossings");
    endtask
  
@@ -498,6 +511,159 @@ diff --git a/tb/overlap_refit_tb.sv b/tb/overlap_refit_tb.sv
 +    end
 +  endtask
 +
++  // APB reset in a clearing read
++  // The core takes the read and clears the counter, and presetn falls before the completion reaches the requester,
++  // which serves the read again after the reset. The count of the first read is lost. Trials put the first access
++  // cycle at edge A or A + 1, and the last two place an event after the first clear.
++  task automatic apb_reset_in_read();
++    int kinds [4] = '{1, 2, 3, 5};
++    int totals [6];
++    int sums [6];
++    int lost [6];
++
++    write_config(CLEAR_ON_READ);
++    wait_idle(10);
++    for (int i = 0; i < 6; i++) begin
++      clear_counter(i);
++      totals[i] = model.totals[i];
++      sums[i] = 0;
++      lost[i] = 0;
++    end
++    mixed_traffic(6);
++    wait_idle(10);
++
++    foreach (kinds[trial]) begin
++      int          kind = kinds[trial];
++      int          which = event_counter[kind];
++      int          first_access = trial % 2;
++      int          later = trial >= 2 ? event_amount(kind) : 0;
++      int          since = pclk_edge;
++      int          setup_edge;
++      int          slot;
++      int          clear_slot;
++      int          ticket;
++      logic [31:0] value;
++      logic [31:0] after;
++
++      // A read served again with the first read's data would pass if the two counts were equal.
++      while (model.counters[which] == 0 || model.counters[which] == later) begin
++        place_event(kind, finder_traffic::max2(traffic.first_free_both() + 40, traffic.last_reference + 22));
++        wait_idle(10);
++      end
++      lost[which] = model.counters[which];
++      setup_edge = timed_setup_edge(read_edge[kind] - 20, slot);
++      clear_slot = slot + read_edge[kind];
++      if (later != 0) place_event(kind, clear_slot + 12);
++      apb_post_at(setup_edge, counter_address(which), 0, 0, ticket);
++
++      // presetn falls 3 ns before the setup edge, or 1 ns after it
++      #(pclk_edge_time(setup_edge) + (first_access == 1 ? -3.0 : 1.0) - $realtime);
++      fork
++        reset_apb();
++      join_none
++
++      // The model takes the lost read's clear a few edges after the core does, and well before the event.
++      while (model.edge_count <= clear_slot + 4) @(negedge clk_core);
++      model.clear_counter(which);
++      wait (apb_completed > ticket);
++      await_apb_release(since);
++      if (apb_result_start[ticket] != apb_fall_edge + first_access || apb_result_end[ticket] <= apb_rise_edge + 2)
++        fail($sformatf("bench: the read ran from pclk edge A + %0d to R + %0d, planned A + %0d to after R + 2",
++                       apb_result_start[ticket] - apb_fall_edge, apb_result_end[ticket] - apb_rise_edge, first_access));
++      if (model.counters[which] != later)
++        fail($sformatf("bench: the model counted %0d %s after the first read, planned %0d", model.counters[which],
++                       counter_names[which], later));
++
++      value = apb_result_data[ticket];
++      if (apb_result_error[ticket] || value !== later)
++        fail($sformatf("%s read served again after an APB reset: PSLVERR %b, data %0d, expected the %0d counted since",
++                       counter_names[which], apb_result_error[ticket], value, later));
++      sums[which] += value;
++      model.clear_counter(which);
++
++      apb_read(CONFIG_ADDRESS, after, 0);
++      if (after !== config_value())
++        fail($sformatf("CONFIG reads %h after an APB reset with CLEAR_ON_READ 1, expected %h", after, config_value()));
++
++      wait_idle(10);
++      apb_read(counter_address(which), after, 0);
++      if (after !== model.counters[which])
++        fail($sformatf("%s reads %0d after the read served again, model %0d", counter_names[which], after,
++                       model.counters[which]));
++      sums[which] += after;
++      model.clear_counter(which);
++      $display("APB reset in a read of %s, first access cycle at pclk edge A + %0d, completed at R + %0d:",
++               counter_names[which], first_access, apb_result_end[ticket] - apb_rise_edge);
++      $display("  %0d counted before the read, the read served again gave %0d and the next read %0d", lost[which],
++               value, after);
++    end
++
++    // The reads add up to every event but those of the lost reads.
++    wait_idle(10);
++    for (int i = 0; i < 6; i++) begin
++      logic [31:0] value;
++      apb_read(counter_address(i), value, 0);
++      sums[i] += value;
++      model.clear_counter(i);
++      if (sums[i] != model.totals[i] - totals[i] - lost[i])
++        fail($sformatf("APB resets in clearing reads: %s reads add up to %0d, the model counted %0d with %0d lost",
++                       counter_names[i], sums[i], model.totals[i] - totals[i], lost[i]));
++    end
++  endtask
++
++  // core reset in a clearing read
++  // The pin falls in the setup phase, before the core sees the request, and then in the access phase, after the
++  // core has taken the read and cleared the counter.
++  task automatic core_reset_in_read();
++    int    counters [2] = '{DROPPED, DEGENERATE};
++    string phases [2] = '{"setup", "access"};
++
++    for (int phase = 1; phase <= 2; phase++) begin
++      int          which = counters[phase - 1];
++      int          since;
++      int          ticket;
++      logic [31:0] value;
++      string       label = $sformatf("a read of %s met by a core reset in its %s phase", counter_names[which],
++                                     phases[phase - 1]);
++
++      write_config(CLEAR_ON_READ);
++      mixed_traffic(6);
++      wait_idle(10);
++      for (int i = 0; i < 6; i++)
++        if (model.counters[i] == 0) fail($sformatf("bench: the traffic left %s at 0", counter_names[i]));
++
++      since = pclk_edge;
++      ticket = apb_post(counter_address(which), 0, 0);
++      wait (apb_phase == phase);
++      reset_core();
++      wait (apb_completed > ticket);
++      await_core_release(since);
++      if (apb_result_end[ticket] <= core_fall_edge) fail($sformatf("bench: %s ended before the reset", label));
++      if (apb_result_error[ticket] !== 1'b1 || apb_result_data[ticket] !== 32'd0)
++        fail($sformatf("%s: PSLVERR %b, data %h, expected PSLVERR and 0", label, apb_result_error[ticket],
++                       apb_result_data[ticket]));
++      $display("%s: access phase from pclk edge A + %0d, PSLVERR %b and data %h at A + %0d", label,
++               apb_result_start[ticket] - core_fall_edge, apb_result_error[ticket], apb_result_data[ticket],
++               apb_result_end[ticket] - core_fall_edge);
++
++      // reset values, then running counts
++      pclk_cycles(3);
++      clear_on_read = 0;
++      apb_read(CONFIG_ADDRESS, value, 0);
++      if (value !== config_value())
++        fail($sformatf("CONFIG reads %h after %s, expected %h", value, label, config_value()));
++      for (int i = 0; i < 6; i++) begin
++        apb_read(counter_address(i), value, 0);
++        if (value !== 0) fail($sformatf("%s reads %0d after %s", counter_names[i], value, label));
++      end
++      traffic.place_frame(0, traffic.first_free(0) + 1, 0, EARLY_LAYOUT);
++      traffic.place_frame(1, traffic.first_free(1) + 1, 0, EARLY_LAYOUT);
++      mixed_traffic(6);
++      wait_idle(10);
++      read_each_twice($sformatf("after %s", label));
++    end
++  endtask
++
 +  task automatic run_clear_on_read();
 +    int          pt_bins [$] = '{1, 7};
 +    logic [31:0] value;
@@ -674,6 +840,10 @@ diff --git a/tb/overlap_refit_tb.sv b/tb/overlap_refit_tb.sv
 +    mixed_traffic(6);
 +    wait_idle(10);
 +    read_each_twice("after a core reset");
++
++    // resets in a clearing read
++    apb_reset_in_read();
++    core_reset_in_read();
 +  endtask
 +
    // startup
@@ -685,7 +855,7 @@ diff --git a/tb/overlap_refit_tb.sv b/tb/overlap_refit_tb.sv
  
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2026,23 +2435,32 @@
+@@ -2026,23 +2592,32 @@
      traffic.place_frame(1, traffic.first_free(1) + 1, 0, EARLY_LAYOUT);
      $display("run %s, seed %0d, %0d lanes, clk_core period %0.3f ns", test_name, seed, lanes, core_period);
  
