@@ -263,6 +263,50 @@ beside this file.
      - 117,384
      - 58.1%
      - metal_base.rst
+   * - R3-1
+     - ECO of run 20's layout, revision 1 to 3, first change list
+     - routed; setup missed
+     - -281.1
+     - -7,340.5
+     - +8.2
+     -
+     - 0
+     - 117,384
+     - 58.1%
+     - metal_rev3.rst
+   * - R3-2
+     - the same, the change list reworked for timing, no scan entry
+     - routed; equiv, rtl, frozen, structure PASS
+     - +68.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 117,384
+     - 58.1%
+     - metal_rev3.rst
+   * - R3-3
+     - 22d3af8 to 7af6404, the spare flop in scan chain 8
+     - routed; checks of the layout and sign-off's layout groups
+     - +68.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 117,384
+     - 58.1%
+     - metal_rev3.rst
+   * - R3-4
+     - 7af6404, clean clone, ``make signoff-rev3``
+     - GDS, sign-off PASS, frozen base layers
+     - +68.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 117,384
+     - 58.1%
+     - metal_rev3.rst
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
 with the release bars passed (release.rst). Release 1.1 is commit d580f2d,
@@ -270,7 +314,8 @@ with the block of run 18 and the derivative of run D2; both sign-off runs
 with the release bars passed, each after a rebuild in a clean clone
 (release.rst). Release 1.2 holds runs 20 and D4, with the spares, the
 revision ties and the tied grid, and the revision 2 ECO (E2) of run 20
-(metal_base.rst, release.rst).
+(metal_base.rst, release.rst). Runs R3-1 to R3-4 made revision 3 from
+spare cells on the same base (metal_rev3.rst).
 
 Three-lane derivative
 ---------------------
