@@ -93,13 +93,50 @@ Open points and weaknesses of the block:
   ranker bank's clock gate open, which changes no value at the ports, so
   no bench at the ports can catch it. The runs of releases 1.1 and 1.2
   caught every mutant but 104 (100% and 95%).
-- The spare cells are placed and tied but no ECO has used a logic spare
-  yet; only the revision spares were rewired (run E2). A spare flop needs
-  its clock taken from a nearby clock-tree leaf and its hold repaired in
-  the ECO, which no run has shown.
+- Revision 3 used 47 spare gates and a spare flop near the register
+  block, so the spares left there reach less far: up to 50.3 um from a row
+  position to the nearest free NAND2 and 48.5 um to an OAI21, against the
+  planned 25 um (`make rev3-checks`, spare report). A later ECO in that
+  area takes spares from farther islands.
+- Revision 3's clock-gate cells and buffers of the islands were not used,
+  so no run has shown a spare clock gate or a hold fix with spare buffers;
+  the spare flop needed none.
 - The revision ties moved synthesis from 99,380 to 96,965 cells with no
   change of function (equivalence and the RTL check pass), and the SLVT
   share after layout from 0.2% to 2.0%; neither was traced further.
+
+### Revision 3 (metal only, on the block's base layers)
+
+Revision 3 adds CLEAR_ON_READ (CONFIG bit 8) and clear-on-read counters
+in the metal layers alone, on the base layers of release 1.2, and reads
+ID 0x4F520003 (runs R3-1 to R3-4, runs/metal_rev3.rst). It is signed off
+on run R3-4 (commit 7af6404): `make all` and `make signoff-rev3
+SIGNOFF_ARGS=--record` in a clean clone rebuilt the base to run 20's
+layout, made the ECO from the committed change list and ended in SIGNOFF
+PASS (31 checks passed; antenna and levels had nothing to judge, and
+record wrote `runs/signoff.csv`), with base layers, placement, pins and
+outline unchanged and no `except` entry, and every own check passed on
+the revision's layout. Its specification change, patched RTL and change
+list were reviewed before the ECO (R51 to R57). Its bench passes at two
+and three lanes (`make bench-rev3`).
+
+Open points and weaknesses of revision 3:
+
+- The spare flop joined scan chain 8, which is now one flop longer and
+  inverts once more (R52). The chain list of the revision says so, and the
+  scan check shifts through it; any test patterns made for the base's
+  chains do not fit revision 3.
+- With CLEAR_ON_READ at 1, a counter read whose completion an APB reset
+  hides loses its count (R54), and a core reset returns the counters to
+  running counts (R56); both are stated in the specification for
+  software, not changed in the design.
+- The bench's clear-edge sweeps place each event in a fixed window of
+  input slots; a later change of an event's latency needs the window
+  widened. Only FORMAT is driven into saturation with the bit at 1, and
+  an APB reset is tried only with the first access cycle at edge A or
+  A + 1 (one phase of the two clocks).
+- Mutant testing samples the whole design; whether it drew a mutant of
+  the new logic is given in runs/metal_rev3.rst.
 
 ### Three-lane derivative (three lanes, eight SRAMs)
 
@@ -125,7 +162,7 @@ Open points and weaknesses of the derivative:
 ## Targets and results
 
 Block figures are of run 20 and derivative figures of run D4, both at
-commit cbf198e, from their whole sign-off runs (`make signoff
+commit cbf198e, and revision 3's of run R3-4 at commit 7af6404, from their whole sign-off runs (`make signoff
 SIGNOFF_ARGS=--record` and `make signoff-lanes3 SIGNOFF_ARGS=--record`,
 each in a clean clone, recorded in `runs/signoff.csv`) and the project's
 own checks on the same layouts. The integration rows name the commit of
@@ -158,9 +195,13 @@ the views they placed. runs/metal_base.rst compares them with release 1.1.
 | mutants | 85% and 70% | 100% and 95% | 100% and 95% | sign-off mutants |
 | cells (specification's plan) | block 100,000, derivative 112,000; 1.5x for synthesis | 96,965 synthesized | 108,813 synthesized | sign-off size |
 | revision 2, metal only | base layers, placement, pins and outline unchanged; ID reads 0x4F520002 | run E2: 0 changes to each, 2 nets rerouted, ID 0x4F520002 | not made | sign-off of `signoff/overlap_refit_rev2.toml` |
+| revision 3, metal only | base layers, placement, pins and outline unchanged; spares only; ID reads 0x4F520003 | run R3-4: 0 changes to each, 107 nets rerouted, 47 spare gates and a spare flop, ID 0x4F520003 | not made | sign-off of `signoff/overlap_refit_rev3.toml` |
+| revision 3, the block's limits on its layout | as the block | setup +79.8 ps, hold +7.6 ps, port skew 9.4 ps, drop 2.00%, every own check; worst path of the change +134.1 ps (flow's timing) | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks`, `make rev3-timing` |
+| revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (105 survived; the drawn mutant of the new logic caught); every run at two and three lanes | bench of revision 3 at three lanes | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
 
-Closed: every row above for both builds. Open: the weaknesses listed
-under Status; no target of either limits file is missed.
+Closed: every row above for both builds and revision 3. Open: the
+weaknesses listed under Status; no target of either limits file is
+missed.
 
 ## Building
 
@@ -173,7 +214,7 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the project's checks on their bad inputs, the flow through placement, sign-off of lock, design, bench, coverage and mutants, equivalence of the placed netlist with the RTL, the early sign-off of the placed block, and the floorplan, spare, rail-end, threshold and scan checks of the placed layout; then the derivative's lock, design and bench, its flow through placement and its early sign-off |
+| `make ci` | the test command: the project's checks on their bad inputs, the flow through placement, sign-off of lock, design, bench, coverage and mutants, equivalence of the placed netlist with the RTL, the early sign-off of the placed block, and the floorplan, spare, rail-end, threshold and scan checks of the placed layout; then the derivative's lock, design and bench, its flow through placement and its early sign-off; then revision 3's design check and bench (`make signoff-ci-rev3`, in `build/rev3/signoff-ci`) and its bench at three lanes |
 | `make all` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO, final database, GDS, picture and the hand-off views |
 | `make signoff` | the block: `make all`, the sign-off feed points, the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` pass on) and the project's own checks |
 | `make signoff-lanes3` | the same for the derivative, in `build/lanes3` |
@@ -181,6 +222,9 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make spare-report` | the spare islands of the routed layout, their contents and the farthest row position from each kind of spare |
 | `make check-rail-ends` | the longest run of a rail from its end to its first via stack in the routed DEF |
 | `make rev2`, `make signoff-rev2` | the revision 2 metal-only ECO on the block's routed database, and its sign-off with frozen base layers |
+| `make rev3`, `make signoff-rev3` | the revision 3 ECO from spare cells on the block's routed database (patched copy, its synthesis, the ECO, GDS and views in `build/rev3`), and its sign-off with frozen base layers followed by the own checks on its layout |
+| `make rev3-changes`, `make rev3-timing`, `make rev3-picture` | the change list written again from `eco/revision_3.eco`, the timing of every endpoint that the change reaches on the revision and the base, and the layout detail of the change |
+| `make bench-rev3`, `make rev3-views-update` | every bench run of the patched copy at two and three lanes; copies revision 3's built views into `views/rev3/` |
 | `make stack` | the seven-layer technology set-up in `build/kit` |
 | `make views-update` | copies the built abstract, Liberty models and mode SDC into `views/` (`views/lanes3` with `LANES=3`) |
 | `make liberty-figures` | the port figures of the committed Liberty views, as the integration notes give them |
@@ -213,41 +257,58 @@ Every target builds the block by default and the derivative with
 | stack script | `flow/stack/derive_stack.tcl` | `tclsh flow/stack/derive_stack.tcl OUTPUT_DIR` with `$FLOW_HOME` set |
 | derivative: GDS, netlist, SPEF | `build/lanes3/flow/final/overlap_refit.gds`, `build/lanes3/views/` | `make all LANES=3` |
 | revision 2: GDS, DEF, netlist, SPEF | `build/rev2/final/` | `make rev2`, from the block's final database |
+| revision 3: GDS, DEF, netlist, SPEF | `build/rev3/final/` | `make rev3`, from the block's final database |
+| revision 3: LEF abstract, Liberty SS and FF, SDC func and shift | `views/rev3/` (committed), `build/rev3/views/` | `make rev3-views`, `make rev3-views-update`; the abstract's body equals the block's, and only its two header lines differ |
 | derivative: LEF abstract, Liberty SS and FF, SDC func and shift | `views/lanes3/` (committed), `build/lanes3/views/` | `make views LANES=3`, `make views-update LANES=3` |
 
 Sign-off proves each build's committed views equal to the ones just built
-(`[[rebuilt]]` in `signoff/overlap_refit.toml` and
-`signoff/overlap_refit_lanes3.toml`). The integration notes give the
+(`[[rebuilt]]` in `signoff/overlap_refit.toml`,
+`signoff/overlap_refit_lanes3.toml` and, for revision 3,
+`signoff/overlap_refit_rev3.toml`). The integration notes give the
 placement grid, pins, supply feed points and port timing of both builds.
 
 ## Revisions and metal-only changes
 
-ID (address 0x0000) reads 0x4F520001 in the base layers of release 1.2:
-bits 31:8 are the identification 0x4F5200 and bits 7:0 the revision, 0x01.
+The base layers of release 1.2 carry three metal revisions of the block.
+ID (address 0x0000) tells them apart: bits 31:8 are the identification
+0x4F5200 and bits 7:0 the revision.
+
+| revision | ID | change | build | sign-off |
+|---|---|---|---|---|
+| 1 | 0x4F520001 | the base layers and their metal (release 1.2) | `make all` | `make signoff` |
+| 2 | 0x4F520002 | ID only: the loads of revision bits 0 and 1 move to their spare ties | `make rev2` | `make signoff-rev2` |
+| 3 | 0x4F520003 | CONFIG bit 8 (CLEAR_ON_READ) and clear-on-read counters, from spare gates and a spare flop; ID bit 1 moves to its spare tie | `make rev3` | `make signoff-rev3` |
+
+Each revision is made from the base metal of release 1.2, not from the
+revision before it, and its RTL holds its whole revision number, so
+revision 3 includes revision 2's ID change. The derivative stays at
+release 1.2: it has revision 3's bench, which `make bench-rev3` runs at
+three lanes as well as two, but no revision 3 layout.
+
 Each revision bit is driven by a tie cell of its own
 (`u_regs.g_revision[N].g_tie.u_tie`), fixed beside a spare tie of the
-other level (`spare_revision_N`), so a new revision moves one connection a
-bit in the metal layers. Both builds also carry spare-cell islands about
-every 20 um (doc/plan.rst, Spare cells).
+other level (`spare_revision_N`), and both builds carry spare-cell islands
+about every 20 um (doc/plan.rst, Spare cells). A metal-only change is made
+as an ECO on the block's routed database, never in the base's RTL, bench
+or scripts, so that `make` still rebuilds the base:
 
-A metal-only change is made as an ECO on the block's routed database,
-never in the base's RTL, bench or scripts, so that `make` still rebuilds
-the base:
-
-1. The RTL and bench change is a patch in `eco/` (for revision 2,
-   `eco/revision_2.patch`: REVISION 0x02 and the bench's expected ID
-   0x4F520002). Make applies it to a copy in `build/rev2/source` and
-   synthesizes the copy for equivalence.
-2. A scripted stage (`flow/eco_revision.tcl`) reconnects spares on the
-   final database of the base, routes the touched nets incrementally, and
-   writes a new database, DEF, netlist, SPEF and GDS to `build/rev2/final`
-   beside the base's (`make rev2`).
-3. A configuration of its own (`signoff/overlap_refit_rev2.toml`) signs it
-   off with the base's limits, the patched copy for the design, bench and
-   equivalence, and a `[frozen]` table that starts at the base's final DEF
-   and keeps base layers, placement, pins and outline (`make
-   signoff-rev2`). An `except` entry may name only a cell that a metal
-   change may reconnect, with its reason; revision 2 needed none.
+1. The RTL and bench change is a patch in `eco/` (`eco/revision_2.patch`,
+   `eco/revision_3.patch`). Make applies it to a copy in
+   `build/revN/source` and synthesizes the copy for equivalence.
+2. A scripted stage changes the final database of the base: revision 2's
+   `flow/eco_revision.tcl` moves the revision ties, and revision 3's
+   `flow/eco_spares.tcl` follows the change list `eco/revision_3.changes`,
+   which `eco/spare_pick.py` writes from the gates of
+   `eco/revision_3.eco` and the base's layout. Each stage routes the
+   changed nets incrementally and writes a new database, DEF, netlist,
+   SPEF and GDS to `build/revN/final` beside the base's; revision 3 also
+   writes its views and its scan chain list.
+3. A configuration of its own (`signoff/overlap_refit_revN.toml`) signs it
+   off with the base's limits, the patched copy for the design, bench,
+   mutants and equivalence, and a `[frozen]` table that starts at the
+   base's final DEF and keeps base layers, placement, pins and outline.
+   An `except` entry may name only a cell that a metal change may
+   reconnect, with its reason; neither revision needed one.
 
 Revision 2 was made so on run 20 (run E2, runs/metal_base.rst): the ECO
 moved the loads of bits 0 and 1 to their spare ties and rerouted those two
@@ -256,6 +317,24 @@ nets with no router violation, and the whole sign-off run of
 SIGNOFF_ARGS=--record` in a clean clone of commit 8777461) ended in
 SIGNOFF PASS, with base layers, placement, pins and outline unchanged, no
 `except` entry, and every bench run reading ID 0x4F520002.
+
+Revision 3 (runs R3-1 to R3-4, runs/metal_rev3.rst) uses 47 spare gates
+of nine islands around the register block, the spare flop
+`spare_c04_r06_flop_1` and the revision spare of bit 1. The flop takes its
+clock from the nearest clk_core leaf (`clknet_leaf_108_clk_core`, 34.6 ps
+clock-pin slew at SS, skew within 3.2 ps to every register it talks to),
+gets the core reset through its D input as the RTL's synchronous reset
+gives it, needed no hold fix, and joins scan chain 8 in front of
+`u_regs.det_floor[16]`, so that chain is one flop longer.
+The whole sign-off run of `signoff/overlap_refit_rev3.toml` (run R3-4,
+`make signoff-rev3 SIGNOFF_ARGS=--record` in a clean clone of commit
+7af6404) ended in SIGNOFF PASS: base layers, placement, pins and outline
+unchanged, 107 nets rerouted, no `except` entry, equivalence of every
+register with the synthesis of the patched copy (the spare flop paired
+with `u_regs.clear_on_read` unaided), and timing and drop those of the
+base. The router's own check of the rerouted nets found no violation, and
+10 of the 74 windows of sign-off's DRC sample hold wires of the change
+(`eco/drc_windows.py`).
 
 ## Repository
 
@@ -266,12 +345,12 @@ SIGNOFF PASS, with base layers, placement, pins and outline unchanged, no
 | `constraints/` | SDC for the flow and the two sign-off modes |
 | `flow/` | the layout flow, one Tcl script per stage, with its settings and the stack script |
 | `integration/` | the trial of the abstract as chip integration places it |
-| `views/` | the committed hand-off views, the derivative's in `views/lanes3/` |
-| `eco/` | metal-only changes: the RTL and bench patch of revision 2 and its make include |
+| `views/` | the committed hand-off views, the derivative's in `views/lanes3/` and revision 3's in `views/rev3/` |
+| `eco/` | metal-only changes: the RTL and bench patches of revisions 2 and 3, revision 3's change as gates (`revision_3.eco`), its generated change list (`revision_3.changes`) with its generator (`spare_pick.py`), and their make include |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, with their bad inputs in `tests/cases/` |
 | `tests/faults/` | faults that sign-off plants to see them caught |
-| `signoff/` | the sign-off configurations of both builds and of revision 2, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of both builds and of revisions 2 and 3, the locked limits and the open items |
 | `doc/` | specification, plan, review and integration notes |
 | `runs/` | the run table and records |
 
