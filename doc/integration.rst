@@ -9,6 +9,16 @@ lists where they land. The abstract, the two Liberty views and the SDC of
 both modes are also kept in ``views/``, refreshed by ``make views-update``,
 and sign-off proves them equal to the ones just built.
 
+Metal revision 3 (release 1.3) has views of its own in ``views/rev3``,
+built by ``make rev3-views`` from its layout and proved by its sign-off.
+Its abstract equals the block's but for the two header lines that name
+the target, because the revision keeps the base layers, pins and outline.
+Its Liberty tables differ from the block's by at most 0.18 ps (SS) and
+0.12 ps (FF), where the change rerouted a clock leaf, the reset and a
+scan enable net whole (not traced arc by arc), and its mode SDC only in
+the register that port delays refer to. Everything below
+holds for both.
+
 Placement
 ---------
 
