@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the block's base layers of release 1.2 (run 20) with metal
+revision 3 (run R3-4, runs/metal_rev3.rst): CLEAR_ON_READ in CONFIG bit 8,
+clear-on-read counters and ID 0x4F520003, made from spare cells. The
+derivative stays at release 1.2; it has revision 3's bench (``make
+bench-rev3`` at three lanes) but no revision 3 layout. Revision 3 was
+first signed off with ``--record`` in a clean clone of commit 7af6404 (run
+R3-4), and the block had passed ``make signoff`` in a second clean clone
+of the same commit. In those clones, at commit 0c6032c, the release runs
+were:
+
+- revision 3: ``make signoff-rev3 SIGNOFF_ARGS=--release``, which found
+  run R3-4's build up to date, ran ``signoff run
+  signoff/overlap_refit_rev3.toml -j 4 --release`` and the own checks on
+  the revision's layout (81 minutes, beside the block's run and CI)::
+
+      PASS  lock         1 of 1 items passed
+      PASS  rebuilt      5 of 5 items passed
+      PASS  frozen       4 of 4 items passed
+      PASS  slack        36 of 36 items passed
+      PASS  ir           2 of 2 items passed
+      PASS  drc          3 of 3 items passed
+      PASS  mutants      2 of 2 items passed
+      PASS  goals        9 of 9 items passed
+      PASS  record       21 of 21 items passed
+      SIGNOFF PASS overlap_refit_rev3: 32 passed; not applicable: antenna,
+          levels
+
+  and every own check passed (stack, M7 reservation, abstract, straps,
+  rail ends, threshold share, floorplan, control outputs, spare islands
+  with the used spares, scan shift with the revision's chains), with the
+  spare report failing as it should on a list that leaves out a used
+  spare.
+
+- block: ``make signoff SIGNOFF_ARGS=--release``, on the build that had
+  passed ``make signoff`` at commit 7af6404 (76 minutes)::
+
+      PASS  lock         2 of 2 items passed
+      PASS  rebuilt      5 of 5 items passed
+      PASS  slack        36 of 36 items passed
+      PASS  ir           2 of 2 items passed
+      PASS  drc          3 of 3 items passed
+      PASS  mutants      2 of 2 items passed
+      PASS  goals        9 of 9 items passed
+      PASS  record       21 of 21 items passed
+      SIGNOFF PASS overlap_refit: 31 passed; not applicable: frozen,
+          antenna, levels
+
+  and every own check passed on the block's layout.
+
+Neither clone's tree changed in the runs. Commit 0c6032c carries the
+annotated tag ``v1.3`` where tags are carried. Revision 3's figures equal
+those of run R3-4 and the base's, in the table below; mutant 105 (the
+revision's numbering) and 104 (the block's) are the ranker bank's clock
+gate held open, which no bench at the ports can see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 3, run R3-4
+     - block, run 20
+   * - setup slack, SS
+     - +79.8 ps
+     - +79.8 ps
+   * - hold slack, worst, FF
+     - +7.6 ps
+     - +7.6 ps
+   * - port-register skew, clk_core at SS
+     - 9.4 ps
+     - 9.4 ps
+   * - static drop, worst rail
+     - 2.00% (VSS)
+     - 2.00% (VSS)
+   * - power, workload at TT
+     - 37.7 mW
+     - 37.7 mW
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 100% and 100%
+   * - mutants, all and control
+     - 100% and 95% (105 survived)
+     - 100% and 95% (104 survived)
+   * - synthesized cells
+     - 97,393 (patched copy)
+     - 96,965
+   * - frozen: base layers, placement, pins, outline
+     - 0 changes each, 107 nets rerouted
+     - not applicable
+
+CI (``.ci/run``, clean clone of 0c6032c, empty HOME) passed all 16 steps
+in 25.2 minutes beside the two release runs.
+
 Release 1.2
 -----------
 

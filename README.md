@@ -40,7 +40,7 @@ floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
 ### Block (two lanes, six SRAMs)
 
 The block is signed off on run 20 (commit cbf198e), the layout of release
-1.2: `make signoff SIGNOFF_ARGS=--record` in a clean clone rebuilt it from
+1.2, whose base layers release 1.3 keeps under metal revision 3: `make signoff SIGNOFF_ARGS=--record` in a clean clone rebuilt it from
 synthesis to GDS and views and ended in SIGNOFF PASS (30 checks passed;
 frozen, antenna and levels had nothing to judge, and record wrote
 `runs/signoff.csv`), and every own check passed on the same layout. Release
@@ -233,10 +233,12 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make picture`, `make congestion` | the layout picture and the global router's congestion map |
 | `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
 
-`.ci/run` passed all 14 steps of `make ci` in 20.8 minutes from a clean
-clone of commit 8777461 with an empty HOME, while three whole sign-off
-runs shared the machine; the derivative's flow through placement and its
-early sign-off are part of it, and CI aims at 20 minutes.
+`.ci/run` passed all 16 steps of `make ci` in 25.2 minutes from a clean
+clone of commit 0c6032c with an empty HOME, while the two release runs of
+1.3 shared the machine; the derivative's flow through placement and its
+early sign-off, and revision 3's design check and bench at two and three
+lanes, are part of it. CI aims at 20 minutes and took 20.8 at release 1.2
+with two steps fewer.
 
 Every target builds the block by default and the derivative with
 `LANES=3`, whose stages, stamps, views and sign-off folder are its own
@@ -355,6 +357,30 @@ base. The router's own check of the rerouted nets found no violation, and
 | `runs/` | the run table and records |
 
 ## Release
+
+Release 1.3 is commit 0c6032c (annotated tag `v1.3` where the tag is
+carried): the block's base layers of release 1.2 (run 20) with metal
+revision 3 (run R3-4), which adds CLEAR_ON_READ and clear-on-read counters
+and reads ID 0x4F520003. The derivative stays at release 1.2. In the clean
+clones of commit 7af6404 that had signed off revision 3 with `--record`
+and the block with `make signoff`, at commit 0c6032c, `make signoff-rev3
+SIGNOFF_ARGS=--release` and `make signoff SIGNOFF_ARGS=--release`
+ended in SIGNOFF PASS (32 and 31 checks passed, lock, rebuilt and record
+among them; frozen passed for revision 3 and had nothing to judge for the
+block), with every own check passing on each layout. The record is
+[runs/release.rst](runs/release.rst).
+
+- Closed in 1.3: a functional change in the metal layers alone, from
+  logic spares and a spare flop clocked from the tree and stitched into a
+  scan chain, signed off with frozen base layers (runs R3-1 to R3-4); the
+  review of the change (R51 to R57); revision 3's views proved rebuilt.
+- Open in 1.3: the weaknesses listed under Status, among them the spare
+  reach left around the register block, the longer scan chain 8, the
+  counts that an APB reset or a core reset can lose in clear-on-read use
+  (stated in the specification), and the ranker's clock-gate mutants.
+- Figures in this README come from runs 20 and D4 (commit cbf198e), run E2
+  (commit 8777461) and run R3-4 (commit 7af6404), unless a row names
+  another run.
 
 Release 1.2 is commit 8777461 (annotated tag `v1.2` where the tag is
 carried): both builds with spare-cell islands, the metal-programmable
