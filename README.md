@@ -223,6 +223,7 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make check-rail-ends` | the longest run of a rail from its end to its first via stack in the routed DEF |
 | `make rev2`, `make signoff-rev2` | the revision 2 metal-only ECO on the block's routed database, and its sign-off with frozen base layers |
 | `make rev3`, `make signoff-rev3` | the revision 3 ECO from spare cells on the block's routed database (patched copy, its synthesis, the ECO, GDS and views in `build/rev3`), and its sign-off with frozen base layers followed by the own checks on its layout |
+| `make rev3-checks` | the project's own checks on revision 3's layout, with the spare report listing the used spares and the reach left, the scan shift through the revision's chains, and the spare report's bad case |
 | `make rev3-changes`, `make rev3-timing`, `make rev3-picture` | the change list written again from `eco/revision_3.eco`, the timing of every endpoint that the change reaches on the revision and the base, and the layout detail of the change |
 | `make bench-rev3`, `make rev3-views-update` | every bench run of the patched copy at two and three lanes; copies revision 3's built views into `views/rev3/` |
 | `make stack` | the seven-layer technology set-up in `build/kit` |
