@@ -21,7 +21,7 @@ expect_fail = ( cd checks && $(PYTHON_EXE) $(1) ) > $(abspath $(2)).log 2>&1; \
 	|| { cat $(abspath $(2)).log; echo "$(notdir $(2)): the bad input was not caught"; exit 1; }
 
 .PHONY: checks spare-report spare-report-placed rail-ends-placed case-spares check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control \
-        check-rail-ends case-rail-ends check-cases case-stack case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
+        check-rail-ends case-rail-ends check-cases case-stack case-stack-pad case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
         signoff-ci signoff-ci-lanes3 early-ci early-ci-lanes3 ci
 
 checks: check-stack check-m7 check-abstract check-straps check-rail-ends spare-report check-vt check-floorplan check-scan-shift check-control
@@ -76,13 +76,22 @@ check-control:
 	  --report $(abspath $(CHECKS_OUT))/control_outputs.rpt)
 
 # each check once on a bad input of tests/cases, and the clean cases once through
-check-cases: case-stack case-m7 case-abstract case-straps case-rail-ends case-spares case-vt case-floorplan case-scan-shift case-control
+check-cases: case-stack case-stack-pad case-m7 case-abstract case-straps case-rail-ends case-spares case-vt case-floorplan case-scan-shift case-control
 
 case-stack: stack
 	@mkdir -p $(CASES_OUT) && rm -rf $(CASES_OUT)/stack_changed && cp -r $(KIT_DIR) $(CASES_OUT)/stack_changed
 	@sed -i -f tests/cases/stack_changed.sed $(CASES_OUT)/stack_changed/*
 	@$(call expect_fail,stack_diff.py --kit $(CHECK_PLATFORM) --derived $(abspath $(CASES_OUT))/stack_changed \
 	  --report $(abspath $(CASES_OUT))/stack_changed.rpt,$(CASES_OUT)/stack_changed)
+
+# the stack as the derivation of releases 1.0 to 1.3 made it, with Pad removed
+case-stack-pad:
+	@mkdir -p $(CASES_OUT) && rm -rf $(CASES_OUT)/stack_pad_removed && mkdir -p $(CASES_OUT)/stack_pad_removed
+	@sed -f tests/cases/stack_pad_removed.sed flow/stack/derive_stack.tcl > $(CASES_OUT)/derive_stack_pad_removed.tcl
+	@! cmp -s flow/stack/derive_stack.tcl $(CASES_OUT)/derive_stack_pad_removed.tcl || { echo "stack_pad_removed: the case changed nothing"; exit 1; }
+	@tclsh $(CASES_OUT)/derive_stack_pad_removed.tcl $(CASES_OUT)/stack_pad_removed > $(CASES_OUT)/stack_pad_removed.derive.log
+	@$(call expect_fail,stack_diff.py --kit $(CHECK_PLATFORM) --derived $(abspath $(CASES_OUT))/stack_pad_removed \
+	  --report $(abspath $(CASES_OUT))/stack_pad_removed.rpt,$(CASES_OUT)/stack_pad_removed)
 
 case-m7: stack
 	@mkdir -p $(CASES_OUT)

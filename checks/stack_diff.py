@@ -4,11 +4,12 @@ import re
 
 from common import Unreadable, arguments, read_text, run
 
+# only M8, M9 and the vias V7 to V9 leave the stack; Pad stays, and the
+# extraction rules, which number layers by routing level, move its patterns from
+# level 10 to level 8
 REMOVED = {"M8", "M9", "V7", "V8", "V9"}
 REMOVED_LEVELS = {8, 9}
-# Pad sits on M9 through V9, so a tool may refuse it once V9 is gone
-OPTIONAL = {"Pad"}
-OPTIONAL_LEVELS = {10}
+RENUMBERED = {10: 8}
 NEEDED = [r".*tech.*\.lef", r"setRC\.tcl", r"make_tracks\.tcl", r".*\.rules"]
 
 
@@ -83,24 +84,42 @@ def line_uses(key, text, removed):
     return bool(set(re.findall(r"[A-Za-z]\w*", key)) & removed)
 
 
-def compare(kit_units, derived_units, uses, allowed_change=None):
+def renumber_rules(key, text):
+    # a pattern's heading with its levels renumbered, and LayerCount less the
+    # removed levels
+    match = re.match(r"Metal\s+(\d+)\s+(\w+)(.*)", key)
+    if match:
+        words = ["Metal", str(RENUMBERED.get(int(match[1]), int(match[1]))), match[2]]
+        words += [str(RENUMBERED.get(int(word), int(word))) if word.isdigit() else word for word in match[3].split()]
+        renamed = " ".join(words)
+        lines = text.split("\n")
+        return renamed, "\n".join([renamed] + lines[1:])
+    match = re.fullmatch(r"LayerCount\s+(\d+)", key)
+    if match:
+        renamed = f"LayerCount {int(match[1]) - len(REMOVED_LEVELS)}"
+        return renamed, renamed
+    return key, text
+
+
+def compare(kit_units, derived_units, uses, rename=None):
     # each unit of the kit stands unchanged in the derived file, or is left
-    # out where it uses a removed layer
+    # out where it uses a removed layer; rename gives a unit's expected form
     faults, removed = [], []
     derived_index = 0
     for key, text in kit_units:
+        used = uses(key, text)
+        if rename and not used:
+            key, text = rename(key, text)
         here = derived_units[derived_index] if derived_index < len(derived_units) else None
-        if here and here[1] == text:
-            if uses(key, text):
-                faults.append(f"kept though it uses a removed layer: {key}")
-            derived_index += 1
-        elif uses(key, text):
+        if used:
+            # a unit that stays though it uses a removed layer is found as a
+            # difference at the next unit, or as an addition at the end
             removed.append(key)
-        elif here and allowed_change and allowed_change(text, here[1]):
+        elif here and here[1] == text:
             derived_index += 1
         else:
             faults.append(f"changed or missing: {key[:70]}" + (f" (found {here[0][:50]})" if here else ""))
-            if here and here[0] == key:
+            if here and (here[0] == key or here[0].split()[0] == key.split()[0] == "LayerCount"):
                 derived_index += 1
     faults += [f"added: {key[:70]}" for key, _ in derived_units[derived_index:]]
     return faults, removed
@@ -126,20 +145,7 @@ def body(report):
         report.item(f"present/{pattern}", any(re.fullmatch(pattern, os.path.basename(path)) for path in files),
                     f"the derived set-up has a file {pattern}")
 
-    lef_files = [path for path in files if path.endswith(".lef")]
-    dropped = set(REMOVED)
-    for path in lef_files:
-        original = counterpart(kit, derived, path)
-        if original and lef_layers(lef_units(original)) - lef_layers(lef_units(path)) >= OPTIONAL:
-            dropped |= OPTIONAL
-    levels = REMOVED_LEVELS | (OPTIONAL_LEVELS if OPTIONAL <= dropped else set())
-    if OPTIONAL <= dropped:
-        report.note("one removal beyond M8, M9 and V7 to V9: Pad, because extraction ends in a segmentation fault "
-                    "when Pad moves to routing level 8 and its patterns stay at level 10")
-
-    def layer_count(old, new):
-        old_match, new_match = re.fullmatch(r"LayerCount\s+(\d+)", old), re.fullmatch(r"LayerCount\s+(\d+)", new)
-        return bool(old_match and new_match) and int(new_match[1]) in (int(old_match[1]), int(old_match[1]) - len(levels))
+    dropped, levels = REMOVED, REMOVED_LEVELS
 
     for path in files:
         name = os.path.relpath(path, derived)
@@ -151,7 +157,9 @@ def body(report):
             faults, removed = compare(lef_units(original), lef_units(path), lambda key, text: lef_uses(key, text, dropped))
         elif path.endswith(".rules"):
             kit_units, derived_units = rules_units(original), rules_units(path)
-            faults, removed = compare(kit_units, derived_units, lambda key, text: rules_uses(key, text, levels), layer_count)
+            derived_units = [(" ".join(key.split()), "\n".join([" ".join(key.split())] + text.split("\n")[1:])) for key, text in derived_units]
+            kit_units = [(" ".join(key.split()), "\n".join([" ".join(key.split())] + text.split("\n")[1:])) for key, text in kit_units]
+            faults, removed = compare(kit_units, derived_units, lambda key, text: rules_uses(key, text, levels), renumber_rules)
             # a heading whose every pattern went may go with them
             emptied = {key for key, _ in kit_units if re.fullmatch(r"Metal\s+\d+\s+\w+", key)
                        and all(other in removed for other, _ in kit_units if other.startswith(key + " "))}

@@ -22,7 +22,8 @@ two format errors at a read's edge, a CONFIG write after a counter read
 (the handshake never lets them overlap), the PSLVERR cases of revision 2
 at both settings, and the APB crossing's held read data and error, and
 found nothing wrong in them; the change list matched the patched RTL in
-200,000 random cycles of that model.
+200,000 random cycles of that model. For release 1.4 the derived stack was
+found to remove Pad, which the requirements do not allow (R58).
 Each finding below was shown with a failing case. No requirement was
 eased.
 
@@ -569,6 +570,23 @@ eased.
      - The declaration moved up to the decode's.
      - the same reader accepts the patched RTL; sign-off ``design`` of the
        revision
+   * - R58
+     - The derived stack removes Pad with M8, M9 and V7 to V9, which the
+       requirements do not allow. The derivation dropped extraction levels
+       8, 9 and 10, and gave the tool's segmentation fault "with Pad left at
+       routing level 8 and its patterns at level 10" as the reason. The
+       kit's rules number layers by routing level, so that fault came from
+       a mismatch that the derivation made: Pad moves to level 8 once M8
+       and M9 are gone, and its patterns must move with it.
+     - medium
+     - The derivation keeps Pad in the technology LEF and the track set-up
+       (VIA9Pad and the rule Pad_M9 go with V9), drops only the patterns of
+       levels 8 and 9 and every entry that names them, renumbers Pad's from
+       level 10 to 8, and sets LayerCount 8. The stack check allows no
+       removal beyond M8, M9 and V7 to V9 and expects the renumbering.
+     - ``make check-stack``; ``make case-stack-pad`` (the old derivation
+       fails the check); extraction of the block's routed layout on the new
+       set-up; every configuration's whole sign-off run on it
 
 Changes after the freeze that no review raised are listed here with their
 reason:

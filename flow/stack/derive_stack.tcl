@@ -11,11 +11,13 @@ if {[string match "[file normalize $::env(FLOW_HOME)]*" $output]} {
 file mkdir $output
 
 # layers and levels that leave the stack
-# Pad goes too, because OpenRCX looks its patterns up by routing level. With Pad at
-# level 8 and its patterns at 10, extraction ends in a segmentation fault.
-set removed_layers {M8 M9 V7 V8 V9 Pad}
-set removed_levels {8 9 10}
-set top_level 7
+# The stack keeps M1 to M7 and Pad. The kit's extraction rules number the layers
+# by routing level, so Pad's patterns move from level 10 to level 8, where Pad
+# stands once M8 and M9 are gone.
+set removed_layers {M8 M9 V7 V8 V9}
+set removed_levels {8 9}
+set renumbered_levels {10 8}
+set level_count 8
 
 proc read_lines {path} {
     set channel [open $path r]
@@ -32,6 +34,7 @@ proc write_lines {path lines} {
 
 # technology LEF
 set removed_blocks {}
+set renumbered {}
 set kept {}
 set block {}
 set block_name ""
@@ -95,26 +98,40 @@ write_lines [file join $output make_tracks.tcl] $kept
 
 # extraction rules
 # a section runs from one Metal line to the next and goes when it names a removed
-# level, and LayerCount follows the levels that stay
+# level; the sections that stay take the new numbers, and LayerCount follows
+proc renumber {levels} {
+    global renumbered_levels
+    lmap level $levels { expr {[dict exists $renumbered_levels $level] ? [dict get $renumbered_levels $level] : $level} }
+}
 set kept {}
 set dropping 0
 foreach line [read_lines [file join $platform rcx_patterns.rules]] {
-    if {[regexp {^Metal\s+(\d+)\s+\S+(.*)$} $line -> level rest]} {
-        set levels [list $level {*}[regexp -all -inline {\d+} $rest]]
+    if {[regexp {^Metal\s+(\d+)\s+(\S+)(.*)$} $line -> level kind rest]} {
+        set named [regexp -all -inline {\d+} $rest]
         set dropping 0
-        foreach named $levels {
-            if {$named in $removed_levels} {
+        foreach one [list $level {*}$named] {
+            if {$one in $removed_levels} {
                 set dropping 1
             }
         }
         if {$dropping} {
             lappend removed_blocks "rules [string trim $line]"
+        } else {
+            set words [list Metal [renumber $level] $kind]
+            foreach word [regexp -all -inline {\S+} $rest] {
+                lappend words [expr {[string is integer -strict $word] ? [renumber $word] : $word}]
+            }
+            set renamed [join $words " "]
+            if {$renamed ne [join [regexp -all -inline {\S+} $line] " "]} {
+                lappend renumbered "[string trim $line] -> $renamed"
+                set line $renamed
+            }
         }
     } elseif {[regexp {^END DensityModel} $line]} {
         set dropping 0
-    } elseif {[regexp {^LayerCount\s+(\d+)} $line -> count] && $count != $top_level} {
-        lappend removed_blocks "rules LayerCount $count"
-        set line "LayerCount $top_level"
+    } elseif {[regexp {^LayerCount\s+(\d+)} $line -> count] && $count != $level_count} {
+        lappend renumbered "LayerCount $count -> LayerCount $level_count"
+        set line "LayerCount $level_count"
     }
     if {!$dropping} {
         lappend kept $line
@@ -123,4 +140,5 @@ foreach line [read_lines [file join $platform rcx_patterns.rules]] {
 write_lines [file join $output rcx_patterns.rules] $kept
 
 write_lines [file join $output removed.txt] $removed_blocks
-puts "stack: [llength $removed_blocks] entries removed, written to $output"
+write_lines [file join $output renumbered.txt] $renumbered
+puts "stack: [llength $removed_blocks] entries removed, [llength $renumbered] renumbered, written to $output"

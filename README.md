@@ -65,11 +65,12 @@ Open points and weaknesses of the block:
 - The unit is built with two or three lanes. With four the last refit
   reaches the ranker one cycle after the output register is loaded, so
   elaboration stops.
-- The derived stack removes Pad as well as M8, M9 and V7 to V9, which the
-  requirements do not ask: with Pad left at routing level 8 and its
-  extraction patterns at level 10, extraction ends in a segmentation
-  fault. `make check-stack` prints every removed entry and names Pad as
-  the one extra removal.
+- Up to release 1.3 the derived stack removed Pad as well as M8, M9 and
+  V7 to V9, which the requirements do not allow (review finding R58).
+  From release 1.4 it keeps Pad: the extraction rules move Pad's patterns
+  from level 10 to level 8, where Pad stands once M8 and M9 are gone, and
+  `make check-stack` fails on any removal beyond M8, M9 and V7 to V9
+  (`make case-stack-pad` shows it failing on the old derivation).
 - SRAM timing and power rest on the macros' typical-only views and are
   estimates. The ASAP7 DRC deck ran on a sample of 74 of the die's 368
   windows, and shows classes of markers that stock blocks also have,
