@@ -21,6 +21,22 @@ VARIANT_SETTINGS := flow/settings_lanes3.tcl
 else
 $(error LANES is $(LANES): the block is built with 2 lanes and its derivative with 3)
 endif
+
+# outline selection: OUTLINE=compact is the two-lane block in its smaller
+# outline, with the block's RTL and a floorplan of its own
+OUTLINE ?= block
+ifeq ($(OUTLINE),compact)
+ifneq ($(LANES),2)
+$(error the compact outline is built with 2 lanes, not $(LANES))
+endif
+CONFIG := $(DESIGN)_compact
+BUILD := build/compact
+COMMITTED_VIEWS_DIR := views/compact
+POWER_SOURCES_FILE := signoff/power_sources_compact.toml
+VARIANT_SETTINGS := flow/settings_compact.tcl
+else ifneq ($(OUTLINE),block)
+$(error OUTLINE is $(OUTLINE): the block's outline is block, the smaller one compact)
+endif
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -103,7 +119,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	$$(call run_layout,$(2),$(FLOW_DIR)/logs/$(1).log)
 endef
 
-$(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,flow/scan_replace.tcl $(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,flow/scan_replace.tcl $(SYNTH_NETLIST) $(wildcard flow/pins/*.tcl)))
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,flow/scan_stitch.tcl $(FLOW_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,4_spares,flow/spares.tcl,$(FLOW_DIR)/4_place.odb))
@@ -266,4 +282,9 @@ signoff: all power-sources
 .PHONY: signoff-lanes3
 signoff-lanes3:
 	$(MAKE) --no-print-directory signoff LANES=3
+
+# the compact outline, in build/compact
+.PHONY: signoff-compact
+signoff-compact:
+	$(MAKE) --no-print-directory signoff OUTLINE=compact
 include eco/eco.mk

@@ -228,80 +228,102 @@ for {set period 0} {$period < $periods} {incr period} {
 }
 puts "m7 reservation: $periods bands"
 
-# pins by prefix
-set edges {west {} east {} north {} south {}}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    switch -glob -- $name {
-        fa_* { dict lappend edges west $name }
-        fb_* { dict lappend edges east $name }
-        mu_* { dict lappend edges south $name }
-        clk_core {}
-        default { dict lappend edges north $name }
+# pins
+# a released outline keeps its abstract's pins, frozen in a generated list
+if {[info exists frozen_pins]} {
+    source $frozen_pins
+    foreach shape $frozen_pin_shapes {
+        lassign $shape name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "frozen pin $name is not a port of the design"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus [expr {$name eq "clk_core" ? "FIRM" : "PLACED"}]
     }
-}
-set pin_top [expr {$stub_bottom - $pin_edge_clearance}]
-set_io_pin_constraint -region left:[expr {$core_bottom + $pin_edge_clearance}]-$pin_top -pin_names [dict get $edges west]
-set_io_pin_constraint -region right:[expr {$core_bottom + $pin_edge_clearance}]-$pin_top -pin_names [dict get $edges east]
-set_io_pin_constraint -region bottom:* -pin_names [dict get $edges south]
-set_io_pin_constraint -region top:* -pin_names [dict get $edges north]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "port [$bterm getName] has no frozen pin"
+        }
+    }
+    puts "pins: [llength $frozen_pin_shapes] frozen from $frozen_pins"
+} else {
+    # pins by prefix
+    set edges {west {} east {} north {} south {}}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        switch -glob -- $name {
+            fa_* { dict lappend edges west $name }
+            fb_* { dict lappend edges east $name }
+            mu_* { dict lappend edges south $name }
+            clk_core {}
+            default { dict lappend edges north $name }
+        }
+    }
+    set pin_top [expr {$stub_bottom - $pin_edge_clearance}]
+    set_io_pin_constraint -region left:[expr {$core_bottom + $pin_edge_clearance}]-$pin_top -pin_names [dict get $edges west]
+    set_io_pin_constraint -region right:[expr {$core_bottom + $pin_edge_clearance}]-$pin_top -pin_names [dict get $edges east]
+    set_io_pin_constraint -region bottom:* -pin_names [dict get $edges south]
+    set_io_pin_constraint -region top:* -pin_names [dict get $edges north]
 
-# M7 pin tracks and the closed stretches between them
-set pin_ranges {}
-for {set period 0} {$period < $periods} {incr period} {
-    foreach range $m7_pin_tracks {
+    # M7 pin tracks and the closed stretches between them
+    set pin_ranges {}
+    for {set period 0} {$period < $periods} {incr period} {
+        foreach range $m7_pin_tracks {
+            lassign $range first last
+            lappend pin_ranges [list [expr {$period * $m7_period_tracks + $first}] [expr {$period * $m7_period_tracks + $last}]]
+        }
+    }
+    set closed {}
+    set from 0.0
+    foreach range $pin_ranges {
         lassign $range first last
-        lappend pin_ranges [list [expr {$period * $m7_period_tracks + $first}] [expr {$period * $m7_period_tracks + $last}]]
+        foreach edge {top bottom} {
+            lappend closed -exclude [format "%s:%.3f-%.3f" $edge $from [expr {$m7_offset + ($first - 0.5) * $m7_pitch}]]
+        }
+        set from [expr {$m7_offset + ($last + 0.5) * $m7_pitch}]
     }
-}
-set closed {}
-set from 0.0
-foreach range $pin_ranges {
-    lassign $range first last
     foreach edge {top bottom} {
-        lappend closed -exclude [format "%s:%.3f-%.3f" $edge $from [expr {$m7_offset + ($first - 0.5) * $m7_pitch}]]
+        lappend closed -exclude [format "%s:%.3f-%.3f" $edge $from $die_width]
     }
-    set from [expr {$m7_offset + ($last + 0.5) * $m7_pitch}]
-}
-foreach edge {top bottom} {
-    lappend closed -exclude [format "%s:%.3f-%.3f" $edge $from $die_width]
-}
 
-# clk_core on the pin track nearest the middle of the north edge
-# The grid generator cuts a strap back from the long clock pin six tracks
-# away. With clock_pin_tie set to clear, the track farther from a strap wins a
-# tie, otherwise the western one, as in the released block.
-proc strap_distance {track} {
-    global m7_period_tracks m7_strap_track
-    set offset [expr {($track - $m7_strap_track) % $m7_period_tracks}]
-    expr {min($offset, $m7_period_tracks - $offset)}
-}
-if {![info exists clock_pin_tie]} {
-    set clock_pin_tie west
-}
-set middle [expr {($die_width / 2 - $m7_offset) / $m7_pitch}]
-set clock_track [lindex $pin_ranges 0 0]
-foreach range $pin_ranges {
-    lassign $range first last
-    set track [expr {max($first, min($last, round($middle)))}]
-    set nearer [expr {abs($track - $middle) < abs($clock_track - $middle) - 1e-9}]
-    set equal [expr {abs(abs($track - $middle) - abs($clock_track - $middle)) < 1e-9}]
-    if {$nearer || ($equal && $clock_pin_tie eq "clear" && [strap_distance $track] > [strap_distance $clock_track])} {
-        set clock_track $track
+    # clk_core on the pin track nearest the middle of the north edge
+    # The grid generator cuts a strap back from the long clock pin six tracks
+    # away. With clock_pin_tie set to clear, the track farther from a strap wins a
+    # tie, otherwise the western one, as in the released block.
+    proc strap_distance {track} {
+        global m7_period_tracks m7_strap_track
+        set offset [expr {($track - $m7_strap_track) % $m7_period_tracks}]
+        expr {min($offset, $m7_period_tracks - $offset)}
     }
+    if {![info exists clock_pin_tie]} {
+        set clock_pin_tie west
+    }
+    set middle [expr {($die_width / 2 - $m7_offset) / $m7_pitch}]
+    set clock_track [lindex $pin_ranges 0 0]
+    foreach range $pin_ranges {
+        lassign $range first last
+        set track [expr {max($first, min($last, round($middle)))}]
+        set nearer [expr {abs($track - $middle) < abs($clock_track - $middle) - 1e-9}]
+        set equal [expr {abs(abs($track - $middle) - abs($clock_track - $middle)) < 1e-9}]
+        if {$nearer || ($equal && $clock_pin_tie eq "clear" && [strap_distance $track] > [strap_distance $clock_track])} {
+            set clock_track $track
+        }
+    }
+    puts [format "clk_core: M7 track %d, x %.3f um" $clock_track [expr {$m7_offset + $clock_track * $m7_pitch}]]
+    set clock_x [expr {$m7_offset + $clock_track * $m7_pitch}]
+    set m7_width [expr {[$m7 getWidth] / double($dbu)}]
+    place_pin -pin_name clk_core -layer [dict get $pin_layers north] \
+        -location [list $clock_x $die_height] \
+        -pin_size [list $m7_width 0.48] -force_to_die_boundary
+    # the other north pins keep their distance from it
+    lappend closed -exclude [format "top:%.3f-%.3f" [expr {$clock_x - ($m7_pin_distance - 0.5) * $m7_pitch}] \
+        [expr {$clock_x + ($m7_pin_distance - 0.5) * $m7_pitch}]]
+    place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] \
+        -corner_avoidance $pin_edge_clearance -min_distance $m7_pin_distance -min_distance_in_tracks {*}$closed
 }
-puts [format "clk_core: M7 track %d, x %.3f um" $clock_track [expr {$m7_offset + $clock_track * $m7_pitch}]]
-set clock_x [expr {$m7_offset + $clock_track * $m7_pitch}]
-set m7_width [expr {[$m7 getWidth] / double($dbu)}]
-place_pin -pin_name clk_core -layer [dict get $pin_layers north] \
-    -location [list $clock_x $die_height] \
-    -pin_size [list $m7_width 0.48] -force_to_die_boundary
-# the other north pins keep their distance from it
-lappend closed -exclude [format "top:%.3f-%.3f" [expr {$clock_x - ($m7_pin_distance - 0.5) * $m7_pitch}] \
-    [expr {$clock_x + ($m7_pin_distance - 0.5) * $m7_pitch}]]
-place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] \
-    -corner_avoidance $pin_edge_clearance -min_distance $m7_pin_distance -min_distance_in_tracks {*}$closed
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -75,6 +75,8 @@ set channel_blockage_depth 6.0
 # track 0, where the two copies' straps end, clears the pins of both. Four tracks
 # between pins leave obstruction between their notches.
 set pin_layers {west M4 east M4 south M7 north M7}
+# the released block keeps its abstract's pins
+set frozen_pins flow/pins/overlap_refit.tcl
 set m7_pin_tracks {{6 12} {35 41}}
 set m7_pin_distance 4
 

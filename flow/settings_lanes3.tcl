@@ -13,3 +13,6 @@ set stub_table_channel 6.0
 # the middle of the north edge falls between two pin tracks; the eastern one
 # keeps the clock pin seven tracks from a strap, so that no strap is cut back
 set clock_pin_tie clear
+
+# the released derivative keeps its abstract's pins
+set frozen_pins flow/pins/overlap_refit_lanes3.tcl
