@@ -70,6 +70,20 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         set best [$block findNet $net_name]
     }
+
+    # an SRAM needs 50 ps of hold at its inputs, so a build may clock it some
+    # tree levels above its leaf, where the edge comes earlier
+    if {[info exists sram_clock_levels_up]} {
+        for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+            set driver [$best getFirstOutput]
+            if {$driver eq "NULL"} break
+            set master [[[$driver getInst] getMaster] getName]
+            if {[lsearch -exact $cts_buffers $master] < 0 && $master ne $cts_root_buffer} break
+            set input [[$driver getInst] findITerm A]
+            if {[$input getNet] eq "NULL"} break
+            set best [$input getNet]
+        }
+    }
     $pin connect $best
     puts [format "sram clock: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
         [expr {$best_distance / double([$block getDefUnits])}]]
@@ -88,6 +102,10 @@ foreach entry $sram_clocks {
         -buffer_name sram_clock_buffer -net_name sram_clock
 }
 detailed_placement
+
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+    source flow/scan_reorder.tcl
+}
 
 # constraints with the tree
 set ::clock_tree_built 1

@@ -107,6 +107,43 @@ if {$setup < 0 || $hold < 0} {
     puts [format "eco: setup %.1f ps, hold %.1f ps after" [worst_slack -max] [worst_slack -min]]
 }
 
+# threshold returns
+# Repair before routing swaps to SLVT against a margin that the routed wires no
+# longer need, so SLVT cells go back to LVT, most slack first, while the worst
+# setup slack stays at or above the ECO's own swap limit.
+if {[info exists slvt_return] && $slvt_return} {
+    set floor [expr {min($eco_slvt_slack, [worst_slack -max])}]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![string match $slvt_cells [$master getName]]} continue
+        set slack 1e30
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set value [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            if {[string is double -strict $value] && $value < $slack} {
+                set slack $value
+            }
+        }
+        lappend candidates [list $slack $inst]
+    }
+    set returned 0
+    foreach entry [lsort -real -decreasing -index 0 $candidates] {
+        set inst [lindex $entry 1]
+        set master [$inst getMaster]
+        set twin [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        if {[worst_slack -max] < $floor} {
+            $inst swapMaster $master
+        } else {
+            incr returned
+        }
+    }
+    puts [format "eco: %d of %d SLVT cells returned to LVT, setup %.1f ps, hold %.1f ps" $returned \
+        [llength $candidates] [worst_slack -max] [worst_slack -min]]
+}
+
 run_hook eco
 save_checkpoint 8_eco
 report_stage 8_eco
