@@ -34,6 +34,7 @@ BUILD := build/compact
 COMMITTED_VIEWS_DIR := views/compact
 POWER_SOURCES_FILE := signoff/power_sources_compact.toml
 VARIANT_SETTINGS := flow/settings_compact.tcl
+OUTLINE_UTILIZATION := 0.73
 else ifneq ($(OUTLINE),block)
 $(error OUTLINE is $(OUTLINE): the block's outline is block, the smaller one compact)
 endif
@@ -123,7 +124,7 @@ $(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,flow/scan_replace.tcl 
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,flow/scan_stitch.tcl $(FLOW_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,4_spares,flow/spares.tcl,$(FLOW_DIR)/4_place.odb))
-$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(FLOW_DIR)/4_spares.odb))
+$(eval $(call layout_stage,5_cts,flow/cts.tcl,flow/scan_reorder.tcl $(FLOW_DIR)/4_spares.odb))
 $(eval $(call layout_stage,6_grt,flow/grt.tcl,$(FLOW_DIR)/5_cts.odb))
 $(eval $(call layout_stage,7_route,flow/route.tcl,$(FLOW_DIR)/6_grt.odb))
 $(eval $(call layout_stage,8_eco,flow/eco.tcl,$(FLOW_DIR)/7_route.odb))

@@ -22,7 +22,7 @@ expect_fail = ( cd checks && $(PYTHON_EXE) $(1) ) > $(abspath $(2)).log 2>&1; \
 
 .PHONY: checks spare-report spare-report-placed rail-ends-placed case-spares check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control \
         check-rail-ends case-rail-ends check-cases case-stack case-stack-pad case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
-        signoff-ci signoff-ci-lanes3 early-ci early-ci-lanes3 ci
+        signoff-ci signoff-ci-lanes3 early-ci early-ci-lanes3 signoff-ci-compact early-ci-compact ci
 
 checks: check-stack check-m7 check-abstract check-straps check-rail-ends spare-report check-vt check-floorplan check-scan-shift check-control
 
@@ -63,6 +63,7 @@ check-vt:
 
 check-floorplan:
 	$(call run_check,floorplan.py --def $(abspath $(PLACED_DEF)) $(CHECK_LEF_ARGS) --settings $(abspath flow/settings.tcl) \
+	  $(if $(VARIANT_SETTINGS),--variant $(abspath $(VARIANT_SETTINGS))) $(if $(OUTLINE_UTILIZATION),--utilization $(OUTLINE_UTILIZATION)) \
 	  --chains $(abspath $(SCAN_CHAINS)) --netlist $(abspath $(SYNTH_NETLIST)) --report $(abspath $(CHECKS_OUT))/floorplan.rpt)
 
 check-scan-shift:
@@ -183,10 +184,18 @@ signoff-ci-lanes3:
 early-ci-lanes3:
 	$(MAKE) --no-print-directory place-ci early-ci LANES=3
 
+# the compact outline in CI: its design checks, then its flow through
+# placement and the early sign-off of the placed layout
+signoff-ci-compact:
+	$(MAKE) --no-print-directory stack signoff-ci OUTLINE=compact SIGNOFF_CI_GROUPS=lock,design
+
+early-ci-compact:
+	$(MAKE) --no-print-directory place-ci early-ci OUTLINE=compact
+
 # the CI flow stops after placement, so the chains are shifted through the
 # placed netlist there
 CI_STEPS := check-cases check-stack place-ci signoff-ci equiv-ci early-ci check-floorplan spare-report-placed rail-ends-placed check-vt check-scan-shift check-control \
-            signoff-ci-lanes3 early-ci-lanes3 signoff-ci-rev3 bench-rev3-lanes3
+            signoff-ci-lanes3 early-ci-lanes3 signoff-ci-rev3 bench-rev3-lanes3 signoff-ci-compact early-ci-compact
 
 ci:
 	@passed=0; failed=0; \

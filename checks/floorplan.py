@@ -3,6 +3,7 @@ from collections import defaultdict
 
 from common import OFFSET, PERIOD_TRACKS, PITCH, Def, Lef, Unreadable, arguments, microns, read_text, run, transform, units
 
+# the block's outline was fixed at 52%; a build of another outline gives its own
 UTILIZATION = 0.52
 # the starting figure is measured on the cells that synthesis gave, with the
 # masters that they have after placement, so sizing moves it a little
@@ -113,10 +114,10 @@ def check_outline(report, design, settings):
     report.item("layers/clock", bool(bounds) and 2 <= int(bounds[1]) <= int(bounds[2]) <= 7, f"clock_layers is {clock or 'not set'} (within M2-M7)")
 
 
-def check_utilization(report, design, lef, settings, netlist):
+def check_utilization(report, design, lef, settings, netlist, expected):
     stated = settings.get("utilization", [""])[0]
-    report.item("utilization/setting", stated not in ("",) and abs(float(stated) - UTILIZATION) < 1e-6,
-                f"the flow's utilization is {stated or 'not set'} ({UTILIZATION})")
+    report.item("utilization/setting", stated not in ("",) and abs(float(stated) - expected) < 1e-6,
+                f"the flow's utilization is {stated or 'not set'} ({expected})")
     if not design.rows:
         raise Unreadable(f"{design.path} has no rows")
     boxes = []
@@ -145,8 +146,8 @@ def check_utilization(report, design, lef, settings, netlist):
     report.note(f"core {microns(core[2] - core[0]):.3f} by {microns(core[3] - core[1]):.3f} um, macros {macros / units(1) ** 2:.1f} um2, "
                 f"placed cells without spares {cells / units(1) ** 2:.1f} um2 ({cells / free:.1%} of the free core)")
     share = start / free
-    report.item("utilization", abs(share - UTILIZATION) <= UTILIZATION_SLACK,
-                f"the synthesized cells take {share:.1%} of the core less the macros ({UTILIZATION:.0%} within {UTILIZATION_SLACK:.0%}), "
+    report.item("utilization", abs(share - expected) <= UTILIZATION_SLACK,
+                f"the synthesized cells take {share:.1%} of the core less the macros ({expected:.0%} within {UTILIZATION_SLACK:.0%}), "
                 f"spare cells {spares / units(1) ** 2:.1f} um2 beside them ({spares / free:.2%} of the free core, "
                 f"{spares / cells if cells else 0:.2%} of the placed cells)")
 
@@ -366,14 +367,21 @@ def check_chains(report, design, lef, chains):
 
 
 def body(report):
-    options = arguments({"def": "one", "lef": "many", "settings": "one", "chains": "one", "netlist": "one", "report": "one"})
+    options = arguments({"def": "one", "lef": "many", "settings": "one", "variant": "one", "utilization": "one", "chains": "one",
+                         "netlist": "one", "report": "one"})
     report.path = options["report"]
     lef = Lef(options["lef"])
     design = Def(options["def"], connectivity=True)
     settings = settings_of(options["settings"])
+    if options["variant"]:
+        settings.update(settings_of(options["variant"]))
+    try:
+        expected = float(options["utilization"]) if options["utilization"] else UTILIZATION
+    except ValueError:
+        raise Unreadable(f"utilization {options['utilization']} is not a number")
     chains = chains_of(options["chains"])
     check_outline(report, design, settings)
-    check_utilization(report, design, lef, settings, options["netlist"])
+    check_utilization(report, design, lef, settings, options["netlist"], expected)
     placed, tables = check_macros(report, design, lef)
     check_keepouts(report, design, lef, placed, tables)
     check_pins(report, design, settings)

@@ -571,3 +571,91 @@ met one M7 strap alone in release 1.1; the M4-M6 joins now give every
 table's VDD and VSS at least three M6 straps besides its M7 straps. The eight SRAMs draw 16 mW by the
 specification's assumption (2 mW each), instead of 12; the drop limit stays
 3% a rail. The drop is read on the first routed layout.
+
+Compact outline
+---------------
+
+The compact build is the two-lane block in a smaller outline, for die area.
+Its RTL, top module, ports, clocks, modes, instance names, six SRAMs and ID
+(0x4F520001, with the metal-programmable revision field) are the block's,
+and its limits are the block's with a die area of at most 29,400 um2 at the
+same aspect. ``make OUTLINE=compact`` builds it in a folder of its own,
+with settings of its own read after the block's, and ``make
+signoff-compact`` signs it off with a configuration of its own. The block's
+floorplan and pins are unchanged.
+
+*Outline.* 196.576 x 130.950 um, aspect 1.5012, die area 25,741.6 um2
+(25.6% below the block's 34,612.6 um2). The width is 64 M7 periods less
+twice the track offset (64 x 3.072 - 0.032 um), so the die holds 3,072 M7
+tracks, 1,024 of them reserved, and the bands map onto themselves under the
+mirror. The height is 477 rows of 0.270 um and the two 1.08 um margins. The
+core is 194.400 x 128.790 um (3,600 sites by 477 rows); the standard cells
+of the netlist after scan replacement take 72.9% of it less the SRAMs. The
+outline was chosen from placement and routing trials at 68, 66, 64 and 62
+periods (runs C1 to C5). Every one routed without a violation, but at 62
+periods the global route's overflow was four times the block's and the
+routed setup slack fell to 19.5 ps, while at 64 periods the overflow was
+628 edges against the block's 511.
+
+*Floorplan.* As for the block, with the derivative's corner channels. Stub
+buffer A stands at the west edge, mirrored so that its pin edge faces east,
+and B at the east edge, pins facing west, from y = 35.040 to 81.840 um. The
+four tables stand along the north edge from y = 87.840 um, in two columns of
+63.950 um between the stub buffers' pin edges. In each column the lane's
+geometry table (mirrored, pins east) and weight table (pins west) face each
+other across a channel of 45.07 um, and the two lanes' tables stand back to
+back. The lanes fill the columns under their tables, the solver lies below
+the lanes, and the ranker and output registers along the south edge. In the
+block's last global route half of the overflow lay at the corner where
+stub buffer B meets lane 1's weight table, so each stub buffer's top stands
+6 um under the table row, and that channel carries a soft blockage from the
+core edge to 6 um past the stub buffer's pin edge. Soft blockages 6 um deep
+line both sides of each lane's channel over the table row's height, so that
+only hold and repair buffers stand in front of the table pins.
+
+*Pins.* The block's sides and track rules: M4 on the west and east edges
+(finder A west and B east, below the stub buffers, from y = 3.08 to
+33.04 um, 156 places at four M4 tracks for 73 and 75 pins), M7 on the
+north and south edges on tracks 6 to 12 and 35 to 41 of a period, at least
+four tracks apart. clk_core takes track 1,542 (track 6 of period 32,
+x = 98.704 um), seven tracks from the strap of period 31. The pin placer
+places the other pins in this outline; they are not the block's.
+
+*M7 reservation.* Tracks 16 to 31 of each of the 64 periods, as bands from
+the south to the north edge, in the layout and in the abstract.
+
+*Power grid.* As for the block: M6 straps every 12 rows, M7 straps of
+0.544 um on track 47 of periods 0 to 62 (63 straps), each at most 20% of
+its layer's tracks, rail ends tied as in the block, and the supply fed at
+both ends of every strap. The six SRAMs draw the block's 12 mW through 63
+M7 straps instead of 73, so the current per strap rises by about a sixth.
+The drop is read on the first routed layout.
+
+*Spare cells.* The block's island, kind mix and reach of about 25 um from any
+row position. The islands stand on an 18 um grid instead of 20 um, because
+on a 20 um grid the positions over the stub buffers drop out and the corner
+channels lie up to 27 um from the nearest spare of a kind. The revision
+ties stand beside their spares, as in the block.
+
+*Cell growth.* In the block the placed and routed layout holds 20,649 cells
+more than synthesis gave (run 20). Scan replacement and resizing, taps,
+spares, the clock tree and placement buffers have causes that the compact
+build shares. Three parts have none:
+
+- The chains are stitched by position before the clock tree exists, so a
+  chain steps between clock leaves and clock-gate branches at random, and
+  hold repair then buffered 4,042 shift paths. The compact build stitches
+  each chain again once the tree stands: the chain keeps its flops and
+  ports and visits its leaves in turn.
+- The SRAMs need 50 ps of hold at their inputs, which took 3,119 buffers,
+  2,766 of them at the stub buffers. The compact build hangs each SRAM's
+  clock buffer two tree levels above its leaf, where the edge comes earlier;
+  the stub buffers' other checks had at least 203 ps to spare.
+- Repair before routing swaps cells to SLVT against the 50 ps margin for
+  routing, and none went back once the routed paths had the slack. The
+  compact build returns SLVT cells to LVT on the routed, extracted layout,
+  most slack first, while the worst setup slack stays at or above the ECO's
+  swap limit of 15 ps.
+
+Targets and margins are the block's: uncertainty, derates, the hold margin,
+the port budgets, the drop limit and the strap shares.
