@@ -23,7 +23,15 @@ two format errors at a read's edge, a CONFIG write after a counter read
 at both settings, and the APB crossing's held read data and error, and
 found nothing wrong in them; the change list matched the patched RTL in
 200,000 random cycles of that model. For release 1.4 the derived stack was
-found to remove Pad, which the requirements do not allow (R58).
+found to remove Pad, which the requirements do not allow (R58). The compact
+outline, floorplan, grid and pins were then reviewed in the same way before
+its first layout, against the requirements and a placed trial of the same
+outline (R59 to R62). That review found every physical rule held: die area
+and aspect, pin places and pin positions by side and track, macro channels
+and pin edges, the M7 bands in the layout and the abstract, strap shares,
+strap feeds, SRAM supply joins, rail ends, spare reach on the 18 um grid,
+and every pin, band and chip strap of a mirrored copy in the integration
+trial.
 Each finding below was shown with a failing case. No requirement was
 eased.
 
@@ -587,6 +595,41 @@ eased.
      - ``make check-stack``; ``make case-stack-pad`` (the old derivation
        fails the check); extraction of the block's routed layout on the new
        set-up; every configuration's whole sign-off run on it
+   * - R59
+     - Compact outline: the requirements size the outline for 52% starting
+       utilization, and the compact build starts at 72.9% (floorplan log
+       72.94%), while the plan said that its targets were the block's. At
+       52% the cells and SRAMs need a core of about 33,300 um2, so no
+       outline within the 29,400 um2 bound can hold it.
+     - low
+     - The plan states that the compact build's area bound replaces the 52%
+       rule, gives 72.9%, the largest outline within the bound (63.0%), and
+       why 64 periods was chosen.
+     - ``make check-floorplan OUTLINE=compact`` (utilization against 73%);
+       sign-off goals die_area_um2 and die_aspect
+   * - R60
+     - Compact outline: the plan gave the lane channel as 45.07 um, the
+       figure before the tables are taken to the site grid; the placed
+       channels are 43.784 to 88.830 um and 107.720 to 152.766 um, 45.046 um
+       wide.
+     - low
+     - The plan gives 45.046 um and the 2.170 um between the back-to-back
+       tables.
+     - ``make check-floorplan OUTLINE=compact``
+   * - R61
+     - Compact outline: the plan gave 75 pins for the east edge; fb_valid
+       and fb_data[71:0] are 73, as on the west edge, and the placed trial
+       has 73 M4 pins on each.
+     - low
+     - The plan gives 73 pins on each edge.
+     - ``make check-floorplan OUTLINE=compact`` (pin sides)
+   * - R62
+     - Compact outline: the plan called the global route's overflow "628
+       edges"; the router counts 628 tracks on 582 gcell edges, and 62
+       periods gave 2,499 tracks, nearly five times the block's 511.
+     - low
+     - The plan gives tracks and edges as the router counts them.
+     - runs C4 and C5 (runs/compact.rst)
 
 Changes after the freeze that no review raised are listed here with their
 reason:

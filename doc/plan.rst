@@ -585,17 +585,25 @@ signoff-compact`` signs it off with a configuration of its own. The block's
 floorplan and pins are unchanged.
 
 *Outline.* 196.576 x 130.950 um, aspect 1.5012, die area 25,741.6 um2
-(25.6% below the block's 34,612.6 um2). The width is 64 M7 periods less
+(25.6% below the block's 34,612.6 um2, and 12.4% below the
+specification's bound of 29,400 um2). The width is 64 M7 periods less
 twice the track offset (64 x 3.072 - 0.032 um), so the die holds 3,072 M7
 tracks, 1,024 of them reserved, and the bands map onto themselves under the
 mirror. The height is 477 rows of 0.270 um and the two 1.08 um margins. The
 core is 194.400 x 128.790 um (3,600 sites by 477 rows); the standard cells
-of the netlist after scan replacement take 72.9% of it less the SRAMs. The
-outline was chosen from placement and routing trials at 68, 66, 64 and 62
-periods (runs C1 to C5). Every one routed without a violation, but at 62
-periods the global route's overflow was four times the block's and the
-routed setup slack fell to 19.5 ps, while at 64 periods the overflow was
-628 edges against the block's 511.
+of the netlist after scan replacement take 72.9% of it less the SRAMs.
+
+The requirements size the block's outline for 52% starting utilization. The
+compact build's area bound replaces that rule: at 52% the cells and SRAMs
+would need a core of about 33,300 um2, and the largest outline within the
+bound (68 periods by 507 rows, 29,042 um2) starts at 63.0%. The outline was
+chosen from placement and routing trials at 68, 66, 64, 62 and 60 periods
+(runs C1 to C5). Every trial that reached routing routed without a
+violation. At 64 periods the global route left 628 tracks of overflow on
+582 gcell edges, against the block's 511 tracks, and the routed setup slack
+was 36.4 ps after the SLVT returns. At 62 periods the overflow was nearly
+five times the block's (2,499 tracks) and the slack fell to 19.5 ps, so 64
+periods is the smallest outline that keeps the block's routing margin.
 
 *Floorplan.* As for the block, with the derivative's corner channels. Stub
 buffer A stands at the west edge, mirrored so that its pin edge faces east,
@@ -603,8 +611,8 @@ and B at the east edge, pins facing west, from y = 35.040 to 81.840 um. The
 four tables stand along the north edge from y = 87.840 um, in two columns of
 63.950 um between the stub buffers' pin edges. In each column the lane's
 geometry table (mirrored, pins east) and weight table (pins west) face each
-other across a channel of 45.07 um, and the two lanes' tables stand back to
-back. The lanes fill the columns under their tables, the solver lies below
+other across a channel of 45.046 um, and the two lanes' tables stand back
+to back, 2.170 um apart. The lanes fill the columns under their tables, the solver lies below
 the lanes, and the ranker and output registers along the south edge. In the
 block's last global route half of the overflow lay at the corner where
 stub buffer B meets lane 1's weight table, so each stub buffer's top stands
@@ -615,7 +623,7 @@ only hold and repair buffers stand in front of the table pins.
 
 *Pins.* The block's sides and track rules: M4 on the west and east edges
 (finder A west and B east, below the stub buffers, from y = 3.08 to
-33.04 um, 156 places at four M4 tracks for 73 and 75 pins), M7 on the
+33.04 um, 156 places at four M4 tracks for 73 pins on each edge), M7 on the
 north and south edges on tracks 6 to 12 and 35 to 41 of a period, at least
 four tracks apart. clk_core takes track 1,542 (track 6 of period 32,
 x = 98.704 um), seven tracks from the strap of period 31. The pin placer
