@@ -26,7 +26,7 @@ found nothing wrong in them; the change list matched the patched RTL in
 found to remove Pad, which the requirements do not allow (R58). The compact
 outline, floorplan, grid and pins were then reviewed in the same way before
 its first layout, against the requirements and a placed trial of the same
-outline (R59 to R62). That review found every physical rule held: die area
+outline (R59 to R63). That review found every physical rule held: die area
 and aspect, pin places and pin positions by side and track, macro channels
 and pin edges, the M7 bands in the layout and the abstract, strap shares,
 strap feeds, SRAM supply joins, rail ends, spare reach on the 18 um grid,
@@ -603,8 +603,9 @@ eased.
        outline within the 29,400 um2 bound can hold it.
      - low
      - The plan states that the compact build's area bound replaces the 52%
-       rule, gives 72.9%, the largest outline within the bound (63.0%), and
-       why 64 periods was chosen.
+       rule, gives 72.9%, the largest outline within the bound and the
+       aspect limits (68 periods by 511 rows, 62.4%), and why 64 periods was
+       chosen.
      - ``make check-floorplan OUTLINE=compact`` (utilization against 73%);
        sign-off goals die_area_um2 and die_aspect
    * - R60
@@ -630,6 +631,15 @@ eased.
      - low
      - The plan gives tracks and edges as the router counts them.
      - runs C4 and C5 (runs/compact.rst)
+   * - R63
+     - Compact outline: the plan gave the six SRAMs 12 mW for the drop;
+       sign-off's run on the placed trial counts 20.0 mW of SRAM power out
+       of 37.1 mW, from the SRAMs' views.
+     - low
+     - The plan says that the drop analysis takes the SRAMs' power from
+       their views, above the specification's 2 mW each.
+     - sign-off ``ir`` of the compact build (VDD 2.00%, VSS 1.82% on the
+       trial)
 
 Changes after the freeze that no review raised are listed here with their
 reason:

@@ -596,7 +596,8 @@ of the netlist after scan replacement take 72.9% of it less the SRAMs.
 The requirements size the block's outline for 52% starting utilization. The
 compact build's area bound replaces that rule: at 52% the cells and SRAMs
 would need a core of about 33,300 um2, and the largest outline within the
-bound (68 periods by 507 rows, 29,042 um2) starts at 63.0%. The outline was
+bound and the aspect limits (68 periods by 511 rows, 29,268 um2) starts at
+62.4%. The outline was
 chosen from placement and routing trials at 68, 66, 64, 62 and 60 periods
 (runs C1 to C5). Every trial that reached routing routed without a
 violation. At 64 periods the global route left 628 tracks of overflow on
@@ -635,9 +636,12 @@ the south to the north edge, in the layout and in the abstract.
 *Power grid.* As for the block: M6 straps every 12 rows, M7 straps of
 0.544 um on track 47 of periods 0 to 62 (63 straps), each at most 20% of
 its layer's tracks, rail ends tied as in the block, and the supply fed at
-both ends of every strap. The six SRAMs draw the block's 12 mW through 63
-M7 straps instead of 73, so the current per strap rises by about a sixth.
-The drop is read on the first routed layout.
+both ends of every strap. The SRAMs' current reaches the straps over a
+smaller die, through 63 M7 straps instead of 73, so the current per strap
+rises by about a sixth. Sign-off's drop analysis takes the SRAMs' power
+from their views (20.0 mW of the 37.1 mW in the placed trial), more than
+the specification's assumption of 2 mW each. The drop is read on the first
+routed layout.
 
 *Spare cells.* The block's island, kind mix and reach of about 25 um from any
 row position. The islands stand on an 18 um grid instead of 20 um, because
