@@ -75,7 +75,11 @@ for {set round 0} {$round < 3 && [worst_slack -max] < 0} {incr round} {
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+# a build may hold its routed hold slack to a floor above zero
+if {![info exists eco_hold_floor]} {
+    set eco_hold_floor 0
+}
+if {$setup < 0 || $hold < $eco_hold_floor} {
     remove_fillers
     set before [net_pins]
     global_route -start_incremental

@@ -28,3 +28,8 @@ set spare_pitch 18.0
 set scan_order_by_leaf 1
 set sram_clock_levels_up 2
 set slvt_return 1
+
+# detailed routing took a scan input's hold path from the repair margin to
+# 3.3 ps; the chip times port paths flat, where hold reads 4 to 6 ps worse,
+# so the ECO repairs until every end keeps the hold margin again
+set eco_hold_floor $hold_margin
