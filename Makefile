@@ -184,6 +184,11 @@ closing-report: $(FINAL_DIR)/$(DESIGN).odb
 	$(call run_layout,flow/closing_report.tcl,$(FLOW_DIR)/logs/closing_report.log)
 	@cat $(FLOW_DIR)/reports/closing.rpt | sed -n '/^setup, func, slow corner, five/,/^$$/p;/^hold/,/^$$/p'
 
+# cells of the final layout by kind and by unit, for the run records
+.PHONY: cell-report
+cell-report: $(FINAL_NETLIST)
+	$(PYTHON_EXE) flow/cell_report.py $(FINAL_NETLIST) $(SYNTH_NETLIST) $(FLOW_DIR)/reports/cells.rpt $(LAYOUT_LEFS)
+
 # supply feed points for sign-off, from the routed layout or else the placed one
 power-sources:
 	@mkdir -p $(FLOW_DIR)/logs
