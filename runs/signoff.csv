@@ -4,20 +4,20 @@ overlap_refit,bench_output_latency_min_cycles,44
 overlap_refit,bench_refits_per_lane_per_crossing,2
 overlap_refit,bench_sustained_from_ns,7930.1
 overlap_refit,bench_sustained_to_ns,10955.6
-overlap_refit,cell_area_um2,17010.9
+overlap_refit,cell_area_um2,17113.5
 overlap_refit,core_area_um2,33795.9
 overlap_refit,die_area_um2,34612.6
 overlap_refit,die_aspect,1.49262
 overlap_refit,excepted_endpoints,2972
 overlap_refit,exceptions,12
-overlap_refit,hold_slack_ns,0.007624
+overlap_refit,hold_slack_ns,0.003891
 overlap_refit,max_delays_ns,11.134
 overlap_refit,period_ns,1.134
-overlap_refit,power_mw,37.683
-overlap_refit,setup_slack_ns,0.079766
+overlap_refit,power_mw,37.7047
+overlap_refit,setup_slack_ns,0.086491
 overlap_refit,synth_cells,96965
 overlap_refit,timed_endpoints,59535
-overlap_refit,wire_length_um,726174
+overlap_refit,wire_length_um,727635
 overlap_refit_lanes3,bench_output_latency_max_cycles,44
 overlap_refit_lanes3,bench_output_latency_min_cycles,44
 overlap_refit_lanes3,bench_refits_per_lane_per_crossing,2
@@ -75,3 +75,22 @@ overlap_refit_rev3,setup_slack_ns,0.079765
 overlap_refit_rev3,synth_cells,97393
 overlap_refit_rev3,timed_endpoints,59539
 overlap_refit_rev3,wire_length_um,727715
+overlap_refit_compact,bench_output_latency_max_cycles,44
+overlap_refit_compact,bench_output_latency_min_cycles,44
+overlap_refit_compact,bench_refits_per_lane_per_crossing,2
+overlap_refit_compact,bench_sustained_from_ns,7930.1
+overlap_refit_compact,bench_sustained_to_ns,10955.6
+overlap_refit_compact,cell_area_um2,16385
+overlap_refit_compact,core_area_um2,25036.8
+overlap_refit_compact,die_area_um2,25741.6
+overlap_refit_compact,die_aspect,1.50115
+overlap_refit_compact,excepted_endpoints,2972
+overlap_refit_compact,exceptions,12
+overlap_refit_compact,hold_slack_ns,0.011234
+overlap_refit_compact,max_delays_ns,11.134
+overlap_refit_compact,period_ns,1.134
+overlap_refit_compact,power_mw,37.2141
+overlap_refit_compact,setup_slack_ns,0.066693
+overlap_refit_compact,synth_cells,96965
+overlap_refit_compact,timed_endpoints,59535
+overlap_refit_compact,wire_length_um,607900
