@@ -19,6 +19,12 @@ scan enable net whole (not traced arc by arc), and its mode SDC only in
 the register that port delays refer to. Everything below
 holds for both.
 
+Release 1.4 keeps Pad in the stack (see the stack script). The block's and
+the derivative's outlines, pins and abstracts are those of release 1.3,
+but their routing and timing changed with the stack, so their Liberty views
+and the figures below are of runs 21 and D5. The compact build, the block in
+a smaller outline, is described under Compact outline.
+
 Placement
 ---------
 
@@ -148,11 +154,11 @@ through them is an estimate with a 10% derate.
 
 The committed Liberty views carry the following figures, in ps, over the
 input slews and output loads of their tables (``make liberty-figures``
-prints this table from the views; the block's views are those of run 20,
-commit 00b8a04). Insertion delays are from the clock pin to the earliest
+prints this table from the views; the block's views are those of run 21,
+commit 2ca554a). Insertion delays are from the clock pin to the earliest
 and the latest register, and input constraints and output delays are taken
 at the block's clock pin, so they include the insertion delay. The
-derivative's figures are under Three-lane derivative.
+derivative's and the compact build's figures are under their own headings.
 
 .. list-table::
    :header-rows: 1
@@ -161,46 +167,46 @@ derivative's figures are under Three-lane derivative.
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 218 to 261
-     - 129 to 150
+     - 216 to 259
+     - 128 to 149
    * - clk_core insertion delay, latest register
-     - 322 to 364
-     - 202 to 224
+     - 319 to 362
+     - 200 to 222
    * - pclk insertion delay, earliest register
-     - 56 to 102
-     - 35 to 58
+     - 56 to 101
+     - 34 to 58
    * - pclk insertion delay, latest register
      - 60 to 105
      - 37 to 60
    * - clk_core minimum period
-     - 1,066
-     - 681
+     - 1,059
+     - 666
    * - fa_data and fb_data setup, worst
-     - 130
-     - 79
+     - 129
+     - 78
    * - fa_data and fb_data hold, worst
      - 216
      - 132
    * - fa_valid and fb_valid setup, worst
-     - 180
-     - 90
+     - 174
+     - 93
    * - apb_psel setup, worst
      - 207
-     - 120
+     - 119
    * - mu_* clock to output
-     - 314 to 646
-     - 181 to 337
+     - 312 to 648
+     - 180 to 338
    * - apb_prdata clock to output
-     - 161 to 551
+     - 160 to 548
      - 88 to 285
    * - apb_penable to apb_pready
      - 54 to 332
      - 28 to 164
 
-The closing sign-off (run 20) read 9.4 ps of clk_core skew at the port
-registers (5% of the period is allowed), 17.7 ps over all registers, and a
-mean latency of 258 ps at SS and 150 ps at FF; pclk's mean latency is
-73 ps at SS and 42 ps at FF. On the port paths,
+The closing sign-off (run 21) read 7.8 ps of clk_core skew at the port
+registers (5% of the period is allowed), 18.9 ps over all registers, and a
+mean latency of 257 ps at SS and 149 ps at FF; pclk's mean latency is
+74 ps at SS and 43 ps at FF. On the port paths,
 which the chip times flat, the block keeps the following hold margin in
 functional mode (``make closing-report``):
 
@@ -211,21 +217,21 @@ functional mode (``make closing-report``):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +9.5 ps
-     - +30.9 ps
+     - +9.8 ps
+     - +31.6 ps
    * - finder inputs to their first registers
-     - +11.5 ps
-     - +38.6 ps
+     - +12.8 ps
+     - +39.8 ps
    * - apb_penable to apb_pready
-     - +26.2 ps
-     - +58.2 ps
+     - +25.9 ps
+     - +57.8 ps
    * - last registers to mu_* and APB outputs
-     - +32.3 ps
-     - +66.7 ps
+     - +29.8 ps
+     - +64.1 ps
 
-The block's own static drop at the workload's 37.7 mW (20 mW of it the
-SRAMs' assumed power) is 2.00% (14.0 mV) on the worst rail (VSS, at a clock
-leaf buffer inside the core), fed ideally at the 164 VDD and 168 VSS strap
+The block's own static drop at the workload's 37.7 mW (20.0 mW of it the
+SRAMs' power from their views) is 2.00% (14.0 mV) on the worst rail (VSS,
+at a clock leaf buffer inside the core, run 21), fed ideally at the 164 VDD and 168 VSS strap
 ends that ``signoff/power_sources.toml`` lists; the chip's drop down to
 those points adds to it.
 
@@ -269,7 +275,7 @@ that track and track 1,865, and the track farther from a strap was taken.
 The west and east pins lie below the stub buffers, whose bottoms are at
 y = 63.936 um.
 
-*Timing.* The derivative's committed Liberty views (run D4) carry the
+*Timing.* The derivative's committed Liberty views (run D5) carry the
 following figures, in ps, as for the block (``make liberty-figures
 LANES=3``):
 
@@ -280,44 +286,44 @@ LANES=3``):
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 222 to 263
+     - 221 to 262
      - 131 to 152
    * - clk_core insertion delay, latest register
-     - 299 to 342
-     - 179 to 201
+     - 300 to 344
+     - 180 to 202
    * - pclk insertion delay, earliest register
      - 57 to 103
      - 34 to 58
    * - pclk insertion delay, latest register
-     - 62 to 108
-     - 38 to 62
+     - 63 to 109
+     - 39 to 62
    * - clk_core minimum period
-     - 1,062
+     - 1,069
      - 690
    * - fa_data and fb_data setup, worst
-     - 146
-     - 78
+     - 154
+     - 81
    * - fa_data and fb_data hold, worst
-     - 215
+     - 214
      - 132
    * - fa_valid and fb_valid setup, worst
-     - 128
-     - 74
+     - 144
+     - 79
    * - apb_psel setup, worst
-     - 195
-     - 111
+     - 196
+     - 114
    * - mu_* clock to output
-     - 324 to 760
-     - 188 to 401
+     - 324 to 761
+     - 188 to 402
    * - apb_prdata clock to output
-     - 162 to 566
-     - 88 to 294
+     - 163 to 574
+     - 89 to 298
    * - apb_penable to apb_pready
-     - 54 to 335
+     - 55 to 335
      - 28 to 167
 
 The port paths keep this hold margin in functional mode (``make
-closing-report LANES=3`` on run D4):
+closing-report LANES=3`` on run D5):
 
 .. list-table::
    :header-rows: 1
@@ -326,25 +332,131 @@ closing-report LANES=3`` on run D4):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +9.8 ps
-     - +30.9 ps
+     - +11.2 ps
+     - +32.3 ps
    * - finder inputs to their first registers
-     - +13.8 ps
-     - +40.4 ps
+     - +14.1 ps
+     - +40.5 ps
    * - apb_penable to apb_pready
      - +27.4 ps
      - +60.5 ps
    * - last registers to mu_* and APB outputs
-     - +42.7 ps
-     - +84.5 ps
+     - +42.9 ps
+     - +84.8 ps
 
-The derivative's sign-off run on run D4 read 9.8 ps of clk_core skew at
-the port registers, 21.6 ps over all registers, and a mean latency of
-260 ps at SS. Its own static drop at the workload's 42.9 mW (24.6 mW of it
-the eight SRAMs' assumed power) is 2.13% (14.9 mV) on VSS and 2.08% on
-VDD, fed ideally at the strap ends. Both worst points are clock buffers
+The derivative's sign-off run on run D5 read 8.9 ps of clk_core skew at
+the port registers, 23.6 ps over all registers, and a mean latency of
+261 ps at SS. Its own static drop at the workload's 42.9 mW (24.6 mW of it
+the eight SRAMs' power from their views) is 2.13% (14.9 mV) on VSS and
+2.08% on VDD, fed ideally at the strap ends. Both worst points are clock buffers
 inside the core; with every rail end tied to the grid within 1.5 um, no
 rail end is among them, where release 1.1 read 2.82% at one.
+
+Compact outline
+---------------
+
+The compact build is handed over in the same form as the block, with its
+committed views in ``views/compact`` and every built file under
+``build/compact`` (``make OUTLINE=compact``). Ports, pin sides, track
+rules, modes, clocks and the test interface are the block's. Its pins were
+placed afresh in the smaller outline, so their positions are its own.
+
+*Placement.* The compact build is 196.576 um wide and 130.950 um tall (64 M7
+periods less 32 nm by 477 rows and two 1.08 um margins). The placement grid
+is the block's (origin at x = 3.072 n um, y on the 8.64 um grid), and the
+mirror maps its tracks and bands onto themselves in the same way, with
+track n landing on the chip's track 3,071 - n.
+
+*M7 reservation.* Band p (0 to 63) holds the track centres from
+x = 3.072 p + 1.040 um to x = 3.072 p + 2.000 um, the last from 194.576 to
+195.536 um, 1,024 tracks in all.
+
+*Supply.* The M7 straps are 0.544 um wide on track 47 of periods 0 to 62
+(63 straps, centred at x = 3.072 p + 3.024 um), and in a mirrored copy they
+land on track 0 of periods 1 to 63. Every M6 and M7 strap reaches both
+edges: ``signoff/power_sources_compact.toml`` lists 142 VDD and 144 VSS
+strap ends.
+
+*Pins.* clk_core is on track 1,542 (track 6 of period 32) at x = 98.704 um,
+seven tracks from the strap of period 31. The west and east pins lie below
+the stub buffers, whose bottoms are at y = 35.040 um.
+
+*Timing.* The compact build's committed Liberty views (run C6) carry the
+following figures, in ps, as for the block (``make liberty-figures
+OUTLINE=compact``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - clk_core insertion delay, earliest register
+     - 174 to 219
+     - 108 to 130
+   * - clk_core insertion delay, latest register
+     - 244 to 288
+     - 162 to 185
+   * - pclk insertion delay, earliest register
+     - 58 to 103
+     - 35 to 59
+   * - pclk insertion delay, latest register
+     - 62 to 108
+     - 38 to 62
+   * - clk_core minimum period
+     - 1,080
+     - 655
+   * - fa_data and fb_data setup, worst
+     - 114
+     - 65
+   * - fa_data and fb_data hold, worst
+     - 213
+     - 126
+   * - fa_valid and fb_valid setup, worst
+     - 206
+     - 110
+   * - apb_psel setup, worst
+     - 215
+     - 124
+   * - mu_* clock to output
+     - 310 to 638
+     - 178 to 338
+   * - apb_prdata clock to output
+     - 162 to 572
+     - 90 to 301
+   * - apb_penable to apb_pready
+     - 53 to 331
+     - 27 to 164
+
+The port paths keep this hold margin in functional mode (``make
+closing-report OUTLINE=compact`` on run C6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - hold at FF
+     - hold at SS
+   * - APB inputs to their first registers
+     - +11.1 ps
+     - +33.8 ps
+   * - finder inputs to their first registers
+     - +17.6 ps
+     - +32.8 ps
+   * - apb_penable to apb_pready
+     - +25.6 ps
+     - +57.2 ps
+   * - last registers to mu_* and APB outputs
+     - +29.6 ps
+     - +72.3 ps
+
+The compact build's sign-off run on run C6 read 11.7 ps of clk_core skew
+at the port registers, 23.6 ps over all registers, and a mean latency of
+244 ps at SS and 143 ps at FF; pclk's mean latency is 74 ps at SS and
+43 ps at FF. Its own static drop at the workload's 37.2 mW (20.0 mW of it
+the SRAMs' power from their views) is 1.77% (12.4 mV) on VDD and 1.73% on
+VSS, fed ideally at the strap ends. The worst points are a logic cell and
+a clock leaf buffer inside the core, 50 um from the west edge.
 
 Placing the abstract
 --------------------
@@ -353,7 +465,9 @@ Placing the abstract
 committed views, the derived technology set-up and the kit's cells alone,
 and writes its results to ``build/integration`` (``make integration
 LANES=3`` does the same for the derivative, from ``views/lanes3``, in
-``build/lanes3/integration``). The top (``overlap_refit_pair``) stands both
+``build/lanes3/integration``, and ``make integration OUTLINE=compact`` for
+the compact build, from ``views/compact``, in
+``build/compact/integration``). The top (``overlap_refit_pair``) stands both
 copies in one column, so that chip nets cross both on the same tracks:
 ``u_ring0`` unmirrored and ``u_ring1`` mirrored about its vertical axis
 above it, four periods from the west edge of the die, with a channel
@@ -368,7 +482,7 @@ periods for ``u_ring0`` and on track 0 of the next period for the mirrored
 copies' ends lie one track apart, and M7 takes rectangles only, so each
 copy's strap runs to the middle of the channel and an M6 bridge with V6
 cuts joins it to the other copy's strap of the same net. The two ends of a
-bridge are always of one net, because both builds are an even number of
+bridge are always of one net, because every build is an even number of
 periods wide. ``checks/top_straps.py`` then finds every strap end of both
 copies met by a chip strap of its own net, and no chip strap within
 spacing of a reserved track or in a pin's notch. The top is timed at SS
@@ -382,39 +496,51 @@ the view gives for each clock pin.
    * - item
      - block
      - derivative
+     - compact build
    * - views of commit
-     - 00b8a04
-     - 00b8a04
+     - 2ca554a
+     - 2ca554a
+     - 2c56713
    * - die of the top
      - 251.872 x 333.720 um
      - 264.160 x 349.920 um
+     - 221.152 x 295.110 um
    * - chip nets straight on their reserved track across both copies
      - 1,184 of 1,184
      - 1,248 of 1,248
+     - 1,024 of 1,024
    * - chip M7 straps (VDD, VSS), M6 bridges in the channel
      - 144, 148, 73
      - 152, 156, 77
+     - 124, 128, 63
    * - strap ends of each copy met by a chip strap
+     - every one
      - every one
      - every one
    * - nearest chip strap to a signal pin
      - 0.096 um (the VSS strap beside clk_core)
      - 0.160 um
+     - 0.160 um
    * - router violations
+     - 0
      - 0
      - 0
    * - port nets to the router, block pins left open
      - 670, 0
      - 670, 0
+     - 670, 0
    * - signal pins on the chip's tracks, both copies
      - 335 and 335
      - 335 and 335
+     - 335 and 335
    * - worst port setup slack, SS and FF
-     - +185.3 ps and +367.9 ps
-     - +182.0 ps and +322.5 ps
+     - +187.4 ps and +366.1 ps
+     - +180.5 ps and +322.0 ps
+     - +231.1 ps and +368.6 ps
    * - worst port hold slack, SS and FF
-     - +38.6 ps and +13.7 ps
-     - +37.9 ps and +13.0 ps
+     - +39.6 ps and +14.2 ps
+     - +39.6 ps and +14.7 ps
+     - +28.9 ps and +15.1 ps
 
 Chip straps over a copy's outline are not in the trial, because the
 abstract obstructs M7 there; the chip meets the block at its strap ends.
@@ -440,4 +566,5 @@ no starting wire, 820 of the 1,184 nets changed tracks in the margins and
 the channel.
 
 Each build's own sign-off figures stand beside the trial's in
-``integration/block_figures.tsv`` and ``integration/block_figures_lanes3.tsv``.
+``integration/block_figures.tsv``, ``integration/block_figures_lanes3.tsv``
+and ``integration/block_figures_compact.tsv``.

@@ -268,9 +268,16 @@ Physical plan
 *Stack.* The technology set-up is derived at build time from the installed
 ASAP7 platform by removing M8, M9, V7, V8 and V9, with every via and via
 rule that uses them, from the technology LEF, the RC settings, the
-extraction rules and the track file. A second script compares the result
-with the platform and fails on any other difference. Signals route on M2
-to M7.
+extraction rules and the track file. Pad stays. The extraction rules number
+layers by routing level, so Pad's patterns move from level 10 to level 8,
+where Pad stands once M8 and M9 are gone, and LayerCount becomes 8. A
+second script compares the result with the platform and fails on any other
+difference. Signals route on M2 to M7.
+
+*Frozen pins.* The block and the three-lane derivative take their pins from
+lists written from their committed abstracts (``flow/pins/``), so that a
+change of the tools or the stack cannot move a released pin; the pin
+placer places only the pins of a new outline.
 
 *Outline.* The outline was fixed at RTL freeze at 227.296 x 152.280 um
 (aspect 1.4926, inside the specification's 1.49 to 1.51), where the standard

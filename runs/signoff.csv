@@ -23,20 +23,20 @@ overlap_refit_lanes3,bench_output_latency_min_cycles,44
 overlap_refit_lanes3,bench_refits_per_lane_per_crossing,2
 overlap_refit_lanes3,bench_sustained_from_ns,11769.8
 overlap_refit_lanes3,bench_sustained_to_ns,14795.3
-overlap_refit_lanes3,cell_area_um2,18877.8
+overlap_refit_lanes3,cell_area_um2,18999.6
 overlap_refit_lanes3,core_area_um2,37430.7
 overlap_refit_lanes3,die_area_um2,38295.1
 overlap_refit_lanes3,die_aspect,1.4989
 overlap_refit_lanes3,excepted_endpoints,3032
 overlap_refit_lanes3,exceptions,12
-overlap_refit_lanes3,hold_slack_ns,0.006916
+overlap_refit_lanes3,hold_slack_ns,0.006647
 overlap_refit_lanes3,max_delays_ns,11.134
 overlap_refit_lanes3,period_ns,1.134
-overlap_refit_lanes3,power_mw,42.946
-overlap_refit_lanes3,setup_slack_ns,0.079339
+overlap_refit_lanes3,power_mw,42.9452
+overlap_refit_lanes3,setup_slack_ns,0.079103
 overlap_refit_lanes3,synth_cells,108813
 overlap_refit_lanes3,timed_endpoints,67837
-overlap_refit_lanes3,wire_length_um,813432
+overlap_refit_lanes3,wire_length_um,816432
 overlap_refit_rev2,bench_output_latency_max_cycles,44
 overlap_refit_rev2,bench_output_latency_min_cycles,44
 overlap_refit_rev2,bench_refits_per_lane_per_crossing,2
