@@ -223,8 +223,10 @@ Congestion and layout
 
 The flow's global route left 541 tracks of overflow, against 562 in the
 block's run 21. The congestion map (``make congestion OUTLINE=compact``)
-routes the same database afresh and reads 589 tracks on 559 gcells. Unlike
-run 20's, none of it lies at the corners of the table row: 94% is over
+routes the same database afresh and reads 589 tracks on 559 gcells. In
+the block's map of run 21 (502 tracks) 56% of the overflow lies over lane
+1's weight table, at its corner with stub buffer B; in the compact build
+none of it lies at the corners of the table row: 94% is over
 standard cells, the worst of it in a strip 24 to 44 um south of lane 0's
 weight table between the lanes and the solver (111% at the peak), on M2,
 M4 and M6. The detailed router finished with no violation, both after
