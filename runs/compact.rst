@@ -127,6 +127,75 @@ stopped there.
 whose overflow stayed near the block's, with margin in setup. An 18 um
 spare grid then gave 67 islands within 22.1 um of every row position.
 
+Cell growth of run 20
+---------------------
+
+Run 20 synthesized 96,965 cells and placed 117,614 (117,384 core cells and
+230 ties). The growth was counted instance by instance from its stage
+databases, by instance name and master, and checked against the repair,
+tree and tap counts of the logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - stage
+     - cells
+     - area (um2)
+   * - scan replacement and later resizing of synthesized cells
+     - floorplan and after
+     - 0
+     - +1,194.5
+   * - hold buffers
+     - clock tree (6,332), global route (1,906)
+     - 8,238
+     - +701.7
+   * - placement buffers, 1,069 of them the scan_en tree
+     - placement
+     - 6,800
+     - +582.4
+   * - setup repair buffers and rebuilt logic
+     - clock tree
+     - 6,030
+     - +565.6
+   * - spare cells and the revision spares
+     - spares
+     - 1,856
+     - +212.2
+   * - clock tree
+     - clock tree
+     - 553
+     - +113.8
+   * - port buffers, slew buffers, tie copies, scan-out gates
+     - placement
+     - 388
+     - +29.1
+   * - synthesized cells removed by repair
+     - placement, clock tree
+     - -3,216
+     - -299.7
+   * - total
+     -
+     - 20,649
+     - +3,100.3
+
+The 4,060 taps and endcaps (118.4 um2) stand outside these counts; design
+repair added only 17 slew buffers and no buffer for wire length, so a
+smaller die saves nothing there. Of the hold buffers, 4,042 were on scan
+shift paths: a step between flops on one clock leaf needed none (2 buffers
+on 7,916 steps), a step to another leaf of the same gated clock 0.21, and a
+step across clock-gate branches 1.40 (3,212 buffers on 2,289 steps), because
+the chains are stitched by position before the tree exists. 3,119 were on
+SRAM inputs, 2,766 of them on the stub buffers at about 5.3 per pin, whose
+library hold time is 50 ps. The SLVT cells came from repair_setup's
+threshold-swap pass at the clock tree (1,821) and at global route (1,245
+more, 715 back), which ran against the 50 ps routing margin; the budget
+proc returns cells to LVT only above its 25% target, so none went back. On
+run 20's final database 2,102 of the 2,351 SLVT cells could return with
+setup staying at +67.6 ps.
+
+These figures chose the three options of runs C3 and C4.
+
 Run C6: closure and sign-off
 ----------------------------
 
