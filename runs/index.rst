@@ -307,6 +307,39 @@ beside this file.
      - 117,384
      - 58.1%
      - metal_rev3.rst
+   * - 21
+     - 2ca554a (stack with Pad, frozen pins), clean clone
+     - GDS, sign-off PASS
+     - +75.0
+     - 0
+     - +5.1
+     - 562
+     - 0
+     - 118,062
+     - 58.4%
+     - stack_pad.rst
+   * - R3-5
+     - 2ca554a, clean clone of run 21, ``make signoff-rev3``
+     - GDS, sign-off PASS, frozen base layers
+     - +75.0
+     - 0
+     - +5.1
+     -
+     - 0
+     - 118,062
+     - 58.4%
+     - stack_pad.rst
+   * - E3
+     - 2ca554a, clean clone of run 21, ``make signoff-rev2``
+     - sign-off PASS, frozen base layers
+     - +75.0
+     - 0
+     - +5.1
+     -
+     - 0
+     - 118,062
+     - 58.4%
+     - stack_pad.rst
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
 with the release bars passed (release.rst). Release 1.1 is commit d580f2d,
@@ -315,14 +348,16 @@ with the release bars passed, each after a rebuild in a clean clone
 (release.rst). Release 1.2 holds runs 20 and D4, with the spares, the
 revision ties and the tied grid, and the revision 2 ECO (E2) of run 20
 (metal_base.rst, release.rst). Runs R3-1 to R3-4 made revision 3 from
-spare cells on the same base (metal_rev3.rst).
+spare cells on the same base (metal_rev3.rst). Run 21 is the block on the
+stack with Pad, with release 1.2's floorplan and pins, and E3 and R3-5
+are revisions 2 and 3 on it (stack_pad.rst).
 
 Three-lane derivative
 ---------------------
 
 The derivative's runs (``make LANES=3``) are numbered D1 up, with the same
-columns. ``signoff.csv`` holds the recorded figures of both
-configurations, by name.
+columns. ``signoff.csv`` holds the recorded figures of every
+configuration, by name.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +428,103 @@ configurations, by name.
      - 129,495
      - 58.6%
      - metal_base.rst
+   * - D5
+     - dae3d2c (stack with Pad, frozen pins), clean clone
+     - GDS, sign-off PASS
+     - +65.3
+     - 0
+     - +5.5
+     - 342
+     - 0
+     - 130,414
+     - 59.0%
+     - stack_pad.rst
+
+Compact outline
+---------------
+
+The compact build's runs (``make OUTLINE=compact``) are numbered C1 up,
+with the same columns. C1 to C5 were trials with scratch settings between
+commits 025ee24 and 24066c3; where a run holds several outlines, the
+figures are given in the order of the outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - C1
+     - 68 and 66 periods, the block's flow
+     - spares, stopped: a revision tie merged away
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - compact.rst
+   * - C2
+     - 68 and 66 periods, revision ties kept
+     - global route
+     - +63.7, +64.0
+     - 0
+     - +10.0, +10.0
+     - 741, 759
+     -
+     - 114,452, 115,516
+     - 70.4%, 76.0%
+     - compact.rst
+   * - C3
+     - 68 and 66 periods, scan order and SLVT return
+     - GDS
+     - +40.8, +44.2
+     - 0
+     - +9.7, +9.7
+     - 2,257, 750
+     - 0, 0
+     - 111,841, 113,002
+     - 69.5%, 75.3%
+     - compact.rst
+   * - C4
+     - 66, 64 and 62 periods, SRAM clocks two levels up
+     - GDS
+     - +44.0, +36.4, +19.5
+     - 0
+     - +9.2, +9.7, +8.9
+     - 787, 628, 2,499
+     - 0, 0, 0
+     - 112,304, 108,744, 108,407
+     - 74.9%, 79.0%, 85.1%
+     - compact.rst
+   * - C5
+     - 60 periods
+     - global route, stopped
+     - +58.3
+     - 0
+     - +10.0
+     - 3,322
+     -
+     - 105,475
+     - 90.6%
+     - compact.rst
+   * - C6
+     - 2c56713 (64 periods, hold floor), clean clone
+     - GDS, sign-off PASS
+     - +54.2
+     - 0
+     - +11.1
+     - 541
+     - 0
+     - 110,473
+     - 79.8%
+     - compact.rst

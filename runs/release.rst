@@ -1,6 +1,23 @@
 Releases
 ========
 
+Release 1.4 (not yet released)
+------------------------------
+
+Release 1.4 is to hold the block at metal revision 3, the three-lane
+derivative and the compact build, all on the stack with Pad. Its first
+step is done: every configuration in ``signoff/`` passed a whole sign-off
+run on that stack, each with ``--record`` in a clean clone, and every own
+check passed on each layout (runs 21, D5, C6, E3 and R3-5;
+runs/stack_pad.rst and runs/compact.rst). The release runs with
+``SIGNOFF_ARGS=--release`` (``make signoff-rev3``, ``make signoff-lanes3``
+and ``make signoff-compact``, and ``make signoff`` for the block's base)
+and the tag ``v1.4`` are not made yet. They must follow the record runs,
+which ended late: revisions 2 and 3 ran twice, because the machine ran out
+of memory with three whole runs at once and stopped them, and a whole run
+takes about 80 minutes with two beside it. Release 1.3 remains the latest
+release.
+
 Release 1.3
 -----------
 

@@ -15,19 +15,25 @@ refits six merged candidates per crossing instead of four with eight SRAMs,
 the specification's planned capacity. The derivative has the block's top,
 ports, clocks, modes and instance names; it is selected by `make LANES=3`,
 built in `build/lanes3`, signed off with `signoff/overlap_refit_lanes3.toml`
-and handed off from `views/lanes3`. Where this README names no build, it
-speaks of the block.
+and handed off from `views/lanes3`. The compact build is the block in an
+outline 25.6% smaller (196.576 x 130.950 um); it is selected by `make
+OUTLINE=compact`, built in `build/compact`, signed off with
+`signoff/overlap_refit_compact.toml` and handed off from `views/compact`.
+Where this README names no build, it speaks of the block.
 
 ![layout](doc/layout.png)
 
-The picture is drawn by `make picture` from the final DEF of run 20 and
+The picture is drawn by `make picture` from the final DEF of run 21 and
 shows the M7 bands reserved for chip nets in orange and the spare-cell
 islands in red. The router's congestion map of the same run,
 [doc/congestion.png](doc/congestion.png), comes from `make congestion`.
-The derivative's layout of run D4,
+The derivative's layout of run D5,
 [doc/layout_lanes3.png](doc/layout_lanes3.png), and its congestion map,
 [doc/congestion_lanes3.png](doc/congestion_lanes3.png), come from the same
-targets with `LANES=3`.
+targets with `LANES=3`. The compact build's layout of run C6,
+[doc/layout_compact.png](doc/layout_compact.png), and its congestion map,
+[doc/congestion_compact.png](doc/congestion_compact.png), come from the
+same targets with `OUTLINE=compact`.
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
@@ -39,11 +45,16 @@ floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
 
 ### Block (two lanes, six SRAMs)
 
-The block is signed off on run 20 (commit cbf198e), the layout of release
-1.2, whose base layers release 1.3 keeps under metal revision 3: `make signoff SIGNOFF_ARGS=--record` in a clean clone rebuilt it from
-synthesis to GDS and views and ended in SIGNOFF PASS (30 checks passed;
-frozen, antenna and levels had nothing to judge, and record wrote
-`runs/signoff.csv`), and every own check passed on the same layout. Release
+The block is signed off on run 21 (commit 2ca554a), its layout on the
+stack with Pad (release 1.4): `make signoff SIGNOFF_ARGS=--record` in a
+clean clone rebuilt it from synthesis to GDS and views and ended in
+SIGNOFF PASS (30 checks passed; frozen, antenna and levels had nothing to
+judge, and record wrote `runs/signoff.csv`), and every own check passed on
+the same layout. Its outline, floorplan, pins and abstract are those of run
+20 (release 1.2), whose base layers release 1.3 kept under metal revision
+3. With Pad in the stack the global route, and the repairs after it, took
+other paths, so run 21's routing, timing and Liberty views differ from run
+20's (runs/stack_pad.rst). Release
 1.2 added spare-cell islands, a metal-programmable revision in ID and rail
 ends tied to the grid (review findings R46 to R50, runs/metal_base.rst).
 The RTL was frozen at commit ca03d27 and changed after it only for review
@@ -58,7 +69,7 @@ the whole block with its SRAMs.
 Open points and weaknesses of the block:
 
 - The cell count is about twice the planned 50,000 (96,965 after
-  synthesis, 117,614 placed), because the solver forms its numerators
+  synthesis, 118,287 placed in run 21), because the solver forms its numerators
   exactly (about 49,000 cells); it is within the specification's ceiling
   and the size check. The plan's rule then set two lanes, so the block
   has six SRAMs, not eight, and refits four merges per crossing.
@@ -103,21 +114,29 @@ Open points and weaknesses of the block:
   so no run has shown a spare clock gate or a hold fix with spare buffers;
   the spare flop needed none.
 - The revision ties moved synthesis from 99,380 to 96,965 cells with no
-  change of function (equivalence and the RTL check pass), and the SLVT
-  share after layout from 0.2% to 2.0%; neither was traced further.
+  change of function (equivalence and the RTL check pass). The SLVT share
+  (2.4% in run 21) was traced: repair at global route swaps cells to SLVT
+  against the 50 ps routing margin, and none goes back once the routed
+  paths have the slack. The block keeps its flow, so that its layout does
+  not change; the compact build returns them (doc/plan.rst, Cell growth).
+- Run 21's worst hold slack is +3.9 ps at FF, on a scan shift path inside
+  the solver between two clock leaves (run 20: +7.6 ps). The port paths
+  keep +9.8 ps or more (`make closing-report`).
 
 ### Revision 3 (metal only, on the block's base layers)
 
 Revision 3 adds CLEAR_ON_READ (CONFIG bit 8) and clear-on-read counters
-in the metal layers alone, on the base layers of release 1.2, and reads
-ID 0x4F520003 (runs R3-1 to R3-4, runs/metal_rev3.rst). It is signed off
-on run R3-4 (commit 7af6404): `make all` and `make signoff-rev3
-SIGNOFF_ARGS=--record` in a clean clone rebuilt the base to run 20's
-layout, made the ECO from the committed change list and ended in SIGNOFF
-PASS (31 checks passed; antenna and levels had nothing to judge, and
-record wrote `runs/signoff.csv`), with base layers, placement, pins and
-outline unchanged and no `except` entry, and every own check passed on
-the revision's layout. Its specification change, patched RTL and change
+in the metal layers alone, on the block's base layers, and reads ID
+0x4F520003 (runs R3-1 to R3-4, runs/metal_rev3.rst). Release 1.3 made it
+on run 20's base. On the stack with Pad the change list was written again
+on run 21's base, where it differs only in the name of the scan net that
+the spare flop joins, and the revision is signed off on run R3-5 (commit
+2ca554a): `make signoff-rev3 SIGNOFF_ARGS=--record` in the clean clone that
+had built run 21 made the ECO from the committed change list and ended in
+SIGNOFF PASS (31 checks passed; antenna and levels had nothing to judge,
+and record wrote `runs/signoff.csv`), with base layers, placement, pins and outline unchanged
+and no `except` entry, and every own check passed on the
+revision's layout (`make rev3-checks`) (runs/stack_pad.rst). Its specification change, patched RTL and change
 list were reviewed before the ECO (R51 to R57). Its bench passes at two
 and three lanes (`make bench-rev3`).
 
@@ -141,10 +160,14 @@ Open points and weaknesses of revision 3:
 
 ### Three-lane derivative (three lanes, eight SRAMs)
 
-The derivative is signed off on run D4 (commit cbf198e), the layout of
-release 1.2: `make signoff-lanes3 SIGNOFF_ARGS=--record` in a clean clone
-rebuilt it and ended in SIGNOFF PASS (30 checks passed), and every own
-check passed on its layout. It carries the block's spare islands, revision
+The derivative is signed off on run D5 (commit dae3d2c), its layout on
+the stack with Pad: `make signoff-lanes3 SIGNOFF_ARGS=--record` in a clean
+clone rebuilt it and ended in SIGNOFF PASS (30 checks passed;
+frozen, antenna and levels had nothing to judge, and record wrote
+`runs/signoff.csv`), and every own check passed on its layout. Its
+floorplan, pins and abstract are those of run D4 (release 1.2); its
+routing, timing and Liberty views changed with the stack
+(runs/stack_pad.rst). It carries the block's spare islands, revision
 ties and tied grid. Its outline was fixed from its first synthesis
 (doc/plan.rst, Three-lane derivative), its floorplan was reviewed before
 the first layout (R42 to R45), and its views in `views/lanes3` are proved
@@ -156,53 +179,99 @@ Open points and weaknesses of the derivative:
 - Control mutant 105 (a ranker bank's clock gate held open) survived its
   sign-off run; like the block's mutant 104 it changes no value at the
   ports.
-- What the block lists about Pad, the SRAM views, the DRC sample, the
+- What the block lists about the SRAM views, the DRC sample, the
   integration trial and the unused logic spares holds for the derivative
   too. Its DRC deck ran on 77 of 384 windows.
 
+### Compact outline (two lanes, six SRAMs, 25,741.6 um2)
+
+The compact build is the block, RTL and ports unchanged, in an outline of
+196.576 x 130.950 um: 25.6% less die area than the block's 34,612.6 um2,
+within the specification's bound of 29,400 um2 and its 1.49 to 1.51
+aspect. It is selected by `make OUTLINE=compact`, built in
+`build/compact`, signed off with `signoff/overlap_refit_compact.toml` and
+handed off from `views/compact`. The outline was chosen from placement
+and routing trials at 68 to 60 M7 periods (runs C1 to C5), and its outline,
+floorplan, grid and pins were reviewed before its first layout (R59 to
+R63). It is signed off on run C6 (commit 2c56713): `make signoff-compact
+SIGNOFF_ARGS=--record` in a clean clone rebuilt it and ended in SIGNOFF PASS (30 checks passed;
+frozen, antenna and levels had nothing to judge, and record wrote
+`runs/signoff.csv`),
+and every own check passed on its layout (runs/compact.rst).
+
+Three flow options, set for this build alone, take out cell growth that
+had no cause in it (doc/plan.rst, Cell growth): the scan chains are
+stitched again leaf by leaf once the clock tree stands, each SRAM takes
+its clock two tree levels above its leaf, and SLVT cells go back to LVT
+on the routed layout while setup stays above 15 ps. With the smaller die
+they cut the cells added after synthesis from 21,097 (run 21) to 13,508,
+the hold buffers from 8,014 to 4,159, and SLVT from 2.4% to none.
+
+Open points and weaknesses of the compact build:
+
+- It starts at 72.9% utilization, against the 52% of the requirements'
+  outline rule, which the area bound replaces (R59); the final layout
+  holds 79.8%. Hold and repair buffers of a later ECO find less room than
+  in the block.
+- Its pins were placed afresh in the smaller outline, so a chip that
+  swaps it for the block must wire them anew; sides and track rules are
+  the block's.
+- The three flow options were judged by trial (runs C3 and C4), not each
+  alone on the final outline. The SRAM clock two levels up cut hold
+  buffers by 9% at 66 periods; the scan order and the denser outline did
+  most of the rest.
+- The integration trial carries no chip straps to the M6 strap ends at
+  the west and east edges (the block's trial has none either).
+- What the block lists about the SRAM views, the DRC sample and the
+  integration top holds for the compact build too. Its DRC deck ran on
+  56 of 280 windows.
+
 ## Targets and results
 
-Block figures are of run 20 and derivative figures of run D4, both at
-commit cbf198e, and revision 3's of run R3-4 at commit 7af6404, from their whole sign-off runs (`make signoff
-SIGNOFF_ARGS=--record` and `make signoff-lanes3 SIGNOFF_ARGS=--record`,
-each in a clean clone, recorded in `runs/signoff.csv`) and the project's
-own checks on the same layouts. The integration rows name the commit of
-the views they placed. runs/metal_base.rst compares them with release 1.1.
+Block figures are of run 21 (commit 2ca554a), derivative figures of run D5
+(commit dae3d2c), compact figures of run C6 (commit 2c56713), and revision
+2's and 3's of runs E3 and R3-5 (commit 2ca554a), all on the stack with
+Pad, from their whole sign-off runs (`make signoff`, `make
+signoff-lanes3`, `make signoff-compact`, `make signoff-rev2` and `make
+signoff-rev3`, with `SIGNOFF_ARGS=--record`, each in a clean clone,
+recorded in `runs/signoff.csv`) and the project's own checks on the same
+layouts. The integration rows name the commit of the views they placed.
+runs/compact.rst compares the block and the compact build in full.
 
-| target | limit | block, run 20 | derivative, run D4 | check |
-|---|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +79.8 ps setup slack | +79.3 ps setup slack | sign-off slack, every mode and corner |
-| hold at FF | 0 ps, 8 ps uncertainty | +7.6 ps; port paths +9.5 ps in, +32.3 ps out | +6.9 ps; port paths +9.8 ps in, +42.7 ps out | sign-off slack; `make closing-report` |
-| port budgets | fa/fb 510 ps in, mu 620 ps out, APB 4.0 ns | met | met | sign-off sdc and slack |
-| skew at port registers | 5% or 30 ps | 9.4 ps | 9.8 ps | sign-off clocks |
-| clock-pin slew at TT | 60 ps | 28.4 ps | 30.2 ps | sign-off clocks |
-| output latency | exactly 44 cycles | 44 to 44 | 44 to 44 | bench workload |
-| refits per lane per crossing | 2 | 2 (two lanes) | 2 (three lanes) | bench workload |
-| die aspect | 1.49 to 1.51 | 1.4926 (227.296 x 152.280 um) | 1.4989 (239.584 x 159.840 um) | sign-off goals |
-| die area | block 34,520 to 34,700 um2; derivative 38,205 to 38,385 um2 | 34,612.6 um2 | 38,295.1 um2 | sign-off goals |
-| starting utilization | 52% (fixed outline) | 50.8% synthesized cells, spares 0.72% beside them | 51.8% synthesized cells, spares 0.71% beside them | `make check-floorplan` |
-| SLVT share | at most 28% | 2.0% (2,351 of 117,384) | 2.0% (2,614 of 129,495) | `make check-vt` |
-| static IR drop per rail | at most 3% | 2.00% (14.0 mV) at 37.7 mW | 2.13% (14.9 mV) at 42.9 mW | sign-off ir |
-| rail end to its first via stack | at most 1.5 um (plan) | 1.317 um | 1.287 um | `make check-rail-ends` |
-| spare cells | every row position within about 25 um of each kind; 1 to 2% of the cell area | 84 islands, 22.4 um at most, 212.2 um2 (1.37% at placement) | 90 islands, 22.6 um at most, 227.4 um2 (1.31% at placement) | `make spare-report` |
-| M6 and M7 strap shares | at most 20% each | 19.3% and 18.5% | 19.1% and 18.5% | `make check-straps` |
-| M7 reservation | a third, unbroken | 1,184 of 3,552 tracks free in DEF, GDS and abstract | 1,248 of 3,744 | `make check-m7`, `make check-abstract` |
-| mirrored copy | every pin and band on the chip's tracks | 335 of 335 pins, 1,184 chip nets straight (views of 00b8a04) | 335 of 335 pins, 1,248 chip nets straight (views of 00b8a04) | `make integration` |
-| chip M7 straps in the trial | router clean, none on a band or in a notch | 0 violations, every strap end met | 0 violations, every strap end met | `make integration`, strap check |
-| reduced stack | only M8, M9, V7 to V9 removed | those and Pad, 218 entries | the same | `make check-stack` |
-| scan | 16 chains, 15 on clk_core, 1 on pclk | all shift through; no spare flop on a chain | the same | `make check-scan-shift`, `make check-floorplan` |
-| control outputs after reset | no unknown | none | none | `make check-control` |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
-| mutants | 85% and 70% | 100% and 95% | 100% and 95% | sign-off mutants |
-| cells (specification's plan) | block 100,000, derivative 112,000; 1.5x for synthesis | 96,965 synthesized | 108,813 synthesized | sign-off size |
-| revision 2, metal only | base layers, placement, pins and outline unchanged; ID reads 0x4F520002 | run E2: 0 changes to each, 2 nets rerouted, ID 0x4F520002 | not made | sign-off of `signoff/overlap_refit_rev2.toml` |
-| revision 3, metal only | base layers, placement, pins and outline unchanged; spares only; ID reads 0x4F520003 | run R3-4: 0 changes to each, 107 nets rerouted, 47 spare gates and a spare flop, ID 0x4F520003 | not made | sign-off of `signoff/overlap_refit_rev3.toml` |
-| revision 3, the block's limits on its layout | as the block | setup +79.8 ps, hold +7.6 ps, port skew 9.4 ps, drop 2.00%, every own check; worst path of the change +134.1 ps (flow's timing) | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks`, `make rev3-timing` |
-| revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (105 survived; the drawn mutant of the new logic caught); every run at two and three lanes | bench of revision 3 at three lanes | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
+| target | limit | block, run 21 | derivative, run D5 | compact, run C6 | check |
+|---|---|---|---|---|---|
+| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +86.5 ps setup slack | +79.1 ps setup slack | +66.7 ps setup slack | sign-off slack, every mode and corner |
+| hold at FF | 0 ps, 8 ps uncertainty | +3.9 ps; port paths +9.8 ps in, +29.8 ps out | +6.6 ps; port paths +11.2 ps in, +42.9 ps out | +11.2 ps; port paths +11.1 ps in, +29.6 ps out | sign-off slack; `make closing-report` |
+| port budgets | fa/fb 510 ps in, mu 620 ps out, APB 4.0 ns | met | met | met | sign-off sdc and slack |
+| skew at port registers | 5% or 30 ps | 7.8 ps | 8.9 ps | 11.7 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | 29.3 ps | 30.9 ps | 30.4 ps | sign-off clocks |
+| output latency | exactly 44 cycles | 44 to 44 | 44 to 44 | 44 to 44 | bench workload |
+| refits per lane per crossing | 2 | 2 (two lanes) | 2 (three lanes) | 2 (two lanes) | bench workload |
+| die aspect | 1.49 to 1.51 | 1.4926 (227.296 x 152.280 um) | 1.4989 (239.584 x 159.840 um) | 1.5012 (196.576 x 130.950 um) | sign-off goals |
+| die area | block 34,520 to 34,700 um2; derivative 38,205 to 38,385 um2; compact at most 29,400 um2 | 34,612.6 um2 | 38,295.1 um2 | 25,741.6 um2 (25.6% below the block) | sign-off goals |
+| starting utilization | block and derivative 52% (fixed outline); compact set by its area bound (R59) | 50.8% synthesized cells, spares 0.72% beside them | 51.8% synthesized cells, spares 0.71% beside them | 72.4% synthesized cells (73% planned), spares 0.83% beside them | `make check-floorplan` |
+| SLVT share | at most 28% | 2.4% (2,867 of 118,287) | 0.2% (241 of 130,651) | 0% (0 of 110,664) | `make check-vt` |
+| static IR drop per rail | at most 3% | 2.00% (14.0 mV) at 37.7 mW | 2.13% (14.9 mV) at 42.9 mW | 1.77% (12.4 mV) at 37.2 mW | sign-off ir |
+| rail end to its first via stack | at most 1.5 um (plan) | 1.317 um | 1.287 um | 1.311 um | `make check-rail-ends` |
+| spare cells | every row position within about 25 um of each kind; 1 to 2% of the cell area | 84 islands, 22.4 um at most, 212.2 um2 (1.36% of the placed cells) | 90 islands, 22.6 um at most, 227.4 um2 (1.31% of the placed cells) | 67 islands, 22.1 um at most, 169.3 um2 (1.10% of the placed cells) | `make spare-report` |
+| M6 and M7 strap shares | at most 20% each | 19.3% and 18.5% | 19.1% and 18.5% | 19.3% and 18.5% | `make check-straps` |
+| M7 reservation | a third, unbroken | 1,184 of 3,552 tracks free in DEF, GDS and abstract | 1,248 of 3,744 | 1,024 of 3,072 | `make check-m7`, `make check-abstract` |
+| mirrored copy | every pin and band on the chip's tracks | 335 of 335 pins, 1,184 chip nets straight (views of 2ca554a) | 335 of 335 pins, 1,248 chip nets straight (views of 2ca554a) | 335 of 335 pins, 1,024 chip nets straight (views of 2c56713) | `make integration` |
+| chip M7 straps in the trial | router clean, none on a band or in a notch | 0 violations, every strap end met | 0 violations, every strap end met | 0 violations, every strap end met | `make integration`, strap check |
+| reduced stack | only M8, M9, V7 to V9 removed | those alone, 161 entries; Pad kept, its extraction patterns at level 8 | the same | the same | `make check-stack` |
+| scan | 16 chains, 15 on clk_core, 1 on pclk | all shift through; no spare flop on a chain | the same | the same, each chain visiting its clock leaves in turn | `make check-scan-shift`, `make check-floorplan` |
+| control outputs after reset | no unknown | none | none | none | `make check-control` |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
+| mutants | 85% and 70% | 100% and 95% | 100% and 95% | 100% and 95% | sign-off mutants |
+| cells (specification's plan) | block and compact 100,000, derivative 112,000; 1.5x for synthesis | 96,965 synthesized | 108,813 synthesized | 96,965 synthesized | sign-off size |
+| revision 2, metal only | base layers, placement, pins and outline unchanged; ID reads 0x4F520002 | run E3: 0 changes to each, the loads of bits 0 and 1 moved to their spare ties with no router violation, ID 0x4F520002 in every bench run | not made | not made | sign-off of `signoff/overlap_refit_rev2.toml` |
+| revision 3, metal only | base layers, placement, pins and outline unchanged; spares only; ID reads 0x4F520003 | run R3-5: 0 changes to each, 102 nets routed by the ECO, 47 spare gates and a spare flop, ID 0x4F520003 | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml` |
+| revision 3, the block's limits on its layout | as the block | setup +86.5 ps, hold +3.9 ps, port skew 7.7 ps, drop 2.00%, every own check | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks` |
+| revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (105 survived); the bench at two lanes in sign-off and at three in CI | bench of revision 3 at three lanes | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
 
-Closed: every row above for both builds and revision 3. Open: the
-weaknesses listed under Status; no target of either limits file is
-missed.
+Closed: every row above for the three builds and both revisions. Open:
+the weaknesses listed under Status and release 1.4's release runs (see
+Release); no target of any limits file is missed.
 
 ## Building
 
@@ -215,10 +284,11 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the project's checks on their bad inputs, the flow through placement, sign-off of lock, design, bench, coverage and mutants, equivalence of the placed netlist with the RTL, the early sign-off of the placed block, and the floorplan, spare, rail-end, threshold and scan checks of the placed layout; then the derivative's lock, design and bench, its flow through placement and its early sign-off; then revision 3's design check and bench (`make signoff-ci-rev3`, in `build/rev3/signoff-ci`) and its bench at three lanes |
+| `make ci` | the test command: the project's checks on their bad inputs, the flow through placement, sign-off of lock, design, bench, coverage and mutants, equivalence of the placed netlist with the RTL, the early sign-off of the placed block, and the floorplan, spare, rail-end, threshold and scan checks of the placed layout; then the derivative's lock, design and bench, its flow through placement and its early sign-off; then revision 3's design check and bench (`make signoff-ci-rev3`, in `build/rev3/signoff-ci`) and its bench at three lanes; then the compact build's lock and design checks, its flow through placement and its early sign-off |
 | `make all` | synthesis, floorplan, power grid, placement, clock tree, routing, ECO, final database, GDS, picture and the hand-off views |
 | `make signoff` | the block: `make all`, the sign-off feed points, the whole sign-off run (`SIGNOFF_ARGS=--record` or `--release` pass on) and the project's own checks |
 | `make signoff-lanes3` | the same for the derivative, in `build/lanes3` |
+| `make signoff-compact` | the same for the compact build, in `build/compact` |
 | `make checks` | the project's own checks on the current layout |
 | `make spare-report` | the spare islands of the routed layout, their contents and the farthest row position from each kind of spare |
 | `make check-rail-ends` | the longest run of a rail from its end to its first via stack in the routed DEF |
@@ -228,23 +298,27 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make rev3-changes`, `make rev3-timing`, `make rev3-picture` | the change list written again from `eco/revision_3.eco`, the timing of every endpoint that the change reaches on the revision and the base, and the layout detail of the change |
 | `make bench-rev3`, `make rev3-views-update` | every bench run of the patched copy at two and three lanes; copies revision 3's built views into `views/rev3/` |
 | `make stack` | the seven-layer technology set-up in `build/kit` |
+| `make check-stack`, `make case-stack-pad` | the set-up against the kit (only M8, M9 and V7 to V9 removed, Pad's extraction patterns at level 8), and the check failing on the derivation of releases 1.0 to 1.3, which removed Pad |
 | `make views-update` | copies the built abstract, Liberty models and mode SDC into `views/` (`views/lanes3` with `LANES=3`) |
 | `make liberty-figures` | the port figures of the committed Liberty views, as the integration notes give them |
 | `make integration` | places two copies of the committed abstract, one mirrored, with chip nets on every reserved M7 track and the chip's M7 straps, and times the pair |
 | `make closing-report` | the worst setup and hold paths of the final layout by unit, and the port paths |
+| `make cell-report` | the final layout's cells and area by kind (synthesized, repair, hold, clock tree, spares and others) and by unit |
 | `make picture`, `make congestion` | the layout picture and the global router's congestion map |
 | `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
 
-`.ci/run` passed all 16 steps of `make ci` in 25.2 minutes from a clean
-clone of commit 0c6032c with an empty HOME, while the two release runs of
-1.3 shared the machine; the derivative's flow through placement and its
-early sign-off, and revision 3's design check and bench at two and three
-lanes, are part of it. CI aims at 20 minutes and took 20.8 at release 1.2
-with two steps fewer.
+`.ci/run` passed all 18 steps of `make ci` in 31.8 minutes from a clean
+clone of commit 2c56713 with an empty HOME, while two whole sign-off runs
+shared the machine; the derivative's flow through placement and its early
+sign-off, revision 3's design check and bench at two and three lanes, and
+the compact build's design check (`make signoff-ci-compact`) and flow
+through placement with its early sign-off (`make early-ci-compact`) are
+part of it. The compact steps took CI from 25.2 minutes (16 steps, release
+1.3) to within the 35 minutes that CI is allowed.
 
-Every target builds the block by default and the derivative with
-`LANES=3`, whose stages, stamps, views and sign-off folder are its own
-(`build/lanes3`). Stages rerun when the contents of their inputs change.
+Every target builds the block by default, the derivative with `LANES=3`
+and the compact build with `OUTLINE=compact`, each with stages, stamps,
+views and a sign-off folder of its own (`build/lanes3`, `build/compact`). Stages rerun when the contents of their inputs change.
 `THREADS` (default 8) sets the thread count of every layout step.
 `build/` holds every generated file and is never committed.
 
@@ -264,29 +338,33 @@ Every target builds the block by default and the derivative with
 | revision 3: GDS, DEF, netlist, SPEF | `build/rev3/final/` | `make rev3`, from the block's final database |
 | revision 3: LEF abstract, Liberty SS and FF, SDC func and shift | `views/rev3/` (committed), `build/rev3/views/` | `make rev3-views`, `make rev3-views-update`; the abstract's body equals the block's, and only its two header lines differ |
 | derivative: LEF abstract, Liberty SS and FF, SDC func and shift | `views/lanes3/` (committed), `build/lanes3/views/` | `make views LANES=3`, `make views-update LANES=3` |
+| compact build: GDS, netlist, SPEF | `build/compact/flow/final/overlap_refit.gds`, `build/compact/views/` | `make all OUTLINE=compact` |
+| compact build: LEF abstract, Liberty SS and FF, SDC func and shift | `views/compact/` (committed), `build/compact/views/` | `make views OUTLINE=compact`, `make views-update OUTLINE=compact`; its own outline and pins |
 
 Sign-off proves each build's committed views equal to the ones just built
 (`[[rebuilt]]` in `signoff/overlap_refit.toml`,
-`signoff/overlap_refit_lanes3.toml` and, for revision 3,
-`signoff/overlap_refit_rev3.toml`). The integration notes give the
+`signoff/overlap_refit_lanes3.toml`, `signoff/overlap_refit_compact.toml`
+and, for revision 3, `signoff/overlap_refit_rev3.toml`). The integration notes give the
 placement grid, pins, supply feed points and port timing of both builds.
 
 ## Revisions and metal-only changes
 
-The base layers of release 1.2 carry three metal revisions of the block.
+The block's base layers carry three metal revisions. Releases 1.2 and 1.3
+made them on run 20; on the stack with Pad they are made on run 21, whose
+floorplan, placement of all but a few tie cells, and pins are run 20's.
 ID (address 0x0000) tells them apart: bits 31:8 are the identification
 0x4F5200 and bits 7:0 the revision.
 
 | revision | ID | change | build | sign-off |
 |---|---|---|---|---|
-| 1 | 0x4F520001 | the base layers and their metal (release 1.2) | `make all` | `make signoff` |
+| 1 | 0x4F520001 | the base layers and their metal (run 21) | `make all` | `make signoff` |
 | 2 | 0x4F520002 | ID only: the loads of revision bits 0 and 1 move to their spare ties | `make rev2` | `make signoff-rev2` |
 | 3 | 0x4F520003 | CONFIG bit 8 (CLEAR_ON_READ) and clear-on-read counters, from spare gates and a spare flop; ID bit 1 moves to its spare tie | `make rev3` | `make signoff-rev3` |
 
-Each revision is made from the base metal of release 1.2, not from the
-revision before it, and its RTL holds its whole revision number, so
-revision 3 includes revision 2's ID change. The derivative stays at
-release 1.2: it has revision 3's bench, which `make bench-rev3` runs at
+Each revision is made from the base metal, not from the revision before
+it, and its RTL holds its whole revision number, so revision 3 includes
+revision 2's ID change. The derivative and the compact build are at
+revision 1: they have revision 3's bench, which `make bench-rev3` runs at
 three lanes as well as two, but no revision 3 layout.
 
 Each revision bit is driven by a tie cell of its own
@@ -340,6 +418,16 @@ base. The router's own check of the rerouted nets found no violation, and
 10 of the 74 windows of sign-off's DRC sample hold wires of the change
 (`eco/drc_windows.py`).
 
+On the stack with Pad both revisions were made again on run 21's base
+(runs/stack_pad.rst). Revision 3's change list, written again from
+`eco/revision_3.eco`, uses the same spares and differs only in the name of
+the scan net that the spare flop joins; its ECO routed 102 nets with no
+violation, and its whole run (R3-5) ended in SIGNOFF PASS with 0 changes
+to base layers, placement, pins and outline, every register proved equal
+to the patched copy's synthesis, and every own check passing. Revision 2's ECO moved the loads of bits 0 and 1 to their spare ties
+with no router violation, and its whole run (E3) ended in SIGNOFF PASS
+with 0 changes to base layers, placement, pins and outline.
+
 ## Repository
 
 | folder | contents |
@@ -347,18 +435,29 @@ base. The router's own check of the rerouted nets found no violation, and
 | `rtl/` | the RTL, one module per file, listed in `rtl/files.f`; `rtl/models/` holds simulation models of the macros and kit cells |
 | `tb/` | the self-checking testbench and its reference model |
 | `constraints/` | SDC for the flow and the two sign-off modes |
-| `flow/` | the layout flow, one Tcl script per stage, with its settings and the stack script |
+| `flow/` | the layout flow, one Tcl script per stage, with its settings (`settings_lanes3.tcl` and `settings_compact.tcl` for the other builds), the stack script, and the released builds' frozen pin lists (`flow/pins/`, generated from the committed abstracts) |
 | `integration/` | the trial of the abstract as chip integration places it |
-| `views/` | the committed hand-off views, the derivative's in `views/lanes3/` and revision 3's in `views/rev3/` |
+| `views/` | the committed hand-off views, the derivative's in `views/lanes3/`, the compact build's in `views/compact/` and revision 3's in `views/rev3/` |
 | `eco/` | metal-only changes: the RTL and bench patches of revisions 2 and 3, revision 3's change as gates (`revision_3.eco`), its generated change list (`revision_3.changes`) with its generator (`spare_pick.py`), and their make include |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, with their bad inputs in `tests/cases/` |
 | `tests/faults/` | faults that sign-off plants to see them caught |
-| `signoff/` | the sign-off configurations of both builds and of revisions 2 and 3, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the three builds and of revisions 2 and 3, the locked limits and the open items |
 | `doc/` | specification, plan, review and integration notes |
 | `runs/` | the run table and records |
 
 ## Release
+
+Release 1.4 is prepared but not yet released. It is to hold the block at
+metal revision 3, the three-lane derivative and the compact build, all on
+the stack with Pad. Every configuration in `signoff/` has passed a whole
+sign-off run on that stack with `--record` (runs 21, D5, C6, E3 and
+R3-5), with every own check passing on each layout. The release runs
+with `SIGNOFF_ARGS=--release` from clean clones (`make signoff-rev3`,
+`make signoff-lanes3`, `make signoff-compact`, and `make signoff` for the
+block's base) and the tag `v1.4` are still to be made; runs/release.rst
+says why. The area saved by the compact build is 8,871.0 um2 of die
+(25.6%) against the block, at the block's timing, drop and power limits.
 
 Release 1.3 is commit 0c6032c (annotated tag `v1.3` where the tag is
 carried): the block's base layers of release 1.2 (run 20) with metal
@@ -380,9 +479,9 @@ block), with every own check passing on each layout. The record is
   reach left around the register block, the longer scan chain 8, the
   counts that an APB reset or a core reset can lose in clear-on-read use
   (stated in the specification), and the ranker's clock-gate mutants.
-- Figures in this README come from runs 20 and D4 (commit cbf198e), run E2
-  (commit 8777461) and run R3-4 (commit 7af6404), unless a row names
-  another run.
+- Its figures came from runs 20 and D4 (commit cbf198e), run E2 (commit
+  8777461) and run R3-4 (commit 7af6404). The figures in this README now
+  come from the runs on the stack with Pad (see Targets and results).
 
 Release 1.2 is commit 8777461 (annotated tag `v1.2` where the tag is
 carried): both builds with spare-cell islands, the metal-programmable
