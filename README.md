@@ -194,10 +194,10 @@ handed off from `views/compact`. The outline was chosen from placement
 and routing trials at 68 to 60 M7 periods (runs C1 to C5), and its outline,
 floorplan, grid and pins were reviewed before its first layout (R59 to
 R63). It is signed off on run C6 (commit 2c56713): `make signoff-compact
-SIGNOFF_ARGS=--record` in a clean clone rebuilt it and ended in SIGNOFF PASS (30 checks passed;
-frozen, antenna and levels had nothing to judge, and record wrote
-`runs/signoff.csv`),
-and every own check passed on its layout (runs/compact.rst).
+SIGNOFF_ARGS=--record` in a clean clone rebuilt it and ended in SIGNOFF
+PASS (30 checks passed; frozen, antenna and levels had nothing to judge,
+and record wrote `runs/signoff.csv`), and every own check passed on its
+layout (runs/compact.rst).
 
 Three flow options, set for this build alone, take out cell growth that
 had no cause in it (doc/plan.rst, Cell growth): the scan chains are
@@ -205,7 +205,9 @@ stitched again leaf by leaf once the clock tree stands, each SRAM takes
 its clock two tree levels above its leaf, and SLVT cells go back to LVT
 on the routed layout while setup stays above 15 ps. With the smaller die
 they cut the cells added after synthesis from 21,097 (run 21) to 13,508,
-the hold buffers from 8,014 to 4,159, and SLVT from 2.4% to none.
+the hold buffers from 8,014 to 4,159, and SLVT from 2.4% to none. Its
+ECO also holds the routed hold slack to the repair margin of 10 ps, because
+routing had left a scan input's port path at +3.3 ps; that added 379 cells.
 
 Open points and weaknesses of the compact build:
 
