@@ -652,6 +652,41 @@ scan_en and scan_mode are 0 in functional operation. In scan shift both are
 from scan_in to scan_out, 15 clocked by clk_core and one by pclk, the clock
 gates are open, and the resets of both domains follow their pins directly.
 
+Outlines
+--------
+
+The unit is built in three outlines with the same ports, pin sides, clocks
+and modes. Starting utilization is the area of the synthesized cells after
+scan replacement over the core less the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - lanes, SRAMs
+     - die (um)
+     - die area (um2)
+     - starting utilization
+   * - block
+     - 2, 6
+     - 227.296 x 152.280
+     - 34,612.6
+     - 52%
+   * - three-lane derivative
+     - 3, 8
+     - 239.584 x 159.840
+     - 38,295.1
+     - 52%
+   * - compact build's outline
+     - 2, 6
+     - 196.576 x 130.950
+     - 25,741.6
+     - 72.9%
+
+The compact build's outline is bound by its die area of at most
+29,400 um2 at the aspect of 1.49 to 1.51, which no outline at 52% meets; its
+pin positions are its own.
+
 Freeze
 ------
 
