@@ -18,6 +18,20 @@ of memory with three whole runs at once and stopped them, and a whole run
 takes about 80 minutes with two beside it. Release 1.3 remains the latest
 release.
 
+Two release runs were started early, in clean clones of commit d2cc22f,
+whose records of runs 21, D5, C6 and R3-5 were then committed:
+
+- derivative: ``make signoff-lanes3 SIGNOFF_ARGS=--release`` rebuilt the
+  layout of run D5 and ended in SIGNOFF PASS, 31 checks (lock, rebuilt 5
+  of 5, goals 9 of 9 and record 21 of 21 among them; frozen, antenna and
+  levels had nothing to judge), with every own check passing, in 90
+  minutes.
+- compact build: ``make signoff-compact SIGNOFF_ARGS=--release`` was stopped
+  by the machine's memory, with three whole runs at once, before it ended;
+  it gave no verdict.
+
+Both must be run again on the release commit with the others.
+
 Release 1.3
 -----------
 

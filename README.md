@@ -458,7 +458,8 @@ R3-5), with every own check passing on each layout. The release runs
 with `SIGNOFF_ARGS=--release` from clean clones (`make signoff-rev3`,
 `make signoff-lanes3`, `make signoff-compact`, and `make signoff` for the
 block's base) and the tag `v1.4` are still to be made; runs/release.rst
-says why. The area saved by the compact build is 8,871.0 um2 of die
+says why. The derivative's release run passed on commit d2cc22f (31
+checks, record 21 of 21), ahead of the release commit. The area saved by the compact build is 8,871.0 um2 of die
 (25.6%) against the block, at the block's timing, drop and power limits.
 
 Release 1.3 is commit 0c6032c (annotated tag `v1.3` where the tag is
