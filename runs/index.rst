@@ -350,7 +350,10 @@ revision ties and the tied grid, and the revision 2 ECO (E2) of run 20
 (metal_base.rst, release.rst). Runs R3-1 to R3-4 made revision 3 from
 spare cells on the same base (metal_rev3.rst). Run 21 is the block on the
 stack with Pad, with release 1.2's floorplan and pins, and E3 and R3-5
-are revisions 2 and 3 on it (stack_pad.rst).
+are revisions 2 and 3 on it (stack_pad.rst). Release 1.4 is commit dcdbeb3:
+revision 3 on the block of run 21, the derivative of run D5 and the
+compact build of run C6, whose release runs passed, each after a rebuild
+in a clean clone (release.rst).
 
 Three-lane derivative
 ---------------------

@@ -1,36 +1,126 @@
 Releases
 ========
 
-Release 1.4 (not yet released)
-------------------------------
+Release 1.4
+-----------
 
-Release 1.4 is to hold the block at metal revision 3, the three-lane
-derivative and the compact build, all on the stack with Pad. Its first
-step is done: every configuration in ``signoff/`` passed a whole sign-off
-run on that stack, each with ``--record`` in a clean clone, and every own
-check passed on each layout (runs 21, D5, C6, E3 and R3-5;
-runs/stack_pad.rst and runs/compact.rst). The release runs with
-``SIGNOFF_ARGS=--release`` (``make signoff-rev3``, ``make signoff-lanes3``
-and ``make signoff-compact``, and ``make signoff`` for the block's base)
-and the tag ``v1.4`` are not made yet. They must follow the record runs,
-which ended late: revisions 2 and 3 ran twice, because the machine ran out
-of memory with three whole runs at once and stopped them, and a whole run
-takes about 80 minutes with two beside it. Release 1.3 remains the latest
-release.
+Release 1.4 is commit dcdbeb3: the block at metal revision 3, the
+three-lane derivative and the compact build, all on the stack with Pad
+(review finding R58, runs/stack_pad.rst). The compact build is the block's
+RTL in an outline of 196.576 x 130.950 um (25,741.6 um2), 8,871.0 um2 or
+25.6% less die than the block, closed at the block's limits (run C6,
+runs/compact.rst). Every configuration in ``signoff/`` had first passed a
+whole sign-off run on the stack with ``--record``, each in a clean clone,
+with every own check passing (runs 21, D5, C6, E3 and R3-5). Revision 2
+is not part of the release; its record run E3 passed on the same stack.
 
-Two release runs were started early, in clean clones of commit d2cc22f,
-whose records of runs 21, D5, C6 and R3-5 were then committed:
+The release runs were made in two clean clones of commit dcdbeb3, two runs
+at a time, each clone's two runs one after the other, with ``THREADS=6``
+and sign-off at ``-j 4``:
 
-- derivative: ``make signoff-lanes3 SIGNOFF_ARGS=--release`` rebuilt the
-  layout of run D5 and ended in SIGNOFF PASS, 31 checks (lock, rebuilt 5
-  of 5, goals 9 of 9 and record 21 of 21 among them; frozen, antenna and
-  levels had nothing to judge), with every own check passing, in 90
-  minutes.
-- compact build: ``make signoff-compact SIGNOFF_ARGS=--release`` was stopped
-  by the machine's memory, with three whole runs at once, before it ended;
-  it gave no verdict.
+- revision 3: ``make signoff-rev3 SIGNOFF_ARGS=--release`` rebuilt the
+  block from synthesis to GDS and views, made revision 3 from the committed
+  change list (49 spare cells, 294 pin edits, 102 nets routed, 0 router
+  violations), and ran sign-off and the revision's own checks (73 minutes
+  in all)::
 
-Both must be run again on the release commit with the others.
+      PASS  lock         2 of 2 items passed
+      PASS  rebuilt      5 of 5 items passed
+      PASS  frozen       4 of 4 items passed
+      PASS  slack        36 of 36 items passed
+      PASS  ir           2 of 2 items passed
+      PASS  drc          3 of 3 items passed
+      PASS  mutants      2 of 2 items passed
+      PASS  goals        9 of 9 items passed
+      PASS  record       21 of 21 items passed
+      SIGNOFF PASS overlap_refit_rev3: 32 passed; not applicable: antenna,
+          levels
+
+  Every own check passed on the revision's layout (stack, M7 reservation,
+  abstract, straps, rail ends, threshold share, floorplan, control
+  outputs, spare islands with the used spares, scan shift through the
+  revision's chains). The spare report gives the reach left near the
+  register block as before, up to 50.3 um for NAND2.
+
+- block: ``make signoff SIGNOFF_ARGS=--release`` in the same clone, on the
+  block's build of that run (67 minutes): SIGNOFF PASS, 31 passed (lock 3
+  of 3, rebuilt 5 of 5, goals 9 of 9, record 21 of 21 among them; frozen,
+  antenna and levels not applicable), and every own check passed.
+
+- compact build: ``make signoff-compact SIGNOFF_ARGS=--release`` rebuilt
+  it from synthesis to GDS and views in ``build/compact`` (62 minutes):
+  SIGNOFF PASS, 31 passed (lock 3 of 3, rebuilt 5 of 5, goals 8 of 8,
+  record 21 of 21 among them; frozen, antenna and levels not applicable),
+  and every own check passed on its layout.
+
+- derivative: ``make signoff-lanes3 SIGNOFF_ARGS=--release`` in the second
+  clone, after the compact run (80 minutes): SIGNOFF PASS, 31 passed (lock
+  3 of 3, rebuilt 5 of 5, goals 9 of 9, record 21 of 21 among them;
+  frozen, antenna and levels not applicable), and every own check passed.
+
+Neither clone's tree changed in the runs. Commit dcdbeb3 carries the
+annotated tag ``v1.4`` where tags are carried. Each release run gave its
+record run's figures again (record 21 of 21 against ``runs/signoff.csv``),
+those in the table below among them; in every build the
+one mutant that survived is the ranker bank's clock gate held open (104,
+105 in revision 3's and the derivative's numbering), which no bench at the
+ports can see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block
+     - revision 3
+     - derivative
+     - compact
+   * - record run
+     - 21
+     - R3-5
+     - D5
+     - C6
+   * - die area
+     - 34,612.6 um2
+     - 34,612.6 um2
+     - 38,295.1 um2
+     - 25,741.6 um2
+   * - setup slack, SS
+     - +86.5 ps
+     - +86.5 ps
+     - +79.1 ps
+     - +66.7 ps
+   * - hold slack, worst, FF
+     - +3.9 ps
+     - +3.9 ps
+     - +6.6 ps
+     - +11.2 ps
+   * - power, workload at TT
+     - 37.7 mW
+     - 37.7 mW
+     - 42.9 mW
+     - 37.2 mW
+   * - cell area
+     - 17,114 um2
+     - 17,114 um2
+     - 19,000 um2
+     - 16,385 um2
+   * - wirelength
+     - 727,635 um
+     - 729,181 um
+     - 816,432 um
+     - 607,900 um
+   * - mutants, all and control
+     - 100% and 95%
+     - 100% and 95%
+     - 100% and 95%
+     - 100% and 95%
+
+Two release runs had been started early, in clean clones of commit
+d2cc22f, before the records of runs 21, D5, C6 and R3-5 were committed.
+The derivative's passed (SIGNOFF PASS, 31 checks, record 21 of 21, in 90
+minutes). The compact build's was stopped by the machine's memory, with
+three whole runs at once, before it gave a verdict; it gave none. Both
+were run again on the release commit, above, with two runs at once.
 
 Release 1.3
 -----------

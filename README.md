@@ -122,6 +122,11 @@ Open points and weaknesses of the block:
 - Run 21's worst hold slack is +3.9 ps at FF, on a scan shift path inside
   the solver between two clock leaves (run 20: +7.6 ps). The port paths
   keep +9.8 ps or more (`make closing-report`).
+  Timing of a chip top that reads both copies flat, with its own clock
+  tree, can find hold inside a block a few ps worse than the block alone;
+  no such flat run of a chip top was made here (the integration top has no
+  clock tree), so the block's +3.9 ps and the derivative's +6.6 ps are the
+  only margin for it.
 
 ### Revision 3 (metal only, on the block's base layers)
 
@@ -271,9 +276,9 @@ runs/compact.rst compares the block and the compact build in full.
 | revision 3, the block's limits on its layout | as the block | setup +86.5 ps, hold +3.9 ps, port skew 7.7 ps, drop 2.00%, every own check | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks` |
 | revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (105 survived); the bench at two lanes in sign-off and at three in CI | bench of revision 3 at three lanes | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
 
-Closed: every row above for the three builds and both revisions. Open:
-the weaknesses listed under Status and release 1.4's release runs (see
-Release); no target of any limits file is missed.
+Closed: every row above for the three builds and both revisions, and
+their release runs of 1.4 (see Release). Open: the weaknesses listed under
+Status; no target of any limits file is missed.
 
 ## Building
 
@@ -450,17 +455,31 @@ with 0 changes to base layers, placement, pins and outline.
 
 ## Release
 
-Release 1.4 is prepared but not yet released. It is to hold the block at
-metal revision 3, the three-lane derivative and the compact build, all on
-the stack with Pad. Every configuration in `signoff/` has passed a whole
-sign-off run on that stack with `--record` (runs 21, D5, C6, E3 and
-R3-5), with every own check passing on each layout. The release runs
-with `SIGNOFF_ARGS=--release` from clean clones (`make signoff-rev3`,
-`make signoff-lanes3`, `make signoff-compact`, and `make signoff` for the
-block's base) and the tag `v1.4` are still to be made; runs/release.rst
-says why. The derivative's release run passed on commit d2cc22f (31
-checks, record 21 of 21), ahead of the release commit. The area saved by the compact build is 8,871.0 um2 of die
-(25.6%) against the block, at the block's timing, drop and power limits.
+Release 1.4 is commit dcdbeb3 (annotated tag `v1.4` where the tag is
+carried): the block at metal revision 3, the three-lane derivative and the
+compact build, all on the stack with Pad. Every configuration in
+`signoff/` first passed a whole sign-off run on that stack with
+`--record` (runs 21, D5, C6, E3 and R3-5). Then, in two clean clones of
+commit dcdbeb3, `make signoff-rev3`, `make signoff`, `make
+signoff-compact` and `make signoff-lanes3`, each with
+`SIGNOFF_ARGS=--release`, rebuilt each build from synthesis to GDS and
+views and ended in SIGNOFF PASS (32, 31, 31 and 31 checks passed; lock,
+rebuilt 5 of 5 and record 21 of 21 in each, frozen 4 of 4 for revision
+3), with every own check passing on each layout. The record is
+[runs/release.rst](runs/release.rst).
+
+- Closed in 1.4: the stack keeps Pad and differs from the kit only by M8,
+  M9 and V7 to V9 (R58); the compact build, signed off at 25,741.6 um2 with
+  its views and integration trial (R59 to R63, runs C1 to C6); every
+  configuration signed off again on the new stack.
+- Area saved: the compact build's die is 8,871.0 um2 (25.6%) smaller than
+  the block's, at the block's timing, drop and power limits; its cell area
+  is 16,385 against 17,114 um2 and its power 37.2 against 37.7 mW.
+- Each build's figures, with their runs: block run 21, revision 3 run
+  R3-5, derivative run D5, compact run C6 (Targets and results).
+- Open in 1.4: the weaknesses listed under Status, among them the compact
+  build's 79.8% final utilization and its own pins, the block's hold slack
+  of +3.9 ps, and those carried over from 1.3.
 
 Release 1.3 is commit 0c6032c (annotated tag `v1.3` where the tag is
 carried): the block's base layers of release 1.2 (run 20) with metal
