@@ -25,4 +25,8 @@ SIMULATE_GATES := $(SIM_TOOL) sim -nospecify
 simulate_bench = $(SIM_TOOL) sim -f $(1) --top overlap_refit_checks -GLANES=$(2) --timescale 1ns/1ps --threads 1 \
   --build-threads 2 --seed 1 --error-exit 1 $(3)
 
+# activity count of the register groups, from the power top, with the same arguments
+simulate_power = $(SIM_TOOL) sim -f $(1) --top power_activity -GLANES=$(2) --timescale 1ns/1ps --threads 1 \
+  --build-threads 2 --seed 1 --error-exit 1 $(3)
+
 include tools/eqcheck.mk
