@@ -294,3 +294,4 @@ signoff-lanes3:
 signoff-compact:
 	$(MAKE) --no-print-directory signoff OUTLINE=compact
 include eco/eco.mk
+include power/power.mk

@@ -313,6 +313,7 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make cell-report` | the final layout's cells and area by kind (synthesized, repair, hold, clock tree, spares and others) and by unit |
 | `make picture`, `make congestion` | the layout picture and the global router's congestion map |
 | `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
+| `make power-activity`, `make power-breakdown` | the clocked, load and change counts of the register groups and the SRAM clock edges, reads and writes under the bench's workload (`LANES=3` for the derivative); the routed block's power by kind of cell, unit, clock gate and clock subtree from a sign-off run's power table and activity (`POWER_RUN` names another run folder) |
 
 `.ci/run` passed all 18 steps of `make ci` in 31.8 minutes from a clean
 clone of commit 2c56713 with an empty HOME, while two whole sign-off runs
