@@ -255,8 +255,114 @@ registers is bounded to one core period, like every path between the
 clocks. The pclk side learns of a core reset through its own synchronizer on
 core_rst_n, so the core reset lasts at least three pclk periods (30 ns).
 
-Clock gates stop each lane, the solver and the ranker banks when idle;
-their test enable is scan_en. Full scan uses muxed-D flops in 16 chains,
+*Clock gates.* Registers that hold their value in most cycles of the
+workload are clocked through a clock gate (the clock_gate wrapper around
+ICGx1), and so is every SRAM. Each gate latches its enable while clk_core is
+low, so the enable is formed in the cycle before the edge that it passes,
+from registers of clk_core. Every test enable is scan_en, so all gates are
+open during shift, and capture uses the functional enables. A gate is a
+sink of the clk_core tree and drives a subtree of its own. The gate of an
+SRAM drives the macro's clock pin alone and, like the SRAMs before it,
+takes its clock two tree levels above its leaf, because the SRAM inputs
+need 50 ps of hold. Gates whose registers reset synchronously are held
+open while rst_n is low. The others gate registers without reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated group (flops)
+     - enable
+     - formed from
+     - reset through the gate
+   * - lane, control and datapath (about 1,050)
+     - rst_n low, start, read_active, pipe_active, result_valid,
+       table_request or table_done
+     - lane registers, lane_start of the matcher, table_request of the
+       register block
+     - held open
+   * - lane, captured hits and tag (466)
+     - start
+     - lane_start of the matcher
+     - none behind it
+   * - lane geometry and weight SRAMs
+     - the SRAM's own enable (a hit read, or a granted table access)
+     - read_active, table_request and table_done
+     - none behind it
+   * - stub buffer SRAM
+     - the SRAM's own enable (a read, a direct write or a drain)
+     - read_enable of the matcher, write_enable of the finder, queue valid
+       bits
+     - none behind it
+   * - stub write queue, head entry (262)
+     - a push into the head, or a drain with a second entry waiting
+     - write_enable, read_enable, queue valid bits
+     - none behind it
+   * - stub write queue, second entry (262, three lanes)
+     - a push behind the head
+     - write_enable, read_enable, queue valid bits
+     - none behind it
+   * - finder stub slot 0 to 3 (64 each)
+     - an accepted header, or a stub stored at that position
+     - the finder's word register and assembler state
+     - none behind it
+   * - finder candidate table, half 0 or 1 (848 each)
+     - an accepted header, a stored stub or a completion while that half
+       is open
+     - the word register, assembler state and open_bank
+     - none behind it
+   * - finder crossing record (336)
+     - capture
+     - both finders' word registers and the matcher's pairing state
+     - none behind it
+   * - matcher merge lists (96)
+     - a merge found for either stream
+     - the row, column and pending registers and the partner's complete
+       bits
+     - none behind it
+   * - matcher crossing record (103)
+     - capture
+     - as the finder crossing record
+     - none behind it
+   * - solver stage 1 to 11
+     - a refit entering the stage (in_valid, then valid_stage)
+     - the lanes' result_valid, then the solver's valid_stage
+     - none behind it
+   * - ranker entry stage (210)
+     - an insert from either stream or a refit result
+     - the matcher's crossing record and crossing_complete, the solver's
+       out_valid
+     - none behind it
+   * - ranker bank 0 or 1 (280 each)
+     - rst_n low, a clear or an insert into the bank
+     - the ranker's input stage
+     - held open
+   * - ranker output register (264)
+     - rst_n low, a transfer or a word still to shift out
+     - the bank timers and out_valid
+     - held open
+
+The registers left on the free clock change in most cycles or are few:
+the finders' word registers (whose enable is the valid port itself, with
+the port's input budget only), assembler and frame state, the matcher's
+pairing and schedule state, the solver's valid chain and output registers,
+the ranker's timers, the register block and the reset synchronizers.
+
+An SRAM whose clock is stopped keeps its read data. The data of an access
+is used only in the cycle after it (a lane takes its slots on start, the
+lane's stage 1 takes the table data, and the register block takes a table
+read on table_done), so no logic relies on the held data. A lane's stage 1
+also loads the held table data in idle cycles of the lane clock, where
+it is multiplied by a zero weight or not used.
+
+The gates of the solver stages, the ranker entry stage and the output
+register stop registers whose held values are never read, so a gate
+held open changes no port and only the power shows it. Elsewhere the gate
+is the only hold of its registers, with no recirculating multiplexer
+beside it, so a gate held open shows as a wrong value at the ports: the
+finder slots take the payload of other words, a table half takes the
+other half's words, and the crossing records and merge lists move on.
+
+Full scan uses muxed-D flops in 16 chains,
 15 on clk_core and one on pclk, never mixed, so no lockup latches are
 needed. Reset synchronizer flops are not scanned, and scan_mode passes the
 reset pins straight to the logic. Each chain leaves through an AND gate on
