@@ -151,3 +151,9 @@ corner = "TT"
 [[fault]]
 patch = "tests/faults/async_reset_assertion.patch"
 fails = "bench"
+
+# workload power at least 10% below the 37.21 mW of the compact build in release 1.4,
+# with 2 mW an SRAM still counted
+[[goal]]
+figure = "power_mw"
+max = 33.4

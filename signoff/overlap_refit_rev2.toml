@@ -137,3 +137,9 @@ corner = "TT"
 patch = "tests/faults/async_reset_assertion.patch"
 build = "make --no-print-directory rev2-source"
 fails = "bench"
+
+# workload power at least 10% below the 37.70 mW of the block in release 1.4,
+# with 2 mW an SRAM still counted
+[[goal]]
+figure = "power_mw"
+max = 33.9

@@ -158,3 +158,9 @@ built = "build/rev3/views/overlap_refit.func.sdc"
 [[rebuilt]]
 committed = "views/rev3/overlap_refit.shift.sdc"
 built = "build/rev3/views/overlap_refit.shift.sdc"
+
+# workload power at least 10% below the 37.70 mW of the block in release 1.4,
+# with 2 mW an SRAM still counted
+[[goal]]
+figure = "power_mw"
+max = 33.9
