@@ -32,6 +32,19 @@ and pin edges, the M7 bands in the layout and the abstract, strap shares,
 strap feeds, SRAM supply joins, rail ends, spare reach on the 18 um grid,
 and every pin, band and chip strap of a mirrored copy in the integration
 trial.
+For release 1.5 the clock-gating plan of the power recovery
+(runs/power.rst) was reviewed in the same way, against the requirements,
+the interface specification, a draft of its RTL and a trial layout of that
+draft (R64 and R65). That review held every new enable open in turn on
+copies of the RTL and ran the bench, and it also worked a synchronous reset
+behind each gate, the first crossing, table access and SRAM access after
+each reset, table loads and reads by APB in mid-traffic, scan shift and
+capture through every new gate (the scan shift check on the trial
+netlist), each enable's setup at SS and hold at FF on the trial layout
+(at least 372.6 ps and 103.7 ps in the block, 218.3 ps and 93.3 ps in the
+derivative), and the 44-cycle output at eight candidates of four stubs a
+stream with up to seven merges a crossing, back to back, at two and three
+lanes, and found nothing wrong in them.
 Each finding below was shown with a failing case. No requirement was
 eased.
 
@@ -640,6 +653,28 @@ eased.
        their views, above the specification's 2 mW each.
      - sign-off ``ir`` of the compact build (VDD 2.00%, VSS 1.82% on the
        trial)
+   * - R64
+     - Power recovery: the plan called every gate outside the solver, the
+       ranker's entry stage and its output register the only hold of its
+       registers. Held open on copies of the RTL, the lane gate, the SRAM
+       gates, the ranker banks' gates, the matcher's merge-list gate and
+       the queue's second entry changed no port in any bench run, because
+       those registers keep or rebuild their value anyway.
+     - low
+     - The plan lists the gates whose registers have no other hold apart
+       from those whose held-open state changes no port, and says that a
+       mutant holding one of the latter open is caught by no bench.
+     - the bench at two and three lanes on the held-open copies; sign-off
+       ``mutants``
+   * - R65
+     - Power recovery: the specification said that the clock gates are
+       open while a core reset lasts. A probe over the reset run saw 11 of
+       14 gates closed at nearly every edge with rst_n low; no register
+       behind them has a reset value, so no port was wrong.
+     - low
+     - The specification says that the gates of flip-flops with a reset
+       value are held open while the reset lasts.
+     - bench run ``test=resets``
 
 Changes after the freeze that no review raised are listed here with their
 reason:
@@ -675,3 +710,10 @@ reason:
      - CI's placement check found the synchronizers' first stages
        unconstrained
      - CI's placement check, sign-off ``constrained``
+   * - clock gates on the register groups that hold in most cycles and on
+       every SRAM, with the flop clock enables moved from multiplexers into
+       the gates (release 1.5)
+     - power recovery: the workload power was to fall by 10% in every build
+       at unchanged function, outline and timing (runs/power.rst)
+     - ``make bench-queue`` and ``make bench-lanes3``, the review of R64 and
+       R65, sign-off ``equiv``, ``rtl`` and ``mutants`` of each build

@@ -608,7 +608,7 @@ time. A reset of one domain alone leaves the other working.
 
 *Core reset.* The unit works normally up to clk_core edge A + 1. At edge
 A + 2 every core flip-flop that has a reset value takes it (the clock gates
-are open while the reset lasts), so words sampled at edges A to A + 1 have
+of those flip-flops are held open while the reset lasts), so words sampled at edges A to A + 1 have
 no lasting effect, words sampled from edge A + 2 on are
 ignored, and the output ports are 0 from edge A + 3 on (an output word due
 at edge A + 2 or earlier is sent as normal). A crossing scheduled before the

@@ -354,13 +354,18 @@ read on table_done), so no logic relies on the held data. A lane's stage 1
 also loads the held table data in idle cycles of the lane clock, where
 it is multiplied by a zero weight or not used.
 
-The gates of the solver stages, the ranker entry stage and the output
-register stop registers whose held values are never read, so a gate
-held open changes no port and only the power shows it. Elsewhere the gate
-is the only hold of its registers, with no recirculating multiplexer
-beside it, so a gate held open shows as a wrong value at the ports: the
-finder slots take the payload of other words, a table half takes the
-other half's words, and the crossing records and merge lists move on.
+The finder slots, table halves and crossing record, the matcher's crossing
+record, the lanes' captured hits and the write queue's head entry have no
+hold but their gate, with no recirculating multiplexer beside it, so a gate
+of theirs held open shows as a wrong value at the ports. The other gates
+stop registers that would keep or rebuild their value anyway, or whose
+held values are never read: the solver stages, the ranker's entry stage,
+banks and output register, the matcher's merge lists (whose next values
+default to the held ones), the lane gate (whose registers have their own
+load conditions), the queue's second entry (valid for one cycle at most)
+and the SRAM gates (whose enable is the SRAM's own). Held open, these
+change no port, and only the power shows it. A mutant that holds one of
+them open is caught by no bench at the ports.
 
 Full scan uses muxed-D flops in 16 chains,
 15 on clk_core and one on pclk, never mixed, so no lockup latches are

@@ -4,6 +4,7 @@ module dup_matcher #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
     input  wire                   stub_valid_a,
     input  wire [15:0]            stub_id_a,
     input  wire [2:0]             stub_candidate_a,
@@ -285,8 +286,8 @@ module dup_matcher #(
         list_b_next = list_b;
 
         // Each field is written at a constant index. A variable part-select
-        // on the left is written out by Yosys as a select with a negative
-        // base, which Verilator reads wrongly.
+        // on the left is written out by synthesis as a select with a negative
+        // base, which the simulator reads wrongly.
         for (slot = 0; slot < 8; slot = slot + 1) begin
             if (found_a && pending_candidate_a == slot) begin
                 number_a_next[3*slot +: 3] = first_number;
@@ -397,7 +398,17 @@ module dup_matcher #(
         end
     end
 
-    always @(posedge clk) begin
+    // the merge lists change only with a merge
+    wire merge_clk;
+
+    clock_gate u_merge_gate (
+        .clk        (clk),
+        .enable     (found_a | found_b),
+        .test_enable(scan_en),
+        .gated_clk  (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
         number_a <= number_a_next;
         partner_a <= partner_a_next;
         list_a <= list_a_next;
@@ -430,15 +441,22 @@ module dup_matcher #(
         end
     end
 
-    always @(posedge clk) begin
-        if (capture) begin
-            held_number_a <= number_a_next;
-            held_partner_a <= partner_a_next;
-            held_list_a <= list_a_next;
-            held_list_b <= list_b_next;
-            held_bx <= trailer_valid_a ? trailer_bx_a[5:0] : trailer_bx_b[5:0];
-            held_bank <= bank;
-        end
+    wire record_clk;
+
+    clock_gate u_record_gate (
+        .clk        (clk),
+        .enable     (capture),
+        .test_enable(scan_en),
+        .gated_clk  (record_clk)
+    );
+
+    always @(posedge record_clk) begin
+        held_number_a <= number_a_next;
+        held_partner_a <= partner_a_next;
+        held_list_a <= list_a_next;
+        held_list_b <= list_b_next;
+        held_bx <= trailer_valid_a ? trailer_bx_a[5:0] : trailer_bx_b[5:0];
+        held_bank <= bank;
     end
 
     // schedule, counted in cycles from the crossing's reference

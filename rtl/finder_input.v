@@ -1,6 +1,7 @@
 module finder_input (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         in_valid,
     input  wire [71:0]  in_data,
     output wire         stub_valid,
@@ -46,7 +47,6 @@ module finder_input (
     reg          pairing_bank;
     reg  [1:0]   bank_frame_0;
     reg  [1:0]   bank_frame_1;
-    reg  [255:0] slot;
     reg  [511:0] ids_0;
     reg  [511:0] ids_1;
     reg  [31:0]  id_valid_0;
@@ -58,6 +58,7 @@ module finder_input (
     reg  [7:0]   complete_0;
     reg  [7:0]   complete_1;
 
+    wire [255:0] slot;
     wire         taken;
     wire [1:0]   word_type;
     wire         word_last;
@@ -200,12 +201,21 @@ module finder_input (
     genvar index;
     generate
         for (index = 0; index < 4; index = index + 1) begin : g_slot
-            always @(posedge clk) begin
-                if (header_accept)
-                    slot[64*index +: 64] <= 64'd0;
-                else if (stub_store & (position[1:0] == index))
-                    slot[64*index +: 64] <= payload;
+            wire       slot_clk;
+            reg [63:0] stub;
+
+            clock_gate u_clock_gate (
+                .clk        (clk),
+                .enable     (header_accept | (stub_store & (position[1:0] == index))),
+                .test_enable(scan_en),
+                .gated_clk  (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                stub <= header_accept ? 64'd0 : payload;
             end
+
+            assign slot[64*index +: 64] = stub;
         end
     endgenerate
 
@@ -288,25 +298,51 @@ module finder_input (
         end
     end
 
+    // Each half of the table is clocked only when its own frame is open and takes a word. The
+    // gate alone keeps a word of the open frame out of the other half.
+    wire table_load = header_accept | stub_store | completes;
+    wire table_clk_0;
+    wire table_clk_1;
+
+    clock_gate u_table_gate_0 (
+        .clk        (clk),
+        .enable     (table_load & ~open_bank),
+        .test_enable(scan_en),
+        .gated_clk  (table_clk_0)
+    );
+
+    clock_gate u_table_gate_1 (
+        .clk        (clk),
+        .enable     (table_load & open_bank),
+        .test_enable(scan_en),
+        .gated_clk  (table_clk_1)
+    );
+
     generate
         for (index = 0; index < 32; index = index + 1) begin : g_id
-            always @(posedge clk) begin
-                if (stub_store & ~open_bank & (stub_slot == index))
+            always @(posedge table_clk_0) begin
+                if (stub_store & (stub_slot == index))
                     ids_0[16*index +: 16] <= payload[47:32];
-                if (stub_store & open_bank & (stub_slot == index))
+            end
+
+            always @(posedge table_clk_1) begin
+                if (stub_store & (stub_slot == index))
                     ids_1[16*index +: 16] <= payload[47:32];
             end
         end
 
         for (index = 0; index < 8; index = index + 1) begin : g_candidate
-            always @(posedge clk) begin
-                if (header_accept & ~open_bank & (header_count[2:0] == index))
+            always @(posedge table_clk_0) begin
+                if (header_accept & (header_count[2:0] == index))
                     headers_0[39*index +: 39] <= payload[38:0];
-                if (header_accept & open_bank & (header_count[2:0] == index))
-                    headers_1[39*index +: 39] <= payload[38:0];
-                if (completes & ~open_bank & (candidate == index))
+                if (completes & (candidate == index))
                     counts_0[3*index +: 3] <= stored;
-                if (completes & open_bank & (candidate == index))
+            end
+
+            always @(posedge table_clk_1) begin
+                if (header_accept & (header_count[2:0] == index))
+                    headers_1[39*index +: 39] <= payload[38:0];
+                if (completes & (candidate == index))
                     counts_1[3*index +: 3] <= stored;
             end
         end
@@ -340,11 +376,18 @@ module finder_input (
             crossing_complete <= crossing_bank ? complete_1 : complete_0;
     end
 
-    always @(posedge clk) begin
-        if (capture) begin
-            crossing_headers <= crossing_bank ? headers_1 : headers_0;
-            crossing_counts <= crossing_bank ? counts_1 : counts_0;
-        end
+    wire record_clk;
+
+    clock_gate u_record_gate (
+        .clk        (clk),
+        .enable     (capture),
+        .test_enable(scan_en),
+        .gated_clk  (record_clk)
+    );
+
+    always @(posedge record_clk) begin
+        crossing_headers <= crossing_bank ? headers_1 : headers_0;
+        crossing_counts <= crossing_bank ? counts_1 : counts_0;
     end
 
 endmodule

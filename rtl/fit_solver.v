@@ -23,10 +23,7 @@ module fit_solver #(
     output reg  [TAG_W-1:0]         out_tag
 );
 
-    integer rank;
-
     reg [11:1] valid_stage;
-    reg [TAG_W-1:0] tag_stage [1:11];
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -35,22 +32,40 @@ module fit_solver #(
             valid_stage <= {valid_stage[10:1], in_valid};
     end
 
-    // datapath clock
-    wire pipeline_busy = in_valid | (|valid_stage);
-    wire datapath_clk;
+    // stage clocks
+    // Stage k is clocked only in the cycle in which a refit enters it. Every later use of a
+    // stage register is qualified by that refit's valid bit, so the values it keeps are never read.
+    wire [11:1] stage_load = {valid_stage[10:1], in_valid};
+    wire [11:1] stage_clk;
 
-    clock_gate u_clock_gate (
-        .clk        (clk),
-        .enable     (pipeline_busy),
-        .test_enable(scan_en),
-        .gated_clk  (datapath_clk)
-    );
+    genvar stage;
+    generate
+        for (stage = 1; stage <= 11; stage = stage + 1) begin : g_stage_gate
+            clock_gate u_clock_gate (
+                .clk        (clk),
+                .enable     (stage_load[stage]),
+                .test_enable(scan_en),
+                .gated_clk  (stage_clk[stage])
+            );
+        end
+    endgenerate
 
-    always @(posedge datapath_clk) begin
-        tag_stage[1] <= in_tag;
-        for (rank = 2; rank <= 11; rank = rank + 1)
-            tag_stage[rank] <= tag_stage[rank - 1];
-    end
+    // tag
+    generate
+        for (stage = 1; stage <= 11; stage = stage + 1) begin : g_tag
+            reg [TAG_W-1:0] tag;
+
+            if (stage == 1) begin : g_first
+                always @(posedge stage_clk[stage]) begin
+                    tag <= in_tag;
+                end
+            end else begin : g_next
+                always @(posedge stage_clk[stage]) begin
+                    tag <= g_tag[stage - 1].tag;
+                end
+            end
+        end
+    endgenerate
 
     // input registers
     reg [18:0] stage1_s0;
@@ -61,7 +76,7 @@ module fit_solver #(
     reg [48:0] stage1_u;
     reg stage1_radii_ok;
 
-    always @(posedge datapath_clk) begin
+    always @(posedge stage_clk[1]) begin
         stage1_s0 <= s0;
         stage1_s1 <= s1;
         stage1_s2 <= s2;
@@ -94,7 +109,7 @@ module fit_solver #(
     reg [49:0] stage2_t1;
     reg stage2_radii_ok;
 
-    always @(posedge datapath_clk) begin
+    always @(posedge stage_clk[2]) begin
         stage2_s0_s2 <= product_s0_s2;
         stage2_s1_s1_high <= product_s1_s1[68:2];
         stage2_s1_s1_low <= product_s1_s1[0];
@@ -122,7 +137,7 @@ module fit_solver #(
     reg [49:0] stage3_t1;
     reg stage3_radii_ok;
 
-    always @(posedge datapath_clk) begin
+    always @(posedge stage_clk[3]) begin
         stage3_det <= det_next;
         stage3_na <= na_next;
         stage3_nb <= nb_next;
@@ -176,11 +191,8 @@ module fit_solver #(
     reg [32:0] stage4_det_top;
     reg [83:0] stage4_na_magnitude;
     reg [68:0] stage4_nb_magnitude;
-    reg [11:4] degenerate_stage;
-    reg [10:4] na_negative_stage;
-    reg [11:4] nb_negative_stage;
 
-    always @(posedge datapath_clk) begin
+    always @(posedge stage_clk[4]) begin
         stage4_u_det_low <= product_u_det_low;
         stage4_u_det_high <= product_u_det_high;
         stage4_na_t0_low <= product_na_t0_low;
@@ -191,10 +203,41 @@ module fit_solver #(
         stage4_det_top <= det_top_next;
         stage4_na_magnitude <= na_magnitude_next;
         stage4_nb_magnitude <= nb_magnitude_next;
-        degenerate_stage <= {degenerate_stage[10:4], degenerate_next};
-        na_negative_stage <= {na_negative_stage[9:4], stage3_na[84]};
-        nb_negative_stage <= {nb_negative_stage[10:4], stage3_nb[69]};
     end
+
+    // result flags
+    generate
+        for (stage = 4; stage <= 11; stage = stage + 1) begin : g_flag
+            reg degenerate_held;
+            reg nb_negative_held;
+
+            if (stage == 4) begin : g_first
+                always @(posedge stage_clk[stage]) begin
+                    degenerate_held <= degenerate_next;
+                    nb_negative_held <= stage3_nb[69];
+                end
+            end else begin : g_next
+                always @(posedge stage_clk[stage]) begin
+                    degenerate_held <= g_flag[stage - 1].degenerate_held;
+                    nb_negative_held <= g_flag[stage - 1].nb_negative_held;
+                end
+            end
+        end
+
+        for (stage = 4; stage <= 10; stage = stage + 1) begin : g_na_flag
+            reg negative;
+
+            if (stage == 4) begin : g_first
+                always @(posedge stage_clk[stage]) begin
+                    negative <= stage3_na[84];
+                end
+            end else begin : g_next
+                always @(posedge stage_clk[stage]) begin
+                    negative <= g_na_flag[stage - 1].negative;
+                end
+            end
+        end
+    endgenerate
 
     // chi-square numerator
     wire [120:0] u_det_low = {38'b0, stage4_u_det_low};
@@ -241,7 +284,7 @@ module fit_solver #(
     reg [6:0] stage5_nb_shift;
     reg [23:0] stage5_nb_divisor;
 
-    always @(posedge datapath_clk) begin
+    always @(posedge stage_clk[5]) begin
         stage5_nc <= nc_next;
         stage5_det_shift <= stage4_det_shift;
         stage5_det_top <= stage4_det_top;
@@ -252,13 +295,42 @@ module fit_solver #(
     end
 
     // divisors, one per stage, shared by the dividers
-    reg [24*6-1:0] det_divisor_stages;
-    reg [24*3-1:0] nb_divisor_stages;
+    wire [24*6-1:0] det_divisor_stages;
+    wire [24*3-1:0] nb_divisor_stages;
 
-    always @(posedge datapath_clk) begin
-        det_divisor_stages <= {det_divisor_stages[24*5-1:0], stage5_det_top[32:9]};
-        nb_divisor_stages <= {nb_divisor_stages[24*2-1:0], stage5_nb_divisor};
-    end
+    generate
+        for (stage = 6; stage <= 11; stage = stage + 1) begin : g_det_divisor
+            reg [23:0] divisor;
+
+            if (stage == 6) begin : g_first
+                always @(posedge stage_clk[stage]) begin
+                    divisor <= stage5_det_top[32:9];
+                end
+            end else begin : g_next
+                always @(posedge stage_clk[stage]) begin
+                    divisor <= g_det_divisor[stage - 1].divisor;
+                end
+            end
+
+            assign det_divisor_stages[24*(stage-6) +: 24] = divisor;
+        end
+
+        for (stage = 6; stage <= 8; stage = stage + 1) begin : g_nb_divisor
+            reg [23:0] divisor;
+
+            if (stage == 6) begin : g_first
+                always @(posedge stage_clk[stage]) begin
+                    divisor <= stage5_nb_divisor;
+                end
+            end else begin : g_next
+                always @(posedge stage_clk[stage]) begin
+                    divisor <= g_nb_divisor[stage - 1].divisor;
+                end
+            end
+
+            assign nb_divisor_stages[24*(stage-6) +: 24] = divisor;
+        end
+    endgenerate
 
     // intercept quotient
     wire [14:0] intercept_quotient;
@@ -267,7 +339,7 @@ module fit_solver #(
         .QUOTIENT_BITS(15),
         .STAGES       (5)
     ) u_intercept_divider (
-        .clk      (datapath_clk),
+        .stage_clk(stage_clk[9:6]),
         .numerator(stage5_intercept_window),
         .overflow (stage5_intercept_overflow),
         .divisor  ({det_divisor_stages[24*4-1:0], stage5_det_top[32:9]}),
@@ -302,7 +374,7 @@ module fit_solver #(
     reg [32:0] stage6_pt_window;
     reg stage6_pt_overflow;
 
-    always @(posedge datapath_clk) begin
+    always @(posedge stage_clk[6]) begin
         stage6_chi_window <= chi_window_next;
         stage6_chi_overflow <= chi_overflow_next;
         stage6_pt_window <= pt_window_next;
@@ -316,7 +388,7 @@ module fit_solver #(
         .QUOTIENT_BITS(16),
         .STAGES       (6)
     ) u_chi_divider (
-        .clk      (datapath_clk),
+        .stage_clk(stage_clk[11:7]),
         .numerator(stage6_chi_window),
         .overflow (stage6_chi_overflow),
         .divisor  (det_divisor_stages),
@@ -332,7 +404,7 @@ module fit_solver #(
         .QUOTIENT_BITS(9),
         .STAGES       (3)
     ) u_pt_divider (
-        .clk      (datapath_clk),
+        .stage_clk(stage_clk[8:7]),
         .numerator(stage6_pt_window),
         .overflow (stage6_pt_overflow),
         .divisor  (nb_divisor_stages),
@@ -346,20 +418,26 @@ module fit_solver #(
     reg [15:0] stage11_intercept;
 
     // sign of the intercept
-    wire [15:0] intercept_next = na_negative_stage[10] ? -{1'b0, stage10_intercept} : {1'b0, stage10_intercept};
+    wire [15:0] intercept_next = g_na_flag[10].negative ? -{1'b0, stage10_intercept} : {1'b0, stage10_intercept};
 
-    always @(posedge datapath_clk) begin
+    always @(posedge stage_clk[9]) begin
         stage9_pt <= pt_quotient;
+    end
+
+    always @(posedge stage_clk[10]) begin
         stage10_pt <= stage9_pt;
-        stage11_pt <= stage10_pt;
         stage10_intercept <= intercept_quotient;
+    end
+
+    always @(posedge stage_clk[11]) begin
+        stage11_pt <= stage10_pt;
         stage11_intercept <= intercept_next;
     end
 
     // results
     // The outputs run on the free clock so that they return to zero in the cycle
     // after a result, when the gated clock may already have stopped.
-    wire result_ok = valid_stage[11] & ~degenerate_stage[11];
+    wire result_ok = valid_stage[11] & ~g_flag[11].degenerate_held;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -372,12 +450,12 @@ module fit_solver #(
             out_tag <= {TAG_W{1'b0}};
         end else begin
             out_valid <= valid_stage[11];
-            degenerate <= valid_stage[11] & degenerate_stage[11];
+            degenerate <= valid_stage[11] & g_flag[11].degenerate_held;
             pt <= result_ok ? stage11_pt : 9'd0;
-            charge <= result_ok & nb_negative_stage[11];
+            charge <= result_ok & g_flag[11].nb_negative_held;
             intercept <= result_ok ? stage11_intercept : 16'b0;
             chi_square <= result_ok ? chi_quotient : 16'b0;
-            out_tag <= valid_stage[11] ? tag_stage[11] : {TAG_W{1'b0}};
+            out_tag <= valid_stage[11] ? g_tag[11].tag : {TAG_W{1'b0}};
         end
     end
 

@@ -149,6 +149,7 @@ module overlap_refit #(
     finder_input u_finder_a (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .in_valid          (fa_valid),
         .in_data           (fa_data),
         .stub_valid        (stub_valid_a),
@@ -180,6 +181,7 @@ module overlap_refit #(
     finder_input u_finder_b (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .in_valid          (fb_valid),
         .in_data           (fb_data),
         .stub_valid        (stub_valid_b),
@@ -213,6 +215,7 @@ module overlap_refit #(
     ) u_stub_a (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .write_enable (write_enable_a),
         .write_address(write_address_a),
         .write_data   (write_data_a),
@@ -226,6 +229,7 @@ module overlap_refit #(
     ) u_stub_b (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .write_enable (write_enable_b),
         .write_address(write_address_b),
         .write_data   (write_data_b),
@@ -240,6 +244,7 @@ module overlap_refit #(
     ) u_matcher (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .stub_valid_a        (stub_valid_a),
         .stub_id_a           (stub_id_a),
         .stub_candidate_a    (stub_candidate_a),

@@ -61,6 +61,19 @@ module rank_network #(
 
     always @(posedge clk) begin
         start_bank <= xing_bank;
+    end
+
+    // entries are taken only in a cycle that brings one, and read only with their valid bits
+    wire entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (insert_a_valid | insert_b_valid | refit_valid),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
         stage_bank <= {refit_tag[TAG_W-1], insert_b_bank, insert_a_bank};
         stage_entry <= {refit_order, refit_word, insert_b_order, insert_b_word, insert_a_order, insert_a_word};
     end
@@ -104,7 +117,18 @@ module rank_network #(
     endgenerate
 
     // output shift register
-    always @(posedge clk) begin
+    // Once its last word has left, the register holds only zeros, so it is clocked only for a
+    // transfer, a shift or a reset.
+    wire output_clk;
+
+    clock_gate u_output_gate (
+        .clk        (clk),
+        .enable     (~rst_n | (|transfer) | out_valid[0]),
+        .test_enable(scan_en),
+        .gated_clk  (output_clk)
+    );
+
+    always @(posedge output_clk) begin
         if (!rst_n) begin
             out_word <= 256'd0;
             out_valid <= 4'd0;

@@ -72,20 +72,27 @@ module refit_lane #(
 
     integer index;
 
-    always @(posedge gated_clk) begin
-        if (start) begin
-            for (index = 0; index < 8; index = index + 1) begin
-                stub_phi[16*index +: 16] <= stubs[64*index +: 16];
-                stub_chamber[8*index +: 8] <= stubs[64*index+16 +: 8];
-                stub_station[2*index +: 2] <= stubs[64*index+24 +: 2];
-                stub_quality[3*index +: 3] <= stubs[64*index+26 +: 3];
-                stub_id[16*index +: 16] <= stubs[64*index+32 +: 16];
-            end
-            count_a_held <= count_a;
-            count_b_held <= count_b;
-            pt_bin_held <= pt_bin;
-            tag_held <= tag_in;
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk        (clk),
+        .enable     (start),
+        .test_enable(scan_en),
+        .gated_clk  (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            stub_phi[16*index +: 16] <= stubs[64*index +: 16];
+            stub_chamber[8*index +: 8] <= stubs[64*index+16 +: 8];
+            stub_station[2*index +: 2] <= stubs[64*index+24 +: 2];
+            stub_quality[3*index +: 3] <= stubs[64*index+26 +: 3];
+            stub_id[16*index +: 16] <= stubs[64*index+32 +: 16];
         end
+        count_a_held <= count_a;
+        count_b_held <= count_b;
+        pt_bin_held <= pt_bin;
+        tag_held <= tag_in;
     end
 
     wire [15:0] reference_phi = tag_held[88:73];
@@ -164,21 +171,23 @@ module refit_lane #(
     wire [31:0] weight_data;
 
     sram_256x32 u_geometry (
-        .clk       (gated_clk),
-        .enable    (geometry_enable),
-        .write     (geometry_write),
-        .address   (geometry_address),
-        .write_data(table_write_data),
-        .read_data (geometry_data)
+        .clk        (clk),
+        .test_enable(scan_en),
+        .enable     (geometry_enable),
+        .write      (geometry_write),
+        .address    (geometry_address),
+        .write_data (table_write_data),
+        .read_data  (geometry_data)
     );
 
     sram_256x32 u_weight (
-        .clk       (gated_clk),
-        .enable    (weight_enable),
-        .write     (weight_write),
-        .address   (weight_address),
-        .write_data(table_write_data),
-        .read_data (weight_data)
+        .clk        (clk),
+        .test_enable(scan_en),
+        .enable     (weight_enable),
+        .write      (weight_write),
+        .address    (weight_address),
+        .write_data (table_write_data),
+        .read_data  (weight_data)
     );
 
     always @(posedge gated_clk) begin

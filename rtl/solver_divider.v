@@ -2,7 +2,7 @@ module solver_divider #(
     parameter QUOTIENT_BITS = 16,
     parameter STAGES = 6
 ) (
-    input  wire                       clk,
+    input  wire [STAGES-2:0]          stage_clk,
     input  wire [QUOTIENT_BITS+23:0]  numerator,
     input  wire                       overflow,
     input  wire [24*STAGES-1:0]       divisor,
@@ -50,7 +50,7 @@ module solver_divider #(
                 reg [WIDTH-1:0] work_held;
                 reg saturated_held;
 
-                always @(posedge clk) begin
+                always @(posedge stage_clk[stage]) begin
                     work_held <= work;
                     saturated_held <= saturated_in[stage];
                 end

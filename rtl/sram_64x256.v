@@ -1,5 +1,6 @@
 module sram_64x256 (
     input  wire         clk,
+    input  wire         test_enable,
     input  wire         enable,
     input  wire         write,
     input  wire [5:0]   address,
@@ -7,8 +8,18 @@ module sram_64x256 (
     output wire [255:0] read_data
 );
 
+    wire ram_clk;
+
+    // the macro is clocked only for an access, and its read data hold in between
+    clock_gate u_clock_gate (
+        .clk        (clk),
+        .enable     (enable),
+        .test_enable(test_enable),
+        .gated_clk  (ram_clk)
+    );
+
     fakeram7_64x256 u_macro (
-        .clk    (clk),
+        .clk    (ram_clk),
         .ce_in  (enable),
         .we_in  (write),
         .addr_in(address),

@@ -3,6 +3,7 @@ module stub_buffer #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         write_enable,
     input  wire [5:0]   write_address,
     input  wire [255:0] write_data,
@@ -41,12 +42,13 @@ module stub_buffer #(
     assign ram_write_data = drain ? queue_data_0 : write_data;
 
     sram_64x256 u_ram (
-        .clk       (clk),
-        .enable    (read_enable | ram_write),
-        .write     (ram_write),
-        .address   (ram_address),
-        .write_data(ram_write_data),
-        .read_data (read_data)
+        .clk        (clk),
+        .test_enable(scan_en),
+        .enable     (read_enable | ram_write),
+        .write      (ram_write),
+        .address    (ram_address),
+        .write_data (ram_write_data),
+        .read_data  (read_data)
     );
 
     // write queue, head entry
@@ -60,14 +62,18 @@ module stub_buffer #(
             queue_valid_0 <= (queue_valid_0 & ~drain) | queue_valid_1 | push;
     end
 
-    always @(posedge clk) begin
-        if (push_first) begin
-            queue_address_0 <= write_address;
-            queue_data_0 <= write_data;
-        end else if (drain & queue_valid_1) begin
-            queue_address_0 <= queue_address_1;
-            queue_data_0 <= queue_data_1;
-        end
+    wire head_clk;
+
+    clock_gate u_head_gate (
+        .clk        (clk),
+        .enable     (push_first | (drain & queue_valid_1)),
+        .test_enable(scan_en),
+        .gated_clk  (head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        queue_address_0 <= push_first ? write_address : queue_address_1;
+        queue_data_0 <= push_first ? write_data : queue_data_1;
     end
 
     // second entry, for three lanes
@@ -84,11 +90,18 @@ module stub_buffer #(
                     valid <= drain ? push & valid : valid | (push & queue_valid_0);
             end
 
-            always @(posedge clk) begin
-                if (push & ~push_first) begin
-                    address <= write_address;
-                    data <= write_data;
-                end
+            wire second_clk;
+
+            clock_gate u_second_gate (
+                .clk        (clk),
+                .enable     (push & ~push_first),
+                .test_enable(scan_en),
+                .gated_clk  (second_clk)
+            );
+
+            always @(posedge second_clk) begin
+                address <= write_address;
+                data <= write_data;
             end
 
             assign queue_valid_1 = valid;
