@@ -8,7 +8,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # sram clock pins off the tree
 # the tree builder would give the SRAMs a macro tree of their own, clocked well ahead
-# of the registers, so their clock pins wait until the register tree stands
+# of the registers, so their clock pins wait until the register tree stands. An SRAM
+# behind a clock gate of its own stays on that gate, and the gate's clock pin waits
+# in its place.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -17,7 +19,15 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         error "[$inst getName] has no clock"
     }
-    lappend sram_clocks [list $inst [$net getName]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        if {[llength [$net getITerms]] != 2} {
+            error "the clock gate of [$inst getName] drives more than the SRAM"
+        }
+        set pin [[$driver getInst] findITerm CLK]
+        set net [$pin getNet]
+    }
+    lappend sram_clocks [list $pin [$net getName]]
     $pin disconnect
 }
 
@@ -49,8 +59,8 @@ proc clock_leaves {net} {
 }
 
 foreach entry $sram_clocks {
-    lassign $entry inst net_name
-    set pin [$inst findITerm clk]
+    lassign $entry pin net_name
+    set inst [$pin getInst]
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance 0
@@ -89,11 +99,13 @@ foreach entry $sram_clocks {
         [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
-# each SRAM clock pin gets a buffer of its own beside the leaf's driver, because the
-# pin and its wire would otherwise slow the edges of the registers on that leaf
+# each SRAM clock pin on a leaf gets a buffer of its own beside the leaf's driver,
+# because the pin and its wire would otherwise slow the edges of the registers on that
+# leaf; a gate's clock pin is a light load
 set dbu [$block getDefUnits]
 foreach entry $sram_clocks {
-    set pin [[lindex $entry 0] findITerm clk]
+    set pin [lindex $entry 0]
+    if {[[$pin getMTerm] getName] ne "clk"} continue
     set driver [[$pin getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] x y

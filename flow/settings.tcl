@@ -138,8 +138,22 @@ set hold_margin 10
 # routing costs the solver's product stages up to 50 ps against the placement
 # estimate, so repair before routing aims that far above zero
 set setup_margin 50
-# the ECO swaps cells on paths with less slack than this to SLVT
+# the scan chains visit their clock leaves in turn, stitched again once the
+# tree stands, and the SRAMs and their clock gates take their clock two tree
+# levels above their leaf, for the hold at the SRAM inputs; each cut the hold
+# buffers, which switch with the data of their paths
+set scan_order_by_leaf 1
+set sram_clock_levels_up 2
+
+# the ECO swaps cells on paths with less slack than this to SLVT, and returns
+# SLVT cells that a routed path does not need
 set eco_slvt_slack 15
+set slvt_return 1
+
+# the chip times port paths flat, where hold reads 4 to 6 ps worse, and
+# detailed routing can take a path below the repair margin, so the ECO repairs
+# until every end keeps the hold margin again
+set eco_hold_floor $hold_margin
 
 # routing
 set signal_layers M2-M7

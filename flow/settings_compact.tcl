@@ -21,15 +21,3 @@ set place_density 0.78
 # spare islands closer together, so that the corner channels stay within reach
 # of every kind and the spares keep over 1% of the cell area
 set spare_pitch 18.0
-
-# the scan chains visit their clock leaves in turn, stitched again once the
-# tree stands; the SRAMs take their clock two tree levels above their leaf for
-# the hold at their inputs; SLVT stays only where a routed path needs it
-set scan_order_by_leaf 1
-set sram_clock_levels_up 2
-set slvt_return 1
-
-# detailed routing took a scan input's hold path from the repair margin to
-# 3.3 ps; the chip times port paths flat, where hold reads 4 to 6 ps worse,
-# so the ECO repairs until every end keeps the hold margin again
-set eco_hold_floor $hold_margin
