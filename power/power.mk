@@ -6,7 +6,8 @@ POWER_LANES := $(wordlist 1,$(LANES),0 1 2)
 
 POWER_FINDER_GROUPS := word slot[0] slot[1] slot[2] slot[3] bank_0 bank_1 valid crossing write_address number
 POWER_LANE_GROUPS := hits stage1 stage2 stage3 product sums radius tag_result
-POWER_SOLVER_GROUPS := stage1 stage2 stage3 stage4 stage5 dividers stage6 stage9_11 tag_stage outputs
+POWER_SOLVER_GROUPS := stage1 stage2 stage3 stage4 stage5 dividers stage6 stage9_11 tag_stage outputs \
+  $(foreach stage,1 2 3 4 5 6 7 8 9 10 11,stage_gate[$(stage)])
 POWER_GROUPS := $(foreach side,a b,$(addprefix u_finder_$(side).,$(POWER_FINDER_GROUPS))) \
   $(addprefix u_matcher.,merge share pairing held waiting_bx schedule) \
   u_stub_a.queue_0 u_stub_b.queue_0 $(if $(filter 3,$(LANES)),u_stub_a.queue_1 u_stub_b.queue_1) \
