@@ -14,14 +14,16 @@ CONTROL_NETLIST ?= $(SYNTH_NETLIST)
 SIMULATE_GATES ?=
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
-run_check = ( cd checks && $(PYTHON_EXE) $(1) )
+# items that a build does not meet yet are listed in signoff/pending
+CHECK_ENV = CHECK_PENDING=$(abspath signoff/pending) CHECK_BUILD=$(CONFIG)
+run_check = ( cd checks && $(CHECK_ENV) $(PYTHON_EXE) $(1) )
 # a bad input must end in FAIL, not in an error of the check itself
-expect_fail = ( cd checks && $(PYTHON_EXE) $(1) ) > $(abspath $(2)).log 2>&1; \
+expect_fail = ( cd checks && $(CHECK_ENV) $(PYTHON_EXE) $(1) ) > $(abspath $(2)).log 2>&1; \
 	tail -1 $(abspath $(2)).log | grep -q ': FAIL$$' && echo "$(notdir $(2)): failed as it should" \
 	|| { cat $(abspath $(2)).log; echo "$(notdir $(2)): the bad input was not caught"; exit 1; }
 
 .PHONY: checks spare-report spare-report-placed rail-ends-placed case-spares check-stack check-m7 check-abstract check-straps check-vt check-floorplan check-scan-shift check-control \
-        check-rail-ends case-rail-ends check-cases case-stack case-stack-pad case-m7 case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
+        check-rail-ends case-rail-ends check-cases case-stack case-stack-pad case-m7 case-open-items case-abstract case-straps case-vt case-floorplan case-scan-shift case-control \
         signoff-ci signoff-ci-lanes3 early-ci early-ci-lanes3 signoff-ci-compact early-ci-compact ci
 
 checks: check-stack check-m7 check-abstract check-straps check-rail-ends spare-report check-vt check-floorplan check-scan-shift check-control
@@ -77,7 +79,7 @@ check-control:
 	  --report $(abspath $(CHECKS_OUT))/control_outputs.rpt)
 
 # each check once on a bad input of tests/cases, and the clean cases once through
-check-cases: case-stack case-stack-pad case-m7 case-abstract case-straps case-rail-ends case-spares case-vt case-floorplan case-scan-shift case-control
+check-cases: case-stack case-stack-pad case-m7 case-open-items case-abstract case-straps case-rail-ends case-spares case-vt case-floorplan case-scan-shift case-control
 
 case-stack: stack
 	@mkdir -p $(CASES_OUT) && rm -rf $(CASES_OUT)/stack_changed && cp -r $(KIT_DIR) $(CASES_OUT)/stack_changed
@@ -104,6 +106,13 @@ case-m7: stack
 	  || { cat $(CASES_OUT)/m7_clear.log; exit 1; }
 	@$(call expect_fail,m7_reservation.py --def ../tests/cases/m7_on_reserved.def --gds $(abspath $(CASES_OUT))/m7_on_reserved.gds \
 	  --tech-lef $(abspath $(CHECK_TECH_LEF)) --report $(abspath $(CASES_OUT))/m7_on_reserved.rpt,$(CASES_OUT)/m7_on_reserved)
+
+# an open-items row over an item that passes must fail the check
+case-open-items: private CHECK_ENV = CHECK_PENDING=$(abspath $(CASES_OUT))/open_items CHECK_BUILD=$(CONFIG)
+case-open-items: case-m7
+	@printf 'check-m7_reservation:$(CONFIG):def/reserved   a row with nothing failing under it\n' > $(CASES_OUT)/open_items
+	@$(call expect_fail,m7_reservation.py --def ../tests/cases/m7_clear.def --gds $(abspath $(CASES_OUT))/m7_clear.gds \
+	  --tech-lef $(abspath $(CHECK_TECH_LEF)) --report $(abspath $(CASES_OUT))/open_items.rpt,$(CASES_OUT)/open_items_case)
 
 case-abstract: stack
 	@mkdir -p $(CASES_OUT)

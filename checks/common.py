@@ -44,6 +44,29 @@ def blocked_tracks(shape, left, count, layer):
     return blocked_span(x1, x2, reach, {"start": left, "step": PITCH, "count": count})
 
 
+# open items
+# A row of signoff/pending keyed check-NAME:BUILD:ITEM lists an item of this
+# project's own check NAME that the build does not meet yet. The item is still
+# judged and printed, as OPEN, and a row with nothing failing under it fails.
+def open_items(name):
+    path = os.environ.get("CHECK_PENDING")
+    build = os.environ.get("CHECK_BUILD")
+    items = {}
+    if not path or not build:
+        return items
+    for number, line in enumerate(read_text(path, "list of open items").splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        parts = words[0].split(":")
+        if len(parts) != 3 or parts[0] != f"check-{name}" or parts[1] != build:
+            continue
+        if len(words) < 2:
+            raise Unreadable(f"{path}:{number}: the row of {words[0]} gives no reason")
+        items[parts[2]] = words[1].strip()
+    return items
+
+
 class Report:
     def __init__(self, name, path):
         self.name = name
@@ -51,8 +74,18 @@ class Report:
         self.lines = []
         self.failed = 0
         self.error = None
+        self.open = {}
+        self.opened = set()
+        try:
+            self.open = open_items(name)
+        except Unreadable as error:
+            self.error = str(error)
 
     def item(self, label, ok, text):
+        if not ok and label in self.open:
+            self.lines.append(f"OPEN {label}: {text} (listed: {self.open[label]})")
+            self.opened.add(label)
+            return ok
         self.lines.append(f"{'PASS' if ok else 'FAIL'} {label}: {text}")
         self.failed += not ok
         return ok
@@ -61,19 +94,22 @@ class Report:
         self.lines.append(f"note: {text}")
 
     def finish(self):
+        for label in sorted(set(self.open) - self.opened):
+            self.lines.append(f"FAIL open/{label}: listed as open, but nothing under it failed, so the row must go")
+            self.failed += 1
         if self.error:
             verdict = f"ERROR {self.error}"
-        elif not any(line.startswith(("PASS", "FAIL")) for line in self.lines):
+        elif not any(line.startswith(("PASS", "FAIL", "OPEN")) for line in self.lines):
             verdict = "ERROR nothing was judged"
         else:
-            verdict = "FAIL" if self.failed else "PASS"
+            verdict = "FAIL" if self.failed else "OPEN" if self.opened else "PASS"
         text = "\n".join(self.lines + [f"{self.name}: {verdict}"]) + "\n"
         if self.path:
             os.makedirs(os.path.dirname(os.path.abspath(self.path)), exist_ok=True)
             with open(self.path, "w") as stream:
                 stream.write(text)
         sys.stdout.write(text)
-        return 0 if verdict == "PASS" else 1
+        return 0 if verdict in ("PASS", "OPEN") else 1
 
 
 def run(name, report_path, body):
