@@ -79,7 +79,8 @@ puts [format "eco: setup %.1f ps, hold %.1f ps before" $setup $hold]
 if {![info exists eco_hold_floor]} {
     set eco_hold_floor 0
 }
-if {$setup < 0 || $hold < $eco_hold_floor} {
+# a second round takes the ends that the first round's routing left below the floor
+for {set round 0} {$round < 2 && ($setup < 0 || $hold < $eco_hold_floor)} {incr round} {
     remove_fillers
     set before [net_pins]
     global_route -start_incremental
@@ -108,7 +109,9 @@ if {$setup < 0 || $hold < $eco_hold_floor} {
         -droute_end_iter $route_end_iteration \
         -output_drc [file join $flow_dir reports 8_eco_drc.rpt]
     extract_and_annotate [file join $flow_dir 8_eco.spef]
-    puts [format "eco: setup %.1f ps, hold %.1f ps after" [worst_slack -max] [worst_slack -min]]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "eco: setup %.1f ps, hold %.1f ps after round %d" $setup $hold [expr {$round + 1}]]
 }
 
 # threshold returns
