@@ -7,8 +7,8 @@ set die_periods 64
 set core_rows 477
 set utilization 0.73
 
-# the compact outline places its own pins, by the block's sides and track rules
-unset frozen_pins
+# the released compact build keeps its abstract's pins
+set frozen_pins flow/pins/overlap_refit_compact.tcl
 set clock_pin_tie clear
 
 # a channel under a soft blockage between each stub buffer's top and the
