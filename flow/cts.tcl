@@ -12,9 +12,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 # behind a clock gate of its own stays on that gate, and the gate's clock pin waits
 # in its place.
 set sram_clocks {}
+set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
+    lappend sram_pins $pin
     set net [$pin getNet]
     if {$net eq "NULL"} {
         error "[$inst getName] has no clock"
@@ -99,13 +101,11 @@ foreach entry $sram_clocks {
         [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
-# each SRAM clock pin on a leaf gets a buffer of its own beside the leaf's driver,
-# because the pin and its wire would otherwise slow the edges of the registers on that
-# leaf; a gate's clock pin is a light load
+# each SRAM clock pin gets a buffer of its own beside the driver of its net: on a leaf
+# the pin and its wire would otherwise slow the edges of the leaf's registers, and an
+# SRAM's own clock gate is too weak for the wire
 set dbu [$block getDefUnits]
-foreach entry $sram_clocks {
-    set pin [lindex $entry 0]
-    if {[[$pin getMTerm] getName] ne "clk"} continue
+foreach pin $sram_pins {
     set driver [[$pin getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] x y
