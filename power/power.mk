@@ -36,7 +36,7 @@ power-activity: $(POWER_DIR)/sources.f
 
 # power of the routed block by kind, unit and clock gate, from a sign-off run's power and activity
 .PHONY: power-breakdown
-POWER_RUN ?= $(BUILD)/signoff/$(CONFIG)
+POWER_RUN ?= build/signoff/$(CONFIG)
 POWER_RUN_NS = $(shell $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["workload_ns"])' \
   $(POWER_RUN)/report.json)
 
