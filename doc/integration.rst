@@ -13,17 +13,22 @@ Metal revision 3 (release 1.3) has views of its own in ``views/rev3``,
 built by ``make rev3-views`` from its layout and proved by its sign-off.
 Its abstract equals the block's but for the two header lines that name
 the target, because the revision keeps the base layers, pins and outline.
-Its Liberty tables differ from the block's by at most 0.18 ps (SS) and
-0.12 ps (FF), where the change rerouted a clock leaf, the reset and a
-scan enable net whole (not traced arc by arc), and its mode SDC only in
-the register that port delays refer to. Everything below
-holds for both.
+In release 1.3 its Liberty tables differed from the block's by at most
+0.18 ps (SS) and 0.12 ps (FF), where the change rerouted a clock leaf, the
+reset and a scan enable net whole (not traced arc by arc), and its mode
+SDC only in the register that port delays refer to. On the gated base the
+two sets of tables were not compared again; their arcs no longer line up
+one for one. Everything below holds for both.
 
 Release 1.4 keeps Pad in the stack (see the stack script). The block's and
-the derivative's outlines, pins and abstracts are those of release 1.3,
-but their routing and timing changed with the stack, so their Liberty views
-and the figures below are of runs 21 and D5. The compact build, the block in
-a smaller outline, is described under Compact outline.
+the derivative's outlines, pins and abstracts are those of release 1.3.
+The power recovery after release 1.4 added clock gates in the RTL and
+changed the clock tree, placement and routing, but not the abstracts, so
+the Liberty views and the figures below are of runs 23 and D6. Metal
+revisions 2 and 3 were made again on the new block. The ID register reads
+the same values on the release 1.4 base and on the new one, so software
+can't tell the two apart. The compact build, the block in a smaller
+outline, is described under Compact outline.
 
 Placement
 ---------
@@ -154,8 +159,8 @@ through them is an estimate with a 10% derate.
 
 The committed Liberty views carry the following figures, in ps, over the
 input slews and output loads of their tables (``make liberty-figures``
-prints this table from the views; the block's views are those of run 21,
-commit 2ca554a). Insertion delays are from the clock pin to the earliest
+prints this table from the views; the block's views are those of run 23,
+commit 288a430). Insertion delays are from the clock pin to the earliest
 and the latest register, and input constraints and output delays are taken
 at the block's clock pin, so they include the insertion delay. The
 derivative's and the compact build's figures are under their own headings.
@@ -167,46 +172,48 @@ derivative's and the compact build's figures are under their own headings.
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 216 to 259
-     - 128 to 149
+     - 157 to 201
+     - 95 to 117
    * - clk_core insertion delay, latest register
-     - 319 to 362
-     - 200 to 222
+     - 303 to 347
+     - 170 to 192
    * - pclk insertion delay, earliest register
-     - 56 to 101
-     - 34 to 58
-   * - pclk insertion delay, latest register
-     - 60 to 105
+     - 61 to 107
      - 37 to 60
+   * - pclk insertion delay, latest register
+     - 66 to 111
+     - 41 to 64
    * - clk_core minimum period
-     - 1,059
-     - 666
+     - 1,115
+     - 686
    * - fa_data and fb_data setup, worst
-     - 129
-     - 78
+     - 107
+     - 70
    * - fa_data and fb_data hold, worst
-     - 216
-     - 132
+     - 222
+     - 136
    * - fa_valid and fb_valid setup, worst
-     - 174
-     - 93
+     - 158
+     - 100
    * - apb_psel setup, worst
-     - 207
-     - 119
+     - 236
+     - 137
    * - mu_* clock to output
-     - 312 to 648
-     - 180 to 338
+     - 324 to 683
+     - 189 to 360
    * - apb_prdata clock to output
-     - 160 to 548
-     - 88 to 285
+     - 165 to 559
+     - 91 to 293
    * - apb_penable to apb_pready
-     - 54 to 332
-     - 28 to 164
+     - 54 to 333
+     - 28 to 165
 
-The closing sign-off (run 21) read 7.8 ps of clk_core skew at the port
-registers (5% of the period is allowed), 18.9 ps over all registers, and a
-mean latency of 257 ps at SS and 149 ps at FF; pclk's mean latency is
-74 ps at SS and 43 ps at FF. On the port paths,
+The closing sign-off (run 23) read 55.0 ps of clk_core skew at the port
+registers (52.3 ps in functional mode, where 5% of the period, 56.7 ps, is
+allowed), 68.0 ps over all registers, and a mean latency of 266 ps at SS
+and 155 ps at FF; pclk's mean latency is 80 ps at SS and 47 ps at FF. The
+port register farthest from the mean is the first flop of a scan chain.
+On the port paths,
 which the chip times flat, the block keeps the following hold margin in
 functional mode (``make closing-report``):
 
@@ -217,21 +224,21 @@ functional mode (``make closing-report``):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +9.8 ps
-     - +31.6 ps
-   * - finder inputs to their first registers
-     - +12.8 ps
+     - +14.6 ps
      - +39.8 ps
+   * - finder inputs to their first registers
+     - +19.5 ps
+     - +45.3 ps
    * - apb_penable to apb_pready
-     - +25.9 ps
+     - +26.1 ps
      - +57.8 ps
    * - last registers to mu_* and APB outputs
-     - +29.8 ps
-     - +64.1 ps
+     - +25.8 ps
+     - +60.5 ps
 
-The block's own static drop at the workload's 37.7 mW (20.0 mW of it the
-SRAMs' power from their views) is 2.00% (14.0 mV) on the worst rail (VSS,
-at a clock leaf buffer inside the core, run 21), fed ideally at the 164 VDD and 168 VSS strap
+The block's own static drop at the workload's 22.5 mW (15.0 mW of it the
+SRAMs' power, 12 mW of which is the specification's 2 mW each) is 1.39%
+(9.8 mV) on the worst rail (VDD, inside the core, run 23), fed ideally at the 164 VDD and 168 VSS strap
 ends that ``signoff/power_sources.toml`` lists; the chip's drop down to
 those points adds to it.
 
@@ -275,7 +282,7 @@ that track and track 1,865, and the track farther from a strap was taken.
 The west and east pins lie below the stub buffers, whose bottoms are at
 y = 63.936 um.
 
-*Timing.* The derivative's committed Liberty views (run D5) carry the
+*Timing.* The derivative's committed Liberty views (run D6) carry the
 following figures, in ps, as for the block (``make liberty-figures
 LANES=3``):
 
@@ -286,44 +293,44 @@ LANES=3``):
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 221 to 262
-     - 131 to 152
+     - 126 to 169
+     - 79 to 100
    * - clk_core insertion delay, latest register
-     - 300 to 344
-     - 180 to 202
+     - 316 to 359
+     - 193 to 214
    * - pclk insertion delay, earliest register
-     - 57 to 103
-     - 34 to 58
+     - 53 to 99
+     - 32 to 56
    * - pclk insertion delay, latest register
-     - 63 to 109
-     - 39 to 62
+     - 57 to 103
+     - 35 to 59
    * - clk_core minimum period
-     - 1,069
-     - 690
+     - 1,107
+     - 710
    * - fa_data and fb_data setup, worst
-     - 154
-     - 81
+     - 111
+     - 64
    * - fa_data and fb_data hold, worst
-     - 214
-     - 132
+     - 229
+     - 138
    * - fa_valid and fb_valid setup, worst
-     - 144
-     - 79
+     - 212
+     - 115
    * - apb_psel setup, worst
-     - 196
-     - 114
+     - 217
+     - 128
    * - mu_* clock to output
-     - 324 to 761
-     - 188 to 402
+     - 354 to 705
+     - 209 to 375
    * - apb_prdata clock to output
-     - 163 to 574
-     - 89 to 298
+     - 160 to 560
+     - 88 to 290
    * - apb_penable to apb_pready
-     - 55 to 335
-     - 28 to 167
+     - 65 to 349
+     - 34 to 173
 
 The port paths keep this hold margin in functional mode (``make
-closing-report LANES=3`` on run D5):
+closing-report LANES=3`` on run D6):
 
 .. list-table::
    :header-rows: 1
@@ -332,25 +339,26 @@ closing-report LANES=3`` on run D5):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +11.2 ps
-     - +32.3 ps
+     - +14.8 ps
+     - +39.1 ps
    * - finder inputs to their first registers
-     - +14.1 ps
-     - +40.5 ps
+     - +22.7 ps
+     - +57.1 ps
    * - apb_penable to apb_pready
-     - +27.4 ps
-     - +60.5 ps
+     - +33.5 ps
+     - +71.6 ps
    * - last registers to mu_* and APB outputs
-     - +42.9 ps
-     - +84.8 ps
+     - +37.3 ps
+     - +72.6 ps
 
-The derivative's sign-off run on run D5 read 8.9 ps of clk_core skew at
-the port registers, 23.6 ps over all registers, and a mean latency of
-261 ps at SS. Its own static drop at the workload's 42.9 mW (24.6 mW of it
-the eight SRAMs' power from their views) is 2.13% (14.9 mV) on VSS and
-2.08% on VDD, fed ideally at the strap ends. Both worst points are clock buffers
-inside the core; with every rail end tied to the grid within 1.5 um, no
-rail end is among them, where release 1.1 read 2.82% at one.
+The derivative's sign-off run D6 read 36.4 ps of clk_core skew at the port
+registers, 53.8 ps over all registers, and a mean latency of 291 ps at SS.
+Its own static drop at the workload's 27.2 mW (19.5 mW of it the eight
+SRAMs' power, 16 mW of which is the specification's allowance) is 1.66%
+(11.6 mV) on VDD and 1.47% on VSS, fed ideally at the strap ends. Both
+worst points are inside the core; with every rail end tied to the grid
+within 1.5 um, no rail end is among them, where release 1.1 read 2.82% at
+one.
 
 Compact outline
 ---------------
@@ -392,41 +400,41 @@ OUTLINE=compact``):
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 174 to 219
-     - 108 to 130
+     - 156 to 200
+     - 93 to 116
    * - clk_core insertion delay, latest register
-     - 244 to 288
-     - 162 to 185
+     - 276 to 321
+     - 160 to 182
    * - pclk insertion delay, earliest register
-     - 58 to 103
-     - 35 to 59
+     - 61 to 106
+     - 37 to 60
    * - pclk insertion delay, latest register
-     - 62 to 108
-     - 38 to 62
+     - 65 to 111
+     - 40 to 64
    * - clk_core minimum period
-     - 1,080
-     - 655
+     - 1,116
+     - 681
    * - fa_data and fb_data setup, worst
-     - 114
-     - 65
+     - 148
+     - 77
    * - fa_data and fb_data hold, worst
-     - 213
+     - 209
      - 126
    * - fa_valid and fb_valid setup, worst
-     - 206
-     - 110
+     - 141
+     - 80
    * - apb_psel setup, worst
-     - 215
-     - 124
+     - 202
+     - 119
    * - mu_* clock to output
-     - 310 to 638
-     - 178 to 338
+     - 312 to 647
+     - 180 to 339
    * - apb_prdata clock to output
-     - 162 to 572
-     - 90 to 301
+     - 165 to 570
+     - 91 to 304
    * - apb_penable to apb_pready
-     - 53 to 331
-     - 27 to 164
+     - 54 to 333
+     - 28 to 166
 
 The port paths keep this hold margin in functional mode (``make
 closing-report OUTLINE=compact`` on run C6):

@@ -787,5 +787,10 @@ build shares. Three parts have none:
   most slack first, while the worst setup slack stays at or above the ECO's
   swap limit of 15 ps.
 
+From release 1.5 the block and the derivative take the same three options
+and the same hold floor of 10 ps on the routed layout, as part of the
+power recovery, because hold buffers on shift paths switch with the
+functional data.
+
 Targets and margins are the block's: uncertainty, derates, the hold margin,
 the port budgets, the drop limit and the strap shares.

@@ -340,6 +340,39 @@ beside this file.
      - 118,062
      - 58.4%
      - stack_pad.rst
+   * - T1
+     - trial of the gated RTL before its commit, 8 threads
+     - GDS, sign-off of slack, power and clocks
+     - +16.6
+     - 0
+     - +12.3
+     - 701
+     - 0
+     - 115,581
+     - 57.7%
+     - power.rst
+   * - 22
+     - 58d94a8, clean clone
+     - GDS, sign-off FAIL (electrical: SRAM gate slew)
+     - +16.6
+     - 0
+     - +12.3
+     - 701
+     - 0
+     - 115,581
+     - 57.7%
+     - power.rst
+   * - 23
+     - 288a430 (SRAM clock buffers), clean clone
+     - GDS, sign-off PASS
+     - +19.4
+     - 0
+     - +12.3
+     - 792
+     - 0
+     - 110,691
+     - 56.2%
+     - power.rst
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
 with the release bars passed (release.rst). Release 1.1 is commit d580f2d,
@@ -442,6 +475,28 @@ configuration, by name.
      - 130,414
      - 59.0%
      - stack_pad.rst
+   * - T1
+     - trial of the gated RTL before its commit, 6 threads
+     - GDS
+     - +45.8
+     - 0
+     - +12.6
+     -
+     - 0
+     - 126,434
+     - 58.2%
+     - power.rst
+   * - D6
+     - 288a430 (gated RTL, SRAM clock buffers), clean clone
+     - GDS, sign-off PASS
+     - +27.0
+     - 0
+     - +12.5
+     - 217
+     - 0
+     - 122,776
+     - 56.7%
+     - power.rst
 
 Compact outline
 ---------------

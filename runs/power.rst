@@ -325,3 +325,212 @@ lanes' captured hits and the ranker's entry stage and output register. The
 finder word registers stay on the free clock because their enable is the
 valid port itself, and the valid bits, the matcher's share matrix and the
 register block stay there because they change often or are few.
+
+Clock gates
+-----------
+
+The gates of doc/plan.rst (Clocks, resets and modes) went into the RTL at
+commit 523ec3f: a gate in each SRAM wrapper, enabled by the SRAM's own
+enable, and gates for the finder slots, table halves and crossing record,
+the matcher's merge lists and crossing record, the write queue entries,
+the lanes' captured hits, the ranker's entry stage and output register,
+and one for each of the eleven solver stages. The registers behind them
+lost their enable multiplexers, so synthesis gives 92,757 cells against
+96,965, with the same 14,504 registers and 43 clock gates against 5. The
+compact build's three flow options and its hold floor of 10 ps now apply
+to every build (commit a204da3), and an SRAM gate's clock pin takes the
+SRAM's place two tree levels above its leaf.
+
+``make power-activity`` on the gated RTL gives the clocked shares below
+(block, of the 10,912 cycles of the workload, loads as before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group or SRAM
+     - clocked in release 1.4
+     - clocked now
+   * - finder stub slot, each of 4
+     - 100%
+     - 8.8%
+   * - finder table halves
+     - 100%
+     - 0 to 22.0%
+   * - finder crossing record, matcher crossing record (its gated part)
+     - 100%
+     - 1.1%
+   * - matcher merge lists
+     - 100%
+     - 4.4%
+   * - stub write queue entry
+     - 100%
+     - 0 and 1.1%
+   * - lane captured hits
+     - 25.4%
+     - 2.2%
+   * - solver stages 1 to 11, each
+     - 24.2%
+     - 4.4%
+   * - ranker entry stage
+     - 100%
+     - 4.4%
+   * - ranker output register
+     - 100%
+     - 5.5%
+   * - stub buffer SRAM edges
+     - 100%
+     - 8.8%
+   * - lane SRAM edges
+     - 25.4%
+     - 18.0 to 18.1%
+
+The finder word registers, valid and complete bits, the matcher's share
+matrix, pairing and schedule state, the solver's output registers and the
+register block stay on the free clock. The derivative's count (14,307
+cycles) gives the solver stages 5.0% each and the stub SRAMs 10.1%.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it decided
+   * - T1
+     - The gated RTL of the plan, before its commit, taken to GDS in all
+       three builds. Sign-off's power, slack and clocks of the block gave
+       22.57 mW, setup +25.3 ps and hold +12.2 ps. The compact build's ECO
+       left a hold end at 9.7 ps, so the ECO got a second round (commit
+       4e161a8), which brought it to 10.0 ps. The compact build's pins
+       moved with the new netlist, because that build placed its own, so
+       they were frozen from its released abstract (commit 480d772).
+   * - 22
+     - The block's whole run with ``--record`` on 58d94a8 failed only in
+       electrical: one SRAM gate's output had a slew of 327.5 ps at SS,
+       over the Liberty limit of 320 ps, because the ICGx1 drove the wire
+       to the macro's clock pin alone. Its other 29 checks passed,
+       mutants at 100% and 95% among them. The compact build's run on
+       95c520c was stopped for the same cause. Each SRAM pin now gets a
+       buffer beside its gate (commit 2132cbe).
+   * - 23
+     - The block's whole run with ``--record`` on 288a430 in a clean clone
+       passed (30 checks), and every own check passed but the starting
+       utilization, which is listed as open (below).
+   * - D6
+     - The derivative's whole run with ``--record`` on 288a430 in a clean
+       clone passed (30 checks), and every own check passed.
+
+Block
+-----
+
+Run 21 is release 1.4 (commit 2ca554a) and run 23 the gated block
+(commit 288a430), both from whole sign-off runs at TT under the same
+workload, with 2 mW an SRAM in the macro power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 21
+     - run 23
+   * - workload power
+     - 37.70 mW
+     - 22.47 mW (40.4% less; goal at most 33.9 mW)
+   * - clock, sequential, combinational
+     - 4.00, 10.23, 3.45 mW
+     - 1.62, 3.17, 2.72 mW
+   * - macro, leakage
+     - 20.03, 0.97 mW
+     - 14.96, 0.93 mW
+   * - cells after synthesis, placed and routed
+     - 96,965 and 118,287
+     - 92,757 and 110,952
+   * - cell area
+     - 17,113.5 um2
+     - 16,461.8 um2
+   * - hold buffers
+     - 8,014
+     - 5,432
+   * - flops behind a gate that the workload stops
+     - 4,592 of 14,504 (31.7%)
+     - 13,373 of 14,504 (92.2%)
+   * - stub SRAM clock edges for 960 accesses, each
+     - 10,955
+     - 960
+   * - lane SRAM clock edges for about 1,960 accesses, each
+     - 2,815 to 2,817
+     - 1,959 to 1,972
+   * - setup slack at SS, hold slack at FF
+     - +86.5 ps, +3.9 ps
+     - +28.3 ps, +11.1 ps
+   * - port-register skew, clock-pin slew at TT
+     - 7.8 ps, 29.3 ps
+     - 55.0 ps, 25.2 ps
+   * - static drop
+     - 2.00%
+     - 1.39%
+
+Power by kind in run 23 (``make power-breakdown``): flops 3.17 mW,
+clock gates 0.02 mW, clock-tree buffers 1.60 mW (the free tree 0.88 mW),
+hold buffers 0.09 mW, other repair buffers 0.85 mW, combinational logic
+1.78 mW and the SRAMs' views 2.96 mW. The 1,039 flops left on the free
+clk_core tree draw 1.18 mW, against 7.55 mW for 6,812 in run 21.
+
+Setup slack fell from +86.5 ps to +28.3 ps because the ECO now returns
+SLVT cells to LVT while the routed setup slack stays above 15 ps (2,156
+of 2,159 went back). The port-register skew rose from 7.8 ps to 55.0 ps
+(52.3 ps in functional mode at SS, against the limit of 56.7 ps), at
+u_regs.copy_write_data[2], the first flop of a scan chain, which the chain
+order by clock leaf put on a leaf 52 ps behind the mean of the port
+registers. The check passes with 4.4 ps to spare in functional mode.
+
+Derivative
+----------
+
+Run D5 is release 1.4 (commit dae3d2c) and run D6 the gated derivative
+(commit 288a430). Only D5's total and its recorded figures were kept, so
+its power by kind and its hold buffers are not given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run D5
+     - run D6
+   * - workload power
+     - 42.95 mW
+     - 27.21 mW (36.6% less; goal at most 38.6 mW)
+   * - clock, sequential, combinational
+     - not kept
+     - 1.60, 3.24, 2.86 mW
+   * - macro, leakage
+     - not kept
+     - 19.52, 1.21 mW
+   * - cells after synthesis, placed and routed
+     - 108,813 and 130,651
+     - 104,065 and 123,067
+   * - cell area
+     - 18,999.6 um2
+     - 18,287.9 um2
+   * - hold buffers
+     - not kept
+     - 6,626
+   * - flops behind a gate that the workload stops
+     - not kept
+     - 15,401 of 16,537 (93.1%)
+   * - stub SRAM clock edges for 1,440 accesses, each
+     - every cycle
+     - 1,440
+   * - lane SRAM clock edges for about 1,960 accesses, each
+     - with the lane gate
+     - 1,957 to 1,963
+   * - setup slack at SS, hold slack at FF
+     - +79.1 ps, +6.6 ps
+     - +37.5 ps, +12.4 ps
+   * - port-register skew, clock-pin slew at TT
+     - 8.9 ps, 30.9 ps
+     - 36.4 ps, 25.6 ps
+   * - static drop
+     - 2.13%
+     - 1.66%

@@ -4,39 +4,39 @@ overlap_refit,bench_output_latency_min_cycles,44
 overlap_refit,bench_refits_per_lane_per_crossing,2
 overlap_refit,bench_sustained_from_ns,7930.1
 overlap_refit,bench_sustained_to_ns,10955.6
-overlap_refit,cell_area_um2,17113.5
+overlap_refit,cell_area_um2,16461.8
 overlap_refit,core_area_um2,33795.9
 overlap_refit,die_area_um2,34612.6
 overlap_refit,die_aspect,1.49262
-overlap_refit,excepted_endpoints,2972
+overlap_refit,excepted_endpoints,2974
 overlap_refit,exceptions,12
-overlap_refit,hold_slack_ns,0.003891
+overlap_refit,hold_slack_ns,0.01108
 overlap_refit,max_delays_ns,11.134
 overlap_refit,period_ns,1.134
-overlap_refit,power_mw,37.7047
-overlap_refit,setup_slack_ns,0.086491
-overlap_refit,synth_cells,96965
-overlap_refit,timed_endpoints,59535
-overlap_refit,wire_length_um,727635
+overlap_refit,power_mw,22.4723
+overlap_refit,setup_slack_ns,0.028338
+overlap_refit,synth_cells,92757
+overlap_refit,timed_endpoints,59539
+overlap_refit,wire_length_um,717362
 overlap_refit_lanes3,bench_output_latency_max_cycles,44
 overlap_refit_lanes3,bench_output_latency_min_cycles,44
 overlap_refit_lanes3,bench_refits_per_lane_per_crossing,2
 overlap_refit_lanes3,bench_sustained_from_ns,11769.8
 overlap_refit_lanes3,bench_sustained_to_ns,14795.3
-overlap_refit_lanes3,cell_area_um2,18999.6
+overlap_refit_lanes3,cell_area_um2,18287.9
 overlap_refit_lanes3,core_area_um2,37430.7
 overlap_refit_lanes3,die_area_um2,38295.1
 overlap_refit_lanes3,die_aspect,1.4989
-overlap_refit_lanes3,excepted_endpoints,3032
+overlap_refit_lanes3,excepted_endpoints,3034
 overlap_refit_lanes3,exceptions,12
-overlap_refit_lanes3,hold_slack_ns,0.006647
+overlap_refit_lanes3,hold_slack_ns,0.01237
 overlap_refit_lanes3,max_delays_ns,11.134
 overlap_refit_lanes3,period_ns,1.134
-overlap_refit_lanes3,power_mw,42.9452
-overlap_refit_lanes3,setup_slack_ns,0.079103
-overlap_refit_lanes3,synth_cells,108813
-overlap_refit_lanes3,timed_endpoints,67837
-overlap_refit_lanes3,wire_length_um,816432
+overlap_refit_lanes3,power_mw,27.2115
+overlap_refit_lanes3,setup_slack_ns,0.037512
+overlap_refit_lanes3,synth_cells,104065
+overlap_refit_lanes3,timed_endpoints,67815
+overlap_refit_lanes3,wire_length_um,806341
 overlap_refit_rev2,bench_output_latency_max_cycles,44
 overlap_refit_rev2,bench_output_latency_min_cycles,44
 overlap_refit_rev2,bench_refits_per_lane_per_crossing,2
