@@ -1,4 +1,4 @@
-# revision 3: clear-on-read counters, from spare cells on the routed 1.2 block
+# revision 3: clear-on-read counters, from spare cells on the routed gated block
 #
 # gate NAME KIND PIN=SIGNAL ... : one spare cell of an island kind; its output
 #   pin names the new net it drives
@@ -8,25 +8,25 @@
 # Flop outputs in the base are QN, so such a net carries the register inverted.
 #
 # base nets and what they carry, in the RTL's terms (core_regs)
-#   rebuffer4630/Y    ~rst_n
-#   _110381_/Y        state == DECODE (start)
-#   _110373_/Y        copy_address[15:6] == 0 and copy_address[5:2] a known register
-#   _127833_/Y        register_write (a write of a writable register in DECODE)
-#   _110376_/Y        copy_address[5:3] == 0
-#   _109246_/Y        copy_address[2]
-#   _110286_/Y        copy_write
-#   _110394_/Y, _110399_/Y, _110401_/Y, _110393_/Y, _110390_/Y, _110389_/Y
+#   rebuffer4532/Y    ~rst_n
+#   _121882_/Y        state == DECODE (start)
+#   _106228_/Y        copy_address[15:6] == 0 and copy_address[5:2] a known register
+#   _121922_/Y        register_write (a write of a writable register in DECODE)
+#   _106231_/Y        copy_address[5:3] == 0
+#   _105486_/Y        copy_address[2]
+#   _106143_/Y        copy_write
+#   _106244_/Y, _106249_/Y, _106251_/Y, _106242_/Y, _106239_/Y, _106238_/Y
 #                     copy_address[5:2] == 4, 5, 6, 7, 8, 9 (a counter's address)
-#   _142302_, _142319_, _142339_, _142358_, _142378_, _142397_
+#   _122235_, _122252_, _122271_, _122290_, _122309_, _122329_
 #                     each counter's clear term, (address & A2) | ~rst_n; the
 #                     crossing counter's is inverted
 #   .../D of a register   its next state in revision 1
 
-# reset, from the stronger of its two inverters
-gate reset_n inv_strong A=@rebuffer4630/Y Y=reset_n
+# reset, from its strongest inverter
+gate reset_n inv_strong A=@rebuffer4532/Y Y=reset_n
 
 # read or write of a known register, aligned, in DECODE
-gate start_known_n nand2 A=@_110381_/Y B=@_110373_/Y Y=start_known_n
+gate start_known_n nand2 A=@_121882_/Y B=@_106228_/Y Y=start_known_n
 gate misaligned nand2 A=@u_regs.copy_address[1]$_DFFE_PP_/QN B=@u_regs.copy_address[0]$_DFFE_PP_/QN Y=misaligned
 gate access nor2 A=start_known_n B=misaligned Y=access
 
@@ -36,24 +36,24 @@ gate read_armed nor2 A=write_or_reset B=clear_on_read_n Y=read_armed
 
 # The counters share one select, a register write, into their clear terms;
 # the read clear joins it there, so each counter's own address decode picks it.
-gate clear_select_n aoi21 A1=access A2=read_armed B=@_127833_/Y Y=clear_select_n
+gate clear_select_n aoi21 A1=access A2=read_armed B=@_121922_/Y Y=clear_select_n
 gate clear_select inv_strong A=clear_select_n Y=clear_select
-move _142302_/A2 clear_select
-move _142319_/A2 clear_select
-move _142339_/A2 clear_select
-move _142358_/A2 clear_select
-move _142378_/A2 clear_select
-move _142397_/A2 clear_select
+move _122235_/A2 clear_select
+move _122252_/A2 clear_select
+move _122271_/A2 clear_select
+move _122290_/A2 clear_select
+move _122309_/A2 clear_select
+move _122329_/A2 clear_select
 
 # read clear of each counter, for its low bits
 gate read_clear_n nand2 A=access B=read_armed Y=read_clear_n
 gate read_clear inv_strong A=read_clear_n Y=read_clear
-gate crossing_read_n nand2 A=read_clear B=@_110394_/Y Y=crossing_read_n
-gate unpaired_read_n nand2 A=read_clear B=@_110399_/Y Y=unpaired_read_n
-gate dropped_read_n nand2 A=read_clear B=@_110401_/Y Y=dropped_read_n
-gate format_read_n nand2 A=read_clear B=@_110393_/Y Y=format_read_n
-gate overflow_read_n nand2 A=read_clear B=@_110390_/Y Y=overflow_read_n
-gate degenerate_read_n nand2 A=read_clear B=@_110389_/Y Y=degenerate_read_n
+gate crossing_read_n nand2 A=read_clear B=@_106244_/Y Y=crossing_read_n
+gate unpaired_read_n nand2 A=read_clear B=@_106249_/Y Y=unpaired_read_n
+gate dropped_read_n nand2 A=read_clear B=@_106251_/Y Y=dropped_read_n
+gate format_read_n nand2 A=read_clear B=@_106242_/Y Y=format_read_n
+gate overflow_read_n nand2 A=read_clear B=@_106239_/Y Y=overflow_read_n
+gate degenerate_read_n nand2 A=read_clear B=@_106238_/Y Y=degenerate_read_n
 
 # low bits: the event of the read's edge is loaded after the clear
 gate crossing_0_n inv A=@u_regs.u_crossing.count[0]$_SDFF_PP0_/D Y=crossing_0_n
@@ -91,8 +91,8 @@ gate degenerate_0 oai21 A1=degenerate_read_n A2=@u_regs.event_stage[10]$_SDFF_PP
 move u_regs.u_degenerate.count[0]$_SDFF_PP0_/D degenerate_0
 
 # CONFIG write: address 1, aligned, write, out of reset
-gate config_n nand2 A=@_110376_/Y B=@_109246_/Y Y=config_n
-gate write_n nand2 A=@_110286_/Y B=reset_n Y=write_n
+gate config_n nand2 A=@_106231_/Y B=@_105486_/Y Y=config_n
+gate write_n nand2 A=@_106143_/Y B=reset_n Y=write_n
 gate config_write_armed nor2 A=config_n B=write_n Y=config_write_armed
 gate config_write_n nand2 A=access B=config_write_armed Y=config_write_n
 gate config_hold_n nand2 A=config_write_n B=reset_n Y=config_hold_n
