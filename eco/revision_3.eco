@@ -7,7 +7,8 @@
 # A signal is a new net by name, or @INSTANCE/PIN for the base net on that pin.
 # Flop outputs in the base are QN, so such a net carries the register inverted.
 #
-# base nets and what they carry, in the RTL's terms (core_regs)
+# base nets and what they carry, in the RTL's terms (core_regs); on a new
+# base, eco/anchor_match.py finds the cells that carry the same logic
 #   rebuffer4532/Y    ~rst_n
 #   _121882_/Y        state == DECODE (start)
 #   _106228_/Y        copy_address[15:6] == 0 and copy_address[5:2] a known register
