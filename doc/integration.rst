@@ -367,7 +367,8 @@ The compact build is handed over in the same form as the block, with its
 committed views in ``views/compact`` and every built file under
 ``build/compact`` (``make OUTLINE=compact``). Ports, pin sides, track
 rules, modes, clocks and the test interface are the block's. Its pins were
-placed afresh in the smaller outline, so their positions are its own.
+placed afresh in the smaller outline, so their positions are its own;
+since the power recovery they are frozen from its released abstract.
 
 *Placement.* The compact build is 196.576 um wide and 130.950 um tall (64 M7
 periods less 32 nm by 477 rows and two 1.08 um margins). The placement grid
@@ -389,7 +390,7 @@ strap ends.
 seven tracks from the strap of period 31. The west and east pins lie below
 the stub buffers, whose bottoms are at y = 35.040 um.
 
-*Timing.* The compact build's committed Liberty views (run C6) carry the
+*Timing.* The compact build's committed Liberty views (run C7) carry the
 following figures, in ps, as for the block (``make liberty-figures
 OUTLINE=compact``):
 
@@ -437,7 +438,7 @@ OUTLINE=compact``):
      - 28 to 166
 
 The port paths keep this hold margin in functional mode (``make
-closing-report OUTLINE=compact`` on run C6):
+closing-report OUTLINE=compact`` on run C7):
 
 .. list-table::
    :header-rows: 1
@@ -446,25 +447,25 @@ closing-report OUTLINE=compact`` on run C6):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +11.1 ps
-     - +33.8 ps
+     - +12.5 ps
+     - +35.7 ps
    * - finder inputs to their first registers
-     - +17.6 ps
-     - +32.8 ps
+     - +19.4 ps
+     - +49.6 ps
    * - apb_penable to apb_pready
-     - +25.6 ps
-     - +57.2 ps
+     - +26.5 ps
+     - +58.8 ps
    * - last registers to mu_* and APB outputs
-     - +29.6 ps
-     - +72.3 ps
+     - +30.5 ps
+     - +63.9 ps
 
-The compact build's sign-off run on run C6 read 11.7 ps of clk_core skew
-at the port registers, 23.6 ps over all registers, and a mean latency of
-244 ps at SS and 143 ps at FF; pclk's mean latency is 74 ps at SS and
-43 ps at FF. Its own static drop at the workload's 37.2 mW (20.0 mW of it
-the SRAMs' power from their views) is 1.77% (12.4 mV) on VDD and 1.73% on
-VSS, fed ideally at the strap ends. The worst points are a logic cell and
-a clock leaf buffer inside the core, 50 um from the west edge.
+The compact build's sign-off run C7 read 40.6 ps of clk_core skew at the
+port registers, 49.6 ps over all registers, and a mean latency of 253 ps
+at SS and 148 ps at FF; pclk's mean latency is 78 ps at SS and 46 ps at
+FF. Its own static drop at the workload's 22.2 mW (14.9 mW of it the SRAMs'
+power, 12 mW of which is the specification's allowance) is 1.32% (9.3 mV)
+on VDD and 1.08% on VSS, fed ideally at the strap ends. The worst points
+are clock buffers inside the core.
 
 Placing the abstract
 --------------------

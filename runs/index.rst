@@ -586,3 +586,25 @@ figures are given in the order of the outlines.
      - 110,473
      - 79.8%
      - compact.rst
+   * - T1
+     - trial of the gated RTL before its commit, 6 threads
+     - GDS, ECO hold 9.7 ps, then 10.0 ps in a second round
+     - +15.4
+     - 0
+     - +10.0
+     -
+     - 0
+     - 108,921
+     - 79.3%
+     - power.rst
+   * - C7
+     - 228c243 (gated RTL, frozen pins, SRAM clock buffers), clean clone
+     - GDS, sign-off PASS
+     - +18.1
+     - 0
+     - +10.7
+     - 497
+     - 0
+     - 106,143
+     - 78.2%
+     - power.rst

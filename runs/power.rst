@@ -420,6 +420,13 @@ Runs
    * - D6
      - The derivative's whole run with ``--record`` on 288a430 in a clean
        clone passed (30 checks), and every own check passed.
+   * - C7
+     - The compact build's whole run with ``--record`` on 228c243 (the
+       views of 288a430 and revision 3's first remake) in a clean clone
+       passed (30 checks). Its own floorplan check failed on the starting
+       utilization (70.8% against 73% within 2%), for the block's cause,
+       and stopped the own checks there; with the item listed as open in
+       ``signoff/pending`` every own check passed on the same layout.
 
 Block
 -----
@@ -534,3 +541,48 @@ its power by kind and its hold buffers are not given.
    * - static drop
      - 2.13%
      - 1.66%
+
+Compact build
+-------------
+
+Run C6 is release 1.4 (commit 2c56713) and run C7 the gated compact build.
+Its flow options were already those now used by every build, so the
+change is the clock gates alone, with the pins frozen from its released
+abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run C6
+     - run C7
+   * - workload power
+     - 37.21 mW
+     - 22.18 mW (40.4% less; goal at most 33.4 mW)
+   * - clock, sequential, combinational
+     - 3.82, 10.22, 3.15 mW
+     - 1.45, 3.20, 2.58 mW
+   * - macro, leakage
+     - 20.02, 0.93 mW
+     - 14.95, 0.92 mW
+   * - cells after synthesis, placed and routed
+     - 96,965 and 110,664
+     - 92,757 and 106,370
+   * - cell area
+     - 16,385 um2
+     - 16,058.7 um2
+   * - hold buffers
+     - 4,159
+     - 4,103
+   * - setup slack at SS, hold slack at FF
+     - +66.7 ps, +11.2 ps
+     - +26.5 ps, +10.3 ps
+   * - port-register skew, clock-pin slew at TT
+     - 11.7 ps, 30.4 ps
+     - 40.6 ps, 30.0 ps
+   * - static drop
+     - 1.77%
+     - 1.32%
+
+Setup slack fell here too, because C7 returned every SLVT cell (2,458) to
+LVT while the flow's routed setup slack stayed above 15 ps.

@@ -80,17 +80,17 @@ overlap_refit_compact,bench_output_latency_min_cycles,44
 overlap_refit_compact,bench_refits_per_lane_per_crossing,2
 overlap_refit_compact,bench_sustained_from_ns,7930.1
 overlap_refit_compact,bench_sustained_to_ns,10955.6
-overlap_refit_compact,cell_area_um2,16385
+overlap_refit_compact,cell_area_um2,16058.7
 overlap_refit_compact,core_area_um2,25036.8
 overlap_refit_compact,die_area_um2,25741.6
 overlap_refit_compact,die_aspect,1.50115
-overlap_refit_compact,excepted_endpoints,2972
+overlap_refit_compact,excepted_endpoints,2974
 overlap_refit_compact,exceptions,12
-overlap_refit_compact,hold_slack_ns,0.011234
+overlap_refit_compact,hold_slack_ns,0.010272
 overlap_refit_compact,max_delays_ns,11.134
 overlap_refit_compact,period_ns,1.134
-overlap_refit_compact,power_mw,37.2141
-overlap_refit_compact,setup_slack_ns,0.066693
-overlap_refit_compact,synth_cells,96965
-overlap_refit_compact,timed_endpoints,59535
-overlap_refit_compact,wire_length_um,607900
+overlap_refit_compact,power_mw,22.183
+overlap_refit_compact,setup_slack_ns,0.02647
+overlap_refit_compact,synth_cells,92757
+overlap_refit_compact,timed_endpoints,59539
+overlap_refit_compact,wire_length_um,609070

@@ -23,11 +23,11 @@ Where this README names no build, it speaks of the block.
 
 ![layout](doc/layout.png)
 
-The picture is drawn by `make picture` from the final DEF of run 21 and
+The picture is drawn by `make picture` from the final DEF of run 23 and
 shows the M7 bands reserved for chip nets in orange and the spare-cell
 islands in red. The router's congestion map of the same run,
 [doc/congestion.png](doc/congestion.png), comes from `make congestion`.
-The derivative's layout of run D5,
+The derivative's layout of run D6,
 [doc/layout_lanes3.png](doc/layout_lanes3.png), and its congestion map,
 [doc/congestion_lanes3.png](doc/congestion_lanes3.png), come from the same
 targets with `LANES=3`. The compact build's layout of run C6,
@@ -43,18 +43,66 @@ floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
 
 ## Status
 
+### Power recovery (after release 1.4)
+
+Clock gates now stop the registers that hold their value in most cycles
+of the workload and every SRAM (doc/plan.rst, Clocks, resets and modes),
+at unchanged function, ports, outlines, floorplans, pins and limits. The
+power analysis that chose them, the runs and the figures before and after
+are in [runs/power.rst](runs/power.rst); the plan was reviewed before the
+RTL changed (R64, R65). Sign-off's workload power at TT fell from 37.70 to
+22.47 mW in the block (run 23), from 42.95 to 27.21 mW in the derivative
+(run D6) and from 37.21 to 22.18 mW in the compact build (run C7),
+so each build meets its goal of 10% less, which its own configuration
+holds as a `[[goal]]`. The compact build's three flow options and its hold
+floor of 10 ps now apply to every build: the block's hold buffers went from
+8,014 to 5,432 and its hold slack at FF from +3.9 to +11.1 ps. Revisions 2
+and 3 were made again on the new block, with spares picked anew (runs
+REV2_RUN and REV3_RUN). ID does not tell the new base from release 1.4's:
+revision 1 reads 0x4F520001 on both, and revisions 2 and 3 read the same
+IDs on either. Release 1.5 is not made yet (see Release).
+
+Open points and weaknesses of the power recovery:
+
+- The block's starting utilization is 49.5% of its released outline, below
+  the requirements' 52% within 2%, because the gates took the enable
+  multiplexers of about 3,000 flops out of the netlist and the outline
+  stays as released. `make check-floorplan` lists the item as OPEN from
+  `signoff/pending`. The compact build's 70.8% misses its planned 73%
+  within 2% for the same cause and is listed too; the derivative's 50.3%
+  passes.
+- Port-register skew rose in the block from 7.8 ps to 52.3 ps in
+  functional mode at SS (55.0 ps over both modes), against 56.7 ps
+  allowed, at the first flop of a scan chain that the chain order by
+  clock leaf put on a late leaf. The derivative reads 36.4 ps.
+- Setup slack at SS fell from +86.5 to +28.3 ps in the block and from
+  +79.1 to +37.5 ps in the derivative, because the ECO now returns SLVT
+  cells to LVT while the routed setup slack stays above 15 ps.
+- Held open, the gates of the solver stages, the ranker's entry stage,
+  banks and output register, the matcher's merge lists, the lane gate, the
+  queue's second entry and the SRAMs change no port (R64), so a mutant
+  that holds one of them open can be caught by no bench at the ports, like
+  the bank gate's mutant 105. The record runs drew none of the new ones.
+- The finder word registers, the valid and complete bits, the matcher's
+  share matrix and pairing state, the solver's output registers and the
+  register block stay on the free clock (1.18 mW in run 23).
+- Two comments in `tb/` name an open simulator; the bench is locked in this
+  work, so they stay until it next changes.
+- The power figures rest on the SRAMs' typical-only views and on a
+  workload run without cell delays, as sign-off notes.
+
 ### Block (two lanes, six SRAMs)
 
-The block is signed off on run 21 (commit 2ca554a), its layout on the
-stack with Pad (release 1.4): `make signoff SIGNOFF_ARGS=--record` in a
-clean clone rebuilt it from synthesis to GDS and views and ended in
-SIGNOFF PASS (30 checks passed; frozen, antenna and levels had nothing to
-judge, and record wrote `runs/signoff.csv`), and every own check passed on
-the same layout. Its outline, floorplan, pins and abstract are those of run
-20 (release 1.2), whose base layers release 1.3 kept under metal revision
-3. With Pad in the stack the global route, and the repairs after it, took
-other paths, so run 21's routing, timing and Liberty views differ from run
-20's (runs/stack_pad.rst). Release
+The block is signed off on run 23 (commit 288a430), the gated base:
+`make signoff SIGNOFF_ARGS=--record` in a clean clone rebuilt it from
+synthesis to GDS and views and ended in SIGNOFF PASS (30 checks passed;
+frozen, antenna and levels had nothing to judge, and record wrote
+`runs/signoff.csv`), and every own check passed on the same layout but the
+starting utilization, listed as open. Its outline, floorplan, pins and
+abstract are those of run 20 (release 1.2), whose base layers release 1.3
+kept under metal revision 3. Release 1.4 signed it off on run 21 (commit
+2ca554a), on the stack with Pad, whose global route and repairs took
+other paths than run 20's (runs/stack_pad.rst). Release
 1.2 added spare-cell islands, a metal-programmable revision in ID and rail
 ends tied to the grid (review findings R46 to R50, runs/metal_base.rst).
 The RTL was frozen at commit ca03d27 and changed after it only for review
@@ -68,8 +116,8 @@ the whole block with its SRAMs.
 
 Open points and weaknesses of the block:
 
-- The cell count is about twice the planned 50,000 (96,965 after
-  synthesis, 118,287 placed in run 21), because the solver forms its numerators
+- The cell count is about twice the planned 50,000 (92,757 after
+  synthesis, 110,952 placed in run 23), because the solver forms its numerators
   exactly (about 49,000 cells); it is within the specification's ceiling
   and the size check. The plan's rule then set two lanes, so the block
   has six SRAMs, not eight, and refits four merges per crossing.
@@ -104,7 +152,8 @@ Open points and weaknesses of the block:
   than that run and shown on hand-mutated copies; mutant 104 holds a
   ranker bank's clock gate open, which changes no value at the ports, so
   no bench at the ports can catch it. The runs of releases 1.1 and 1.2
-  caught every mutant but 104 (100% and 95%).
+  caught every mutant but 104 (100% and 95%), and so did run 23 and the
+  derivative's D6, where the same bank-gate mutant is numbered 105.
 - Revision 3 used 47 spare gates and a spare flop near the register
   block, so the spares left there reach less far: up to 50.3 um from a row
   position to the nearest free NAND2 and 48.5 um to an OAI21, against the
@@ -114,19 +163,17 @@ Open points and weaknesses of the block:
   so no run has shown a spare clock gate or a hold fix with spare buffers;
   the spare flop needed none.
 - The revision ties moved synthesis from 99,380 to 96,965 cells with no
-  change of function (equivalence and the RTL check pass). The SLVT share
-  (2.4% in run 21) was traced: repair at global route swaps cells to SLVT
-  against the 50 ps routing margin, and none goes back once the routed
-  paths have the slack. The block keeps its flow, so that its layout does
-  not change; the compact build returns them (doc/plan.rst, Cell growth).
-- Run 21's worst hold slack is +3.9 ps at FF, on a scan shift path inside
-  the solver between two clock leaves (run 20: +7.6 ps). The port paths
-  keep +9.8 ps or more (`make closing-report`).
-  Timing of a chip top that reads both copies flat, with its own clock
-  tree, can find hold inside a block a few ps worse than the block alone;
-  no such flat run of a chip top was made here (the integration top has no
-  clock tree), so the block's +3.9 ps and the derivative's +6.6 ps are the
-  only margin for it.
+  change of function (equivalence and the RTL check pass); the clock gates
+  then took it to 92,757. SLVT cells that a routed path does not need go
+  back to LVT in every build since the power recovery (2,156 of 2,159 in
+  run 23), so the SLVT share is 0%.
+- Run 23's worst hold slack is +11.1 ps at FF (run 21: +3.9 ps), on a
+  table write path into a lane SRAM; the ECO holds every routed end to the
+  10 ps margin. The port paths keep +14.6 ps or more (`make
+  closing-report`). Timing of a chip top that reads both copies flat,
+  with its own clock tree, can find hold inside a block a few ps worse
+  than the block alone; no such flat run of a chip top was made here (the
+  integration top has no clock tree).
 
 ### Revision 3 (metal only, on the block's base layers)
 
@@ -165,14 +212,14 @@ Open points and weaknesses of revision 3:
 
 ### Three-lane derivative (three lanes, eight SRAMs)
 
-The derivative is signed off on run D5 (commit dae3d2c), its layout on
-the stack with Pad: `make signoff-lanes3 SIGNOFF_ARGS=--record` in a clean
-clone rebuilt it and ended in SIGNOFF PASS (30 checks passed;
-frozen, antenna and levels had nothing to judge, and record wrote
-`runs/signoff.csv`), and every own check passed on its layout. Its
-floorplan, pins and abstract are those of run D4 (release 1.2); its
-routing, timing and Liberty views changed with the stack
-(runs/stack_pad.rst). It carries the block's spare islands, revision
+The derivative is signed off on run D6 (commit 288a430), the gated base:
+`make signoff-lanes3 SIGNOFF_ARGS=--record` in a clean clone rebuilt it
+and ended in SIGNOFF PASS (30 checks passed; frozen, antenna and levels
+had nothing to judge, and record wrote `runs/signoff.csv`), and every own
+check passed on its layout. Its floorplan, pins and abstract are those of
+run D4 (release 1.2); its routing, timing and Liberty views changed with
+the stack in release 1.4 (run D5, runs/stack_pad.rst) and with the clock
+gates (runs/power.rst). It carries the block's spare islands, revision
 ties and tied grid. Its outline was fixed from its first synthesis
 (doc/plan.rst, Three-lane derivative), its floorplan was reviewed before
 the first layout (R42 to R45), and its views in `views/lanes3` are proved
@@ -182,8 +229,8 @@ chip straps, passed (doc/integration.rst).
 Open points and weaknesses of the derivative:
 
 - Control mutant 105 (a ranker bank's clock gate held open) survived its
-  sign-off run; like the block's mutant 104 it changes no value at the
-  ports.
+  sign-off runs D5 and D6; like the block's mutant 104 it changes no value
+  at the ports.
 - What the block lists about the SRAM views, the DRC sample, the
   integration trial and the unused logic spares holds for the derivative
   too. Its DRC deck ran on 77 of 384 windows.
@@ -198,14 +245,17 @@ aspect. It is selected by `make OUTLINE=compact`, built in
 handed off from `views/compact`. The outline was chosen from placement
 and routing trials at 68 to 60 M7 periods (runs C1 to C5), and its outline,
 floorplan, grid and pins were reviewed before its first layout (R59 to
-R63). It is signed off on run C6 (commit 2c56713): `make signoff-compact
-SIGNOFF_ARGS=--record` in a clean clone rebuilt it and ended in SIGNOFF
-PASS (30 checks passed; frozen, antenna and levels had nothing to judge,
-and record wrote `runs/signoff.csv`), and every own check passed on its
-layout (runs/compact.rst).
+R63). Release 1.4 signed it off on run C6 (commit 2c56713,
+runs/compact.rst). With the clock gates it is signed off on run C7
+(commit 228c243, whose compact inputs are those of 288a430): `make
+signoff-compact SIGNOFF_ARGS=--record` in a clean clone rebuilt it and
+ended in SIGNOFF PASS (30 checks passed; frozen, antenna and levels had
+nothing to judge, and record wrote `runs/signoff.csv`), and every own
+check passed on its layout but the starting utilization, listed as open.
+Its pins are now frozen from its released abstract, as the block's are.
 
-Three flow options, set for this build alone, take out cell growth that
-had no cause in it (doc/plan.rst, Cell growth): the scan chains are
+Three flow options, first set for this build alone and since the power
+recovery for every build, take out cell growth that had no cause in it (doc/plan.rst, Cell growth): the scan chains are
 stitched again leaf by leaf once the clock tree stands, each SRAM takes
 its clock two tree levels above its leaf, and SLVT cells go back to LVT
 on the routed layout while setup stays above 15 ps. With the smaller die
@@ -216,15 +266,18 @@ routing had left a scan input's port path at +3.3 ps; that added 379 cells.
 
 Open points and weaknesses of the compact build:
 
-- It starts at 72.9% utilization, against the 52% of the requirements'
-  outline rule, which the area bound replaces (R59); the final layout
-  holds 79.8%. Hold and repair buffers of a later ECO find less room than
+- It starts at 70.8% utilization with the clock gates (72.9% in release
+  1.4), below its planned 73% within 2%, which `make check-floorplan`
+  lists as OPEN, and against the 52% of the requirements' outline rule,
+  which the area bound replaces (R59); the final layout
+  holds 78.2% in run C7 (79.8% in C6). Hold and repair buffers of a later ECO find less room than
   in the block.
 - Its pins were placed afresh in the smaller outline, so a chip that
   swaps it for the block must wire them anew; sides and track rules are
   the block's.
 - The three flow options were judged by trial (runs C3 and C4), not each
-  alone on the final outline. The SRAM clock two levels up cut hold
+  alone on the final outline; the block and the derivative took them
+  together with the clock gates, so no run shows their effect there apart. The SRAM clock two levels up cut hold
   buffers by 9% at 66 periods; the scan order and the denser outline did
   most of the rest.
 - The integration trial carries no chip straps to the M6 strap ends at
@@ -315,14 +368,14 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
 | `make power-activity`, `make power-breakdown` | the clocked, load and change counts of the register groups and the SRAM clock edges, reads and writes under the bench's workload (`LANES=3` for the derivative); the routed block's power by kind of cell, unit, clock gate and clock subtree from a sign-off run's power table and activity (`POWER_RUN` names another run folder) |
 
-`.ci/run` passed all 18 steps of `make ci` in 31.8 minutes from a clean
-clone of commit 2c56713 with an empty HOME, while two whole sign-off runs
-shared the machine; the derivative's flow through placement and its early
-sign-off, revision 3's design check and bench at two and three lanes, and
-the compact build's design check (`make signoff-ci-compact`) and flow
-through placement with its early sign-off (`make early-ci-compact`) are
-part of it. The compact steps took CI from 25.2 minutes (16 steps, release
-1.3) to within the 35 minutes that CI is allowed.
+`.ci/run` passed all 18 steps of `make ci` in 30.9 minutes from a clean
+clone of commit 228c243 (the gated base) with an empty HOME, while two
+whole sign-off runs shared the machine; the derivative's flow through
+placement and its early sign-off, revision 3's design check and bench at
+two and three lanes, and the compact build's design check (`make
+signoff-ci-compact`) and flow through placement with its early sign-off
+(`make early-ci-compact`) are part of it, within the 35 minutes that CI is
+allowed.
 
 Every target builds the block by default, the derivative with `LANES=3`
 and the compact build with `OUTLINE=compact`, each with stages, stamps,
@@ -455,6 +508,15 @@ with 0 changes to base layers, placement, pins and outline.
 | `runs/` | the run table and records |
 
 ## Release
+
+Release 1.5 is to hold the block at revisions 1 to 3, the derivative and
+the compact build, all on the gated base. It is not made yet: every
+configuration has its whole run with `--record` on commit 288a430 (see
+Power recovery), but the release runs with `SIGNOFF_ARGS=--release` from
+clean clones, the tag `v1.5` and the release record have not been made.
+Note that the own checks' open item (the block's starting utilization) is
+a row of `signoff/pending`, which the release bars may count as open.
+Release 1.4 stays buildable from its commit.
 
 Release 1.4 is commit dcdbeb3 (annotated tag `v1.4` where the tag is
 carried): the block at metal revision 3, the three-lane derivative and the
