@@ -373,6 +373,28 @@ beside this file.
      - 110,691
      - 56.2%
      - power.rst
+   * - R3-6
+     - 288a430, clean clone of run 23, ``make signoff-rev3``, old anchors
+     - stopped after equiv and electrical failed
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - power.rst
+   * - E4
+     - 228c243 (run 23's base), clean clone of run 23, ``make signoff-rev2``
+     - sign-off PASS, frozen base layers
+     - +19.4
+     - 0
+     - +12.3
+     -
+     - 0
+     - 110,691
+     - 56.2%
+     - power.rst
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
 with the release bars passed (release.rst). Release 1.1 is commit d580f2d,

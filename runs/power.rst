@@ -420,6 +420,21 @@ Runs
    * - D6
      - The derivative's whole run with ``--record`` on 288a430 in a clean
        clone passed (30 checks), and every own check passed.
+   * - R3-6
+     - Revision 3 made again on run 23's base from the committed change
+       (288a430): the spare picker chose spares across the die, and the
+       whole run failed equivalence on 104 registers of the finders and
+       electrical on the slew of far spares, then was stopped. The change
+       names base nets by the cells that drive them in the routed
+       netlist, and the gated synthesis had given other cells those
+       names. ``eco/anchor_match.py`` found the cells of the new base
+       whose logic gives the old anchors' values, and the change was
+       anchored to them (commits 658f66a and 3ff4b8e).
+   * - E4
+     - Revision 2 made again on run 23's base (commit 228c243, in the
+       clone of run 23) passed its whole run with ``--record`` (30
+       checks), with frozen 4 of 4 (base layers, placement, pins and
+       outline unchanged); its bench, which reads ID 0x4F520002, passed.
    * - C7
      - The compact build's whole run with ``--record`` on 228c243 (the
        views of 288a430 and revision 3's first remake) in a clean clone

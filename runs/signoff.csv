@@ -42,20 +42,20 @@ overlap_refit_rev2,bench_output_latency_min_cycles,44
 overlap_refit_rev2,bench_refits_per_lane_per_crossing,2
 overlap_refit_rev2,bench_sustained_from_ns,7930.1
 overlap_refit_rev2,bench_sustained_to_ns,10955.6
-overlap_refit_rev2,cell_area_um2,17113.5
+overlap_refit_rev2,cell_area_um2,16461.8
 overlap_refit_rev2,core_area_um2,33795.9
 overlap_refit_rev2,die_area_um2,34612.6
 overlap_refit_rev2,die_aspect,1.49262
-overlap_refit_rev2,excepted_endpoints,2972
+overlap_refit_rev2,excepted_endpoints,2974
 overlap_refit_rev2,exceptions,12
-overlap_refit_rev2,hold_slack_ns,0.003891
+overlap_refit_rev2,hold_slack_ns,0.01108
 overlap_refit_rev2,max_delays_ns,11.134
 overlap_refit_rev2,period_ns,1.134
-overlap_refit_rev2,power_mw,37.7047
-overlap_refit_rev2,setup_slack_ns,0.086491
-overlap_refit_rev2,synth_cells,97598
-overlap_refit_rev2,timed_endpoints,59535
-overlap_refit_rev2,wire_length_um,727635
+overlap_refit_rev2,power_mw,22.4723
+overlap_refit_rev2,setup_slack_ns,0.028338
+overlap_refit_rev2,synth_cells,92999
+overlap_refit_rev2,timed_endpoints,59539
+overlap_refit_rev2,wire_length_um,717362
 overlap_refit_rev3,bench_output_latency_max_cycles,44
 overlap_refit_rev3,bench_output_latency_min_cycles,44
 overlap_refit_rev3,bench_refits_per_lane_per_crossing,2

@@ -368,9 +368,9 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
 | `make power-activity`, `make power-breakdown` | the clocked, load and change counts of the register groups and the SRAM clock edges, reads and writes under the bench's workload (`LANES=3` for the derivative); the routed block's power by kind of cell, unit, clock gate and clock subtree from a sign-off run's power table and activity (`POWER_RUN` names another run folder) |
 
-`.ci/run` passed all 18 steps of `make ci` in 30.9 minutes from a clean
-clone of commit 228c243 (the gated base) with an empty HOME, while two
-whole sign-off runs shared the machine; the derivative's flow through
+`.ci/run` passed all 18 steps of `make ci` in 29.3 minutes from a clean
+clone of commit 639bd02 (the gated base) with an empty HOME, while two
+whole sign-off runs shared the machine (30.9 minutes on 228c243); the derivative's flow through
 placement and its early sign-off, revision 3's design check and bench at
 two and three lanes, and the compact build's design check (`make
 signoff-ci-compact`) and flow through placement with its early sign-off
