@@ -395,6 +395,17 @@ beside this file.
      - 110,691
      - 56.2%
      - power.rst
+   * - R3-7
+     - 3ff4b8e (anchors of the gated base), clean clone of run 23, ``make signoff-rev3``
+     - GDS, sign-off PASS, frozen base layers
+     - +19.4
+     - 0
+     - +12.3
+     -
+     - 0
+     - 110,691
+     - 56.2%
+     - power.rst
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
 with the release bars passed (release.rst). Release 1.1 is commit d580f2d,

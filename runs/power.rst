@@ -430,6 +430,14 @@ Runs
        names. ``eco/anchor_match.py`` found the cells of the new base
        whose logic gives the old anchors' values, and the change was
        anchored to them (commits 658f66a and 3ff4b8e).
+   * - R3-7
+     - Revision 3 from the re-anchored change (commit 3ff4b8e, in the
+       clone of run 23) passed its whole run with ``--record`` (31
+       checks): frozen 4 of 4 with 0 changes to base layers, placement,
+       pins and outline, equivalence with the patched copy's synthesis,
+       setup +28.3 ps, hold +11.1 ps, 22.47 mW, mutants 100% and 95%, and
+       every own check of ``make rev3-checks`` passing but the starting
+       utilization, listed as open.
    * - E4
      - Revision 2 made again on run 23's base (commit 228c243, in the
        clone of run 23) passed its whole run with ``--record`` (30

@@ -61,20 +61,20 @@ overlap_refit_rev3,bench_output_latency_min_cycles,44
 overlap_refit_rev3,bench_refits_per_lane_per_crossing,2
 overlap_refit_rev3,bench_sustained_from_ns,7930.1
 overlap_refit_rev3,bench_sustained_to_ns,10955.6
-overlap_refit_rev3,cell_area_um2,17113.5
+overlap_refit_rev3,cell_area_um2,16461.8
 overlap_refit_rev3,core_area_um2,33795.9
 overlap_refit_rev3,die_area_um2,34612.6
 overlap_refit_rev3,die_aspect,1.49262
-overlap_refit_rev3,excepted_endpoints,2974
+overlap_refit_rev3,excepted_endpoints,2976
 overlap_refit_rev3,exceptions,12
-overlap_refit_rev3,hold_slack_ns,0.003904
+overlap_refit_rev3,hold_slack_ns,0.011134
 overlap_refit_rev3,max_delays_ns,11.134
 overlap_refit_rev3,period_ns,1.134
-overlap_refit_rev3,power_mw,37.7073
-overlap_refit_rev3,setup_slack_ns,0.086491
-overlap_refit_rev3,synth_cells,97393
-overlap_refit_rev3,timed_endpoints,59539
-overlap_refit_rev3,wire_length_um,729181
+overlap_refit_rev3,power_mw,22.4746
+overlap_refit_rev3,setup_slack_ns,0.028319
+overlap_refit_rev3,synth_cells,93045
+overlap_refit_rev3,timed_endpoints,59543
+overlap_refit_rev3,wire_length_um,718962
 overlap_refit_compact,bench_output_latency_max_cycles,44
 overlap_refit_compact,bench_output_latency_min_cycles,44
 overlap_refit_compact,bench_refits_per_lane_per_crossing,2

@@ -58,7 +58,7 @@ holds as a `[[goal]]`. The compact build's three flow options and its hold
 floor of 10 ps now apply to every build: the block's hold buffers went from
 8,014 to 5,432 and its hold slack at FF from +3.9 to +11.1 ps. Revisions 2
 and 3 were made again on the new block, with spares picked anew (runs
-REV2_RUN and REV3_RUN). ID does not tell the new base from release 1.4's:
+E4 and R3-7). ID does not tell the new base from release 1.4's:
 revision 1 reads 0x4F520001 on both, and revisions 2 and 3 read the same
 IDs on either. Release 1.5 is not made yet (see Release).
 
@@ -179,7 +179,10 @@ Open points and weaknesses of the block:
 
 Revision 3 adds CLEAR_ON_READ (CONFIG bit 8) and clear-on-read counters
 in the metal layers alone, on the block's base layers, and reads ID
-0x4F520003 (runs R3-1 to R3-4, runs/metal_rev3.rst). Release 1.3 made it
+0x4F520003 (runs R3-1 to R3-4, runs/metal_rev3.rst). On the gated base it
+is signed off on run R3-7 (commit 3ff4b8e, runs/power.rst), described
+under Revisions and metal-only changes; the paragraph below is release
+1.4's. Release 1.3 made it
 on run 20's base. On the stack with Pad the change list was written again
 on run 21's base, where it differs only in the name of the scan net that
 the spare flop joins, and the revision is signed off on run R3-5 (commit
@@ -288,50 +291,52 @@ Open points and weaknesses of the compact build:
 
 ## Targets and results
 
-Block figures are of run 21 (commit 2ca554a), derivative figures of run D5
-(commit dae3d2c), compact figures of run C6 (commit 2c56713), and revision
-2's and 3's of runs E3 and R3-5 (commit 2ca554a), all on the stack with
-Pad, from their whole sign-off runs (`make signoff`, `make
-signoff-lanes3`, `make signoff-compact`, `make signoff-rev2` and `make
-signoff-rev3`, with `SIGNOFF_ARGS=--record`, each in a clean clone,
+Block figures are of run 23 and derivative figures of run D6 (commit
+288a430), compact figures of run C7 and revision 2's of run E4 (commit
+228c243, with the same inputs), and revision 3's of run R3-7 (commit
+3ff4b8e), all on the gated base, from their whole sign-off runs (`make signoff`,
+`make signoff-lanes3`, `make signoff-compact`, `make signoff-rev2` and
+`make signoff-rev3`, with `SIGNOFF_ARGS=--record`, each in a clean clone,
 recorded in `runs/signoff.csv`) and the project's own checks on the same
-layouts. The integration rows name the commit of the views they placed.
-runs/compact.rst compares the block and the compact build in full.
+layouts. The power row gives release 1.4's figure beside each. The
+integration rows name the commit of the views they placed; the abstracts
+have not changed since. runs/compact.rst compares the block and the
+compact build of release 1.4 in full, runs/power.rst the builds before and
+after the clock gates.
 
-| target | limit | block, run 21 | derivative, run D5 | compact, run C6 | check |
+| target | limit | block, run 23 | derivative, run D6 | compact, run C7 | check |
 |---|---|---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +86.5 ps setup slack | +79.1 ps setup slack | +66.7 ps setup slack | sign-off slack, every mode and corner |
-| hold at FF | 0 ps, 8 ps uncertainty | +3.9 ps; port paths +9.8 ps in, +29.8 ps out | +6.6 ps; port paths +11.2 ps in, +42.9 ps out | +11.2 ps; port paths +11.1 ps in, +29.6 ps out | sign-off slack; `make closing-report` |
+| workload power at TT | block 33.9 mW, derivative 38.6 mW, compact 33.4 mW (10% below release 1.4) | 22.47 mW (37.70 in run 21) | 27.21 mW (42.95 in run D5) | 22.18 mW (37.21 in run C6) | sign-off power and goals |
+| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +28.3 ps setup slack | +37.5 ps setup slack | +26.5 ps setup slack | sign-off slack, every mode and corner |
+| hold at FF | 0 ps, 8 ps uncertainty; 10 ps kept by the ECO | +11.1 ps; port paths +14.6 ps in, +25.8 ps out | +12.4 ps; port paths +14.8 ps in, +33.5 ps out | +10.3 ps; port paths +12.5 ps in, +26.5 ps out | sign-off slack; `make closing-report` |
 | port budgets | fa/fb 510 ps in, mu 620 ps out, APB 4.0 ns | met | met | met | sign-off sdc and slack |
-| skew at port registers | 5% or 30 ps | 7.8 ps | 8.9 ps | 11.7 ps | sign-off clocks |
-| clock-pin slew at TT | 60 ps | 29.3 ps | 30.9 ps | 30.4 ps | sign-off clocks |
+| skew at port registers | 5% or 30 ps | 52.3 ps in functional mode (55.0 ps in shift, 0.5 ns allowed) | 35.1 ps in functional mode (36.4 ps in shift) | 40.6 ps in both modes | sign-off clocks |
+| clock-pin slew at TT | 60 ps | 25.2 ps | 25.6 ps | 30.0 ps | sign-off clocks |
 | output latency | exactly 44 cycles | 44 to 44 | 44 to 44 | 44 to 44 | bench workload |
 | refits per lane per crossing | 2 | 2 (two lanes) | 2 (three lanes) | 2 (two lanes) | bench workload |
 | die aspect | 1.49 to 1.51 | 1.4926 (227.296 x 152.280 um) | 1.4989 (239.584 x 159.840 um) | 1.5012 (196.576 x 130.950 um) | sign-off goals |
 | die area | block 34,520 to 34,700 um2; derivative 38,205 to 38,385 um2; compact at most 29,400 um2 | 34,612.6 um2 | 38,295.1 um2 | 25,741.6 um2 (25.6% below the block) | sign-off goals |
-| starting utilization | block and derivative 52% (fixed outline); compact set by its area bound (R59) | 50.8% synthesized cells, spares 0.72% beside them | 51.8% synthesized cells, spares 0.71% beside them | 72.4% synthesized cells (73% planned), spares 0.83% beside them | `make check-floorplan` |
-| SLVT share | at most 28% | 2.4% (2,867 of 118,287) | 0.2% (241 of 130,651) | 0% (0 of 110,664) | `make check-vt` |
-| static IR drop per rail | at most 3% | 2.00% (14.0 mV) at 37.7 mW | 2.13% (14.9 mV) at 42.9 mW | 1.77% (12.4 mV) at 37.2 mW | sign-off ir |
+| starting utilization | block and derivative 52% (fixed outline); compact set by its area bound (R59) | 49.5% synthesized cells, open (listed in `signoff/pending`), spares 0.72% beside them | 50.3% synthesized cells, spares 0.71% beside them | 70.8% synthesized cells (73% planned), open (listed in `signoff/pending`), spares 0.83% beside them | `make check-floorplan` |
+| SLVT share | at most 28% | 0% (3 of 110,952) | 0% (0 of 123,067) | 0% (0 of 106,370) | `make check-vt` |
+| static IR drop per rail | at most 3% | 1.39% (9.8 mV) at 22.5 mW | 1.66% (11.6 mV) at 27.2 mW | 1.32% (9.3 mV) at 22.2 mW | sign-off ir |
 | rail end to its first via stack | at most 1.5 um (plan) | 1.317 um | 1.287 um | 1.311 um | `make check-rail-ends` |
-| spare cells | every row position within about 25 um of each kind; 1 to 2% of the cell area | 84 islands, 22.4 um at most, 212.2 um2 (1.36% of the placed cells) | 90 islands, 22.6 um at most, 227.4 um2 (1.31% of the placed cells) | 67 islands, 22.1 um at most, 169.3 um2 (1.10% of the placed cells) | `make spare-report` |
+| spare cells | every row position within about 25 um of each kind; 1 to 2% of the cell area | 84 islands, 22.4 um at most, 212.2 um2 (1.40% of the placed cells) | 90 islands, 22.6 um at most, 227.4 um2 (1.36% of the placed cells) | 67 islands, 22.1 um at most, 169.3 um2 (1.13% of the placed cells) | `make spare-report` |
 | M6 and M7 strap shares | at most 20% each | 19.3% and 18.5% | 19.1% and 18.5% | 19.3% and 18.5% | `make check-straps` |
 | M7 reservation | a third, unbroken | 1,184 of 3,552 tracks free in DEF, GDS and abstract | 1,248 of 3,744 | 1,024 of 3,072 | `make check-m7`, `make check-abstract` |
 | mirrored copy | every pin and band on the chip's tracks | 335 of 335 pins, 1,184 chip nets straight (views of 2ca554a) | 335 of 335 pins, 1,248 chip nets straight (views of 2ca554a) | 335 of 335 pins, 1,024 chip nets straight (views of 2c56713) | `make integration` |
 | chip M7 straps in the trial | router clean, none on a band or in a notch | 0 violations, every strap end met | 0 violations, every strap end met | 0 violations, every strap end met | `make integration`, strap check |
 | reduced stack | only M8, M9, V7 to V9 removed | those alone, 161 entries; Pad kept, its extraction patterns at level 8 | the same | the same | `make check-stack` |
-| scan | 16 chains, 15 on clk_core, 1 on pclk | all shift through; no spare flop on a chain | the same | the same, each chain visiting its clock leaves in turn | `make check-scan-shift`, `make check-floorplan` |
+| scan | 16 chains, 15 on clk_core, 1 on pclk | all shift through; no spare flop on a chain; each chain visiting its clock leaves in turn | the same | the same | `make check-scan-shift`, `make check-floorplan` |
 | control outputs after reset | no unknown | none | none | none | `make check-control` |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off coverage |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 100% | 100% and 99.7% | sign-off coverage |
 | mutants | 85% and 70% | 100% and 95% | 100% and 95% | 100% and 95% | sign-off mutants |
-| cells (specification's plan) | block and compact 100,000, derivative 112,000; 1.5x for synthesis | 96,965 synthesized | 108,813 synthesized | 96,965 synthesized | sign-off size |
-| revision 2, metal only | base layers, placement, pins and outline unchanged; ID reads 0x4F520002 | run E3: 0 changes to each, the loads of bits 0 and 1 moved to their spare ties with no router violation, ID 0x4F520002 in every bench run | not made | not made | sign-off of `signoff/overlap_refit_rev2.toml` |
-| revision 3, metal only | base layers, placement, pins and outline unchanged; spares only; ID reads 0x4F520003 | run R3-5: 0 changes to each, 102 nets routed by the ECO, 47 spare gates and a spare flop, ID 0x4F520003 | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml` |
-| revision 3, the block's limits on its layout | as the block | setup +86.5 ps, hold +3.9 ps, port skew 7.7 ps, drop 2.00%, every own check | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks` |
-| revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (105 survived); the bench at two lanes in sign-off and at three in CI | bench of revision 3 at three lanes | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
+| cells (specification's plan) | block and compact 100,000, derivative 112,000; 1.5x for synthesis | 92,757 synthesized | 104,065 synthesized | 92,757 synthesized | sign-off size |
+| revision 2, metal only | base layers, placement, pins and outline unchanged; ID reads 0x4F520002 | run E4: 0 changes to each, the loads of bits 0 and 1 moved to their spare ties with no router violation, ID 0x4F520002 in every bench run | not made | not made | sign-off of `signoff/overlap_refit_rev2.toml` |
+| revision 3, metal only | base layers, placement, pins and outline unchanged; spares only; ID reads 0x4F520003 | run R3-7: 0 changes to each, 104 nets routed by the ECO, 49 spare cells with the spare flop among them, ID 0x4F520003 | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml` |
+| revision 3, the block's limits on its layout | as the block | setup +28.3 ps, hold +11.1 ps, port skew 55.0 ps (52.3 ps in functional mode), drop 1.39%, every own check but the open starting utilization | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks` |
+| revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (106 survived, the bank gate); the bench at two lanes in sign-off and at three in CI | bench of revision 3 at three lanes | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
 
-Closed: every row above for the three builds and both revisions, and
-their release runs of 1.4 (see Release). Open: the weaknesses listed under
-Status; no target of any limits file is missed.
+Closed: every row above for the three builds and both revisions on the gated base, the power goals among them, each from a whole run that passed. Open: the block's and the compact build's starting utilization (listed in `signoff/pending`), the weaknesses listed under Status, and release 1.5, whose release runs have not been made.
 
 ## Building
 
@@ -489,6 +494,22 @@ to the patched copy's synthesis, and every own check passing. Revision 2's ECO m
 with no router violation, and its whole run (E3) ended in SIGNOFF PASS
 with 0 changes to base layers, placement, pins and outline.
 
+On the gated base both revisions were made again (runs/power.rst).
+Revision 2's ECO moved the loads of bits 0 and 1 to their spare ties with
+no router violation, and its whole run (E4) ended in SIGNOFF PASS with
+frozen base layers, placement, pins and outline. Revision 3's change
+names base nets by the cells that drive them in the routed netlist, and
+the gated synthesis gave those names to other cells, so its first remake
+(R3-6) hooked into finder logic and failed equivalence. Its anchors now
+name the cells of the gated base that `eco/anchor_match.py` matched to the
+old ones by simulating both netlists with the same register values; the
+spare picker then chose 49 spares around the register block again and
+the ECO routed 104 nets with no router violation. Its whole run (R3-7,
+commit 3ff4b8e) ended in SIGNOFF PASS (31 checks) with 0 changes to base
+layers, placement, pins and outline, every register proved equal to the
+patched copy's synthesis, and every own check passing but the starting
+utilization, listed as open.
+
 ## Repository
 
 | folder | contents |
@@ -511,8 +532,8 @@ with 0 changes to base layers, placement, pins and outline.
 
 Release 1.5 is to hold the block at revisions 1 to 3, the derivative and
 the compact build, all on the gated base. It is not made yet: every
-configuration has its whole run with `--record` on commit 288a430 (see
-Power recovery), but the release runs with `SIGNOFF_ARGS=--release` from
+configuration has passed its whole run with `--record` (runs 23, D6, C7,
+E4 and R3-7; see Power recovery), but the release runs with `SIGNOFF_ARGS=--release` from
 clean clones, the tag `v1.5` and the release record have not been made.
 Note that the own checks' open item (the block's starting utilization) is
 a row of `signoff/pending`, which the release bars may count as open.
