@@ -419,7 +419,11 @@ stack with Pad, with release 1.2's floorplan and pins, and E3 and R3-5
 are revisions 2 and 3 on it (stack_pad.rst). Release 1.4 is commit dcdbeb3:
 revision 3 on the block of run 21, the derivative of run D5 and the
 compact build of run C6, whose release runs passed, each after a rebuild
-in a clean clone (release.rst).
+in a clean clone (release.rst). Runs 23, D6 and C7 are the builds
+with the power recovery's clock gates, and E4 and R3-7 revisions 2 and 3
+on run 23 (power.rst). Release 1.5 is commit 8cd3b9d, on that base, whose
+five release runs passed, each after a rebuild in a clean clone
+(release.rst).
 
 Three-lane derivative
 ---------------------

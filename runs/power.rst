@@ -609,3 +609,11 @@ abstract.
 
 Setup slack fell here too, because C7 returned every SLVT cell (2,458) to
 LVT while the flow's routed setup slack stayed above 15 ps.
+
+Release
+-------
+
+Release 1.5 is commit 8cd3b9d, on the gated base of these runs. Its
+release runs rebuilt each build in a clean clone and gave the figures of
+runs 23, D6, C7, E4 and R3-7 again, power among them (record 21 of 21 in
+each, release.rst).

@@ -1,6 +1,159 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 8cd3b9d: the power recovery's gated base
+(runs/power.rst) with the block at metal revisions 1 to 3, the three-lane
+derivative and the compact build. Function, ports, ID, outlines,
+floorplans, pins and every limit are those of release 1.4. Every
+configuration in ``signoff/`` had first passed a whole sign-off run with
+``--record``, each in a clean clone, with every own check passing apart
+from the starting utilization of the block and the compact build, which
+is listed (runs 23, D6, C7, E4 and R3-7).
+
+The release runs were made in two clean clones of commit 8cd3b9d, two runs
+at a time, each clone's runs one after the other, with ``THREADS=6`` and
+sign-off at ``-j 4``:
+
+- revision 3: ``make signoff-rev3 SIGNOFF_ARGS=--release`` rebuilt the
+  block from synthesis to GDS and views, made revision 3 from the committed
+  change list, and ran sign-off and the revision's own checks (88 minutes
+  in all)::
+
+      PASS  lock         2 of 2 items passed
+      PASS  rebuilt      5 of 5 items passed
+      PASS  frozen       4 of 4 items passed
+      PASS  slack        36 of 36 items passed
+      PASS  mutants      2 of 2 items passed
+      PASS  goals        10 of 10 items passed
+      PASS  record       21 of 21 items passed
+      SIGNOFF PASS overlap_refit_rev3: 32 passed; not applicable: antenna,
+          levels
+
+- block: ``make signoff SIGNOFF_ARGS=--release`` in the same clone, on the
+  block's build of that run (79 minutes): SIGNOFF PASS, 31 passed (lock 3
+  of 3, rebuilt 5 of 5, goals 10 of 10, record 21 of 21 among them;
+  frozen, antenna and levels not applicable).
+
+- revision 2: ``make signoff-rev2 SIGNOFF_ARGS=--release`` in the same
+  clone, after the block's run (79 minutes), on the block's build: it made
+  revision 2 on the routed block and gave SIGNOFF PASS, 31 passed (lock 2
+  of 2, frozen 4 of 4, goals 10 of 10, record 21 of 21 among them; rebuilt
+  not applicable, since revision 2 lists no views, and antenna and levels
+  not applicable). The target runs no own check on revision 2's
+  layout; the block's own checks had run on its base. Release 1.4 had made
+  no release run of revision 2.
+
+- compact build: ``make signoff-compact SIGNOFF_ARGS=--release`` rebuilt
+  it from synthesis to GDS and views in ``build/compact`` (76 minutes):
+  SIGNOFF PASS, 31 passed (lock 3 of 3, rebuilt 5 of 5, goals 9 of 9,
+  record 21 of 21 among them; frozen, antenna and levels not applicable).
+
+- derivative: ``make signoff-lanes3 SIGNOFF_ARGS=--release`` in the second
+  clone, after the compact run (93 minutes): SIGNOFF PASS, 31 passed (lock
+  3 of 3, rebuilt 5 of 5, goals 10 of 10, record 21 of 21 among them;
+  frozen, antenna and levels not applicable).
+
+CI (``.ci/run``, with an empty HOME) passed all 18 steps in a third clean
+clone of commit 8cd3b9d in 33.4 minutes, beside the revision 2 release
+run.
+
+The release bars took the project's own rows of ``signoff/pending`` (keyed
+by an own check, not by a configuration) as the project's, and did not
+count them as open. The own checks ran after each sign-off run on the same
+layout. All passed on the derivative. On the block, revision 3 and the
+compact build all passed except the floorplan check's starting
+utilization, which reported OPEN from its listed row, as in the record
+runs:
+
+- block and revision 3: 49.5% of the core less the macros, against 52%
+  within 2%;
+- compact build: 70.8%, against the 73% within 2% of its area bound.
+
+Release 1.5 therefore carries this item open. The outlines stay as
+released, and the clock gates took the enable multiplexers of about 3,000
+flops out of the netlist (runs/power.rst).
+
+Neither clone's tree changed in the runs. Commit 8cd3b9d carries the
+annotated tag ``v1.5`` where tags are carried. Each release run gave its
+record run's figures again (record 21 of 21 against ``runs/signoff.csv``),
+those in the table below among them. In every build, the one mutant that
+survived is the ranker bank's clock gate held open (105, or 106 in
+revision 3's numbering), which no bench at the ports can see (R64). The
+power saved is against release 1.4's record runs (21, D5 and C6), with the
+workload, the 2 mW per SRAM and sign-off's power check unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block
+     - revision 3
+     - derivative
+     - compact
+   * - record run
+     - 23
+     - R3-7
+     - D6
+     - C7
+   * - die area
+     - 34,612.6 um2
+     - 34,612.6 um2
+     - 38,295.1 um2
+     - 25,741.6 um2
+   * - setup slack, SS
+     - +28.3 ps
+     - +28.3 ps
+     - +37.5 ps
+     - +26.5 ps
+   * - hold slack, worst, FF
+     - +11.1 ps
+     - +11.1 ps
+     - +12.4 ps
+     - +10.3 ps
+   * - port-register skew, both modes
+     - 55.0 ps
+     - 55.0 ps
+     - 36.4 ps
+     - 40.6 ps
+   * - static drop
+     - 1.39%
+     - 1.39%
+     - 1.66%
+     - 1.32%
+   * - power, workload at TT
+     - 22.47 mW
+     - 22.47 mW
+     - 27.21 mW
+     - 22.18 mW
+   * - power in release 1.4
+     - 37.70 mW
+     - 37.70 mW
+     - 42.95 mW
+     - 37.21 mW
+   * - power saved
+     - 15.23 mW (40.4%)
+     - 15.23 mW (40.4%)
+     - 15.74 mW (36.6%)
+     - 15.03 mW (40.4%)
+   * - cell area
+     - 16,462 um2
+     - 16,462 um2
+     - 18,288 um2
+     - 16,059 um2
+   * - wirelength
+     - 717,362 um
+     - 718,962 um
+     - 806,341 um
+     - 609,070 um
+   * - mutants, all and control
+     - 100% and 95%
+     - 100% and 95%
+     - 100% and 95%
+     - 100% and 95%
+
 Release 1.4
 -----------
 

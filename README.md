@@ -30,7 +30,7 @@ islands in red. The router's congestion map of the same run,
 The derivative's layout of run D6,
 [doc/layout_lanes3.png](doc/layout_lanes3.png), and its congestion map,
 [doc/congestion_lanes3.png](doc/congestion_lanes3.png), come from the same
-targets with `LANES=3`. The compact build's layout of run C6,
+targets with `LANES=3`. The compact build's layout of run C7,
 [doc/layout_compact.png](doc/layout_compact.png), and its congestion map,
 [doc/congestion_compact.png](doc/congestion_compact.png), come from the
 same targets with `OUTLINE=compact`.
@@ -60,7 +60,8 @@ floor of 10 ps now apply to every build: the block's hold buffers went from
 and 3 were made again on the new block, with spares picked anew (runs
 E4 and R3-7). ID does not tell the new base from release 1.4's:
 revision 1 reads 0x4F520001 on both, and revisions 2 and 3 read the same
-IDs on either. Release 1.5 is not made yet (see Release).
+IDs on either. Release 1.5 is commit 8cd3b9d, signed off with the
+release bars on the gated base (see Release).
 
 Open points and weaknesses of the power recovery:
 
@@ -336,7 +337,7 @@ after the clock gates.
 | revision 3, the block's limits on its layout | as the block | setup +28.3 ps, hold +11.1 ps, port skew 55.0 ps (52.3 ps in functional mode), drop 1.39%, every own check but the open starting utilization | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks` |
 | revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (106 survived, the bank gate); the bench at two lanes in sign-off and at three in CI | bench of revision 3 at three lanes | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
 
-Closed: every row above for the three builds and both revisions on the gated base, the power goals among them, each from a whole run that passed. Open: the block's and the compact build's starting utilization (listed in `signoff/pending`), the weaknesses listed under Status, and release 1.5, whose release runs have not been made.
+Closed: every row above for the three builds and both revisions on the gated base, the power goals among them, each from a whole run that passed. Open: the block's and the compact build's starting utilization (listed in `signoff/pending`), and the weaknesses listed under Status. The release runs of release 1.5 gave the same figures again (record 21 of 21 in each; see Release).
 
 ## Building
 
@@ -530,14 +531,37 @@ utilization, listed as open.
 
 ## Release
 
-Release 1.5 is to hold the block at revisions 1 to 3, the derivative and
-the compact build, all on the gated base. It is not made yet: every
-configuration has passed its whole run with `--record` (runs 23, D6, C7,
-E4 and R3-7; see Power recovery), but the release runs with `SIGNOFF_ARGS=--release` from
-clean clones, the tag `v1.5` and the release record have not been made.
-Note that the own checks' open item (the block's starting utilization) is
-a row of `signoff/pending`, which the release bars may count as open.
-Release 1.4 stays buildable from its commit.
+Release 1.5 is commit 8cd3b9d (annotated tag `v1.5` where the tag is
+carried): the power recovery's gated base, with the block at metal
+revisions 1 to 3, the three-lane derivative and the compact build, at
+release 1.4's function, ports, ID, outlines, floorplans, pins and limits.
+Every configuration in `signoff/` first passed a whole sign-off run with
+`--record` (runs 23, D6, C7, E4 and R3-7). Then, in two clean clones of
+commit 8cd3b9d, `make signoff-rev3`, `make signoff`, `make signoff-rev2`,
+`make signoff-compact` and `make signoff-lanes3`, each with
+`SIGNOFF_ARGS=--release`, rebuilt each build from synthesis to GDS and
+views, made revisions 2 and 3 on the block's layout, and ended in SIGNOFF
+PASS (32, 31, 31, 31 and 31 checks passed; lock and record 21 of 21 in
+each, rebuilt 5 of 5 in all but revision 2, which lists no views, and
+frozen 4 of 4 for both revisions). CI passed all 18 steps on the same
+commit in 33.4 minutes. The record is
+[runs/release.rst](runs/release.rst).
+
+- Closed in 1.5: workload power at TT 40.4% below release 1.4 in the
+  block (22.47 against 37.70 mW, so in revisions 2 and 3 too), 36.6% in
+  the derivative (27.21 against 42.95 mW) and 40.4% in the compact build
+  (22.18 against 37.21 mW), each within its goal; hold at FF of at least
+  +10 ps in every build (block +11.1 ps); revisions 2 and 3 made again on
+  the gated base.
+- Open in 1.5: the starting utilization of the block (49.5%, against 52%
+  within 2%) and of the compact build (70.8%, against 73% within 2%). The
+  floorplan check reported both as OPEN after the release runs, from their
+  rows in `signoff/pending`. The release bars took those rows as the
+  project's own and did not count them. Also open: the weaknesses listed
+  under Status, among them the block's port-skew margin of 4.4 ps in
+  functional mode and the lower setup slack from the SLVT return.
+- Release 1.4 keeps its commit and tag; its builds were not made again
+  for release 1.5.
 
 Release 1.4 is commit dcdbeb3 (annotated tag `v1.4` where the tag is
 carried): the block at metal revision 3, the three-lane derivative and the
