@@ -273,6 +273,8 @@ endef
 bench-cases:
 	$(call bench_case,stub_queue_one_entry,3,test=empty,a write was lost)
 	$(call bench_case,rank_clear_on_insert,2,test=empty,BENCH FAIL)
+	$(call bench_case,apb_reset_ungated,2,test=apb,APB reset$(comma) read held: apb_pready 0$(comma) apb_prdata 13579bdf)
+	$(call bench_case,apb_reset_ungated,2,test=apb,APB reset$(comma) error held: apb_pready 0$(comma) apb_prdata 00000000$(comma) apb_pslverr 1)
 
 # sign-off
 # the whole block to GDS and views, then the sign-off command and the

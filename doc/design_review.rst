@@ -717,3 +717,13 @@ reason:
        at unchanged function, outline and timing (runs/power.rst)
      - ``make bench-queue`` and ``make bench-lanes3``, the review of R64 and
        R65, sign-off ``equiv``, ``rtl`` and ``mutants`` of each build
+   * - apb_prdata and apb_pslverr gated by the completing cycle, as
+       apb_pready is, instead of by the synchronized APB reset alone
+     - defect report against the specification (APB timing): with a read
+       answer held at edge A of an APB reset and the requester reset from
+       that edge, edge A + 1 sampled apb_pready 0 with apb_prdata
+       0x13579BDF, or with apb_pslverr 1 for an unmapped read, because the
+       internal reset asserts two edges after the pin
+     - bench run ``test=apb``, whose APB reset trials fail on the old
+       gating (``make bench-cases``, case ``apb_reset_ungated``) and pass
+       on the new

@@ -92,14 +92,14 @@ module apb_slave (
         end
     end
 
-    // Completion is shown only in an access phase, and the outputs are gated by
-    // the synchronized reset as well as cleared by it, so they are 0 from the
-    // first edge of the reset. Read data and error are held only in the completing
-    // cycle, so they need no gate by apb_penable, which keeps the input's path to
-    // the outputs down to one gate.
+    // Completion, read data and error are shown only in the completing cycle of
+    // an access phase, and are 0 from the first edge of the synchronized reset.
+    // The reset asserts two edges after its pin, so the requester may already
+    // have dropped apb_penable while the completer still holds an answer; each
+    // output is therefore gated by apb_penable as well as by the reset.
     assign completing = ready & apb_penable & rst_n;
     assign apb_pready = completing;
-    assign apb_pslverr = error & rst_n;
-    assign apb_prdata = read_data & {32{rst_n}};
+    assign apb_pslverr = error & completing;
+    assign apb_prdata = read_data & {32{completing}};
 
 endmodule

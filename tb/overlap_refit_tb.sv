@@ -1374,6 +1374,102 @@ module overlap_refit_tb;
   endtask
 
   // register map and transfers
+  // APB reset in an access phase
+  // The requester, reset by presetn like the completer, drops apb_psel and apb_penable from pclk edge A, while the
+  // completer works normally up to edge A + 1 and may hold its answer from edge A to A + 1. Read data and error
+  // must stay 0 in that cycle, since apb_pready is 0. The pin's fall is swept over the access cycles, in three
+  // rounds at different phases of clk_core, so that some trial has the answer arrive at edge A whatever the
+  // crossing's latency. A trial that completes first checks the completion instead.
+  task automatic apb_reset_in_access(string what, logic [15:0] address, bit refused, logic [31:0] value);
+    int ended = 0;
+    int completed = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int fall = 0; fall < 8; fall++) begin
+        int setup_edge;
+        bit done;
+        logic [31:0] data;
+        bit error;
+        done = 0;
+        if (apb_completed != apb_posted) fail("bench: a transfer is posted during the APB reset trials");
+        pclk_cycles(round);
+        // setup phase, sampled at edge m
+        @(posedge pclk);
+        #2.0;
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = 0;
+        apb_paddr = address;
+        apb_pwdata = traffic.random64();
+        setup_edge = pclk_edge + 1;
+        // access phase from edge m + 1; presetn falls in the cycle after edge m + 1 + fall
+        @(posedge pclk);
+        #2.0;
+        apb_penable = 1;
+        for (int cycle = 0; cycle <= fall && !done; cycle++) begin
+          if (cycle == fall) presetn = 0;
+          #(PCLK_PERIOD * 0.75 - 2.0);
+          done = apb_pready === 1'b1;
+          data = apb_prdata;
+          error = apb_pslverr === 1'b1;
+          @(posedge pclk);
+          #2.0;
+        end
+        if (presetn === 1'b1) begin
+          // completed before the fall: the requester ends the transfer
+          apb_psel = 0;
+          apb_penable = 0;
+          if (error !== refused || data !== (refused ? 32'd0 : value))
+            fail($sformatf("%s: read of %h completed with %h and PSLVERR %b", what, address, data, error));
+          completed++;
+          pclk_cycles(4);
+          continue;
+        end
+        // now 2 ns after edge A, with presetn low since the cycle before
+        if (apb_fall_edge != setup_edge + 1 + fall)
+          fail($sformatf("bench: %s: presetn fell before pclk edge %0d, not m + %0d", what, apb_fall_edge, fall + 1));
+        if (done) begin
+          // the answer came in the cycle before edge A, so the access completed at A
+          if (error !== refused || data !== (refused ? 32'd0 : value))
+            fail($sformatf("%s: read of %h completed at edge A with %h and PSLVERR %b", what, address, data, error));
+          completed++;
+        end else begin
+          ended++;
+        end
+        apb_psel = 0;
+        apb_penable = 0;
+        for (int after = 1; after <= 2; after++) begin
+          #(PCLK_PERIOD * 0.75 - 2.0);
+          if (apb_pready !== 1'b0 || apb_prdata !== 32'd0 || apb_pslverr !== 1'b0)
+            fail($sformatf("%s: apb_pready %b, apb_prdata %h, apb_pslverr %b at pclk edge A + %0d, after the requester dropped the access at edge A (m + %0d)",
+                           what, apb_pready, apb_prdata, apb_pslverr, after, fall + 1));
+          @(posedge pclk);
+          #2.0;
+        end
+        #(APB_RESET_NS - 3 * PCLK_PERIOD);
+        presetn = 1;
+        wait (pclk_edge >= apb_rise_edge + 3);
+        pclk_cycles(10);
+      end
+    end
+    $display("%s: %0d trials ended by the APB reset, %0d completed", what, ended, completed);
+    if (ended == 0 || completed == 0) fail($sformatf("bench: %s: the trials did not span the answer's arrival", what));
+  endtask
+
+  // the requester drops a read of DET_FLOOR whose answer the completer holds
+  task automatic run_apb_reset_read();
+    write_det_floor(32'h1357_9BDF);
+    apb_reset_in_access("APB reset, read held", DET_FLOOR_ADDRESS, 0, 32'h1357_9BDF);
+    apb_expect(DET_FLOOR_ADDRESS, 32'h1357_9BDF);
+    write_det_floor(1);
+  endtask
+
+  // the same with a refused read of an unmapped address, whose error the completer holds
+  task automatic run_apb_reset_error();
+    logic [31:0] data;
+    apb_reset_in_access("APB reset, error held", 16'h000C, 1, 32'd0);
+    apb_read(16'h000C, data, 1);
+  endtask
+
   task automatic run_apb();
     int          pt_bins [$] = '{1};
     logic [31:0] value;
@@ -1490,6 +1586,10 @@ module overlap_refit_tb;
     model.det_floor = 32'h777;
     traffic.table_written(WEIGHT, lanes - 1, 200, 32'h1357_9BDF);
     write_det_floor(1);
+
+    // APB resets in an access phase
+    run_apb_reset_read();
+    run_apb_reset_error();
   endtask
 
   // traffic for the reset runs

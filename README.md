@@ -371,7 +371,7 @@ which runs each step, and `tools/tools.mk` holds their command lines.
 | `make closing-report` | the worst setup and hold paths of the final layout by unit, and the port paths |
 | `make cell-report` | the final layout's cells and area by kind (synthesized, repair, hold, clock tree, spares and others) and by unit |
 | `make picture`, `make congestion` | the layout picture and the global router's congestion map |
-| `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and two bad RTL cases |
+| `make bench-queue`, `make bench-lanes3`, `make bench-cases` | bench runs beside sign-off: the write-queue assertion at two lanes, the three-lane build, and three bad RTL cases, the last of which each APB reset trial of `test=apb` must catch |
 | `make power-activity`, `make power-breakdown` | the clocked, load and change counts of the register groups and the SRAM clock edges, reads and writes under the bench's workload (`LANES=3` for the derivative); the routed block's power by kind of cell, unit, clock gate and clock subtree from a sign-off run's power table and activity (`POWER_RUN` names another run folder) |
 
 `.ci/run` passed all 18 steps of `make ci` in 29.3 minutes from a clean
