@@ -22,7 +22,7 @@ PIN_SIDES = [
 ]
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_")
-SYNCHRONIZER = re.compile(r"u_sync|u_reset")
+RESET_SYNCHRONIZER = re.compile(r"u_reset")
 FIRST_STAGE = re.compile(r"u_sync\w*[./]stage1(?!\d)")
 
 
@@ -355,8 +355,8 @@ def check_chains(report, design, lef, chains):
     report.item("scan/cells", not not_scan, f"{len(not_scan)} chain members are not scan flops" + (f": {', '.join(not_scan[:4])}" if not_scan else ""))
     chained = set(listed)
     outside = [name for name, master in masters.items()
-               if FLOP.match(master) and name not in chained and not SYNCHRONIZER.search(name) and not name.startswith("spare_")]
-    report.item("scan/full", not outside, f"{len(outside)} flops outside the synchronizers and the spares are on no chain" + (f": {', '.join(outside[:4])}" if outside else ""))
+               if FLOP.match(master) and name not in chained and not RESET_SYNCHRONIZER.search(name) and not name.startswith("spare_")]
+    report.item("scan/full", not outside, f"{len(outside)} flops outside the reset synchronizers and the spares are on no chain" + (f": {', '.join(outside[:4])}" if outside else ""))
     spares = [name for name, master in masters.items() if FLOP.match(master) and name.startswith("spare_")]
     on_chain = [name for name in spares if name in chained]
     report.item("scan/spares", not on_chain, f"{len(on_chain)} of {len(spares)} spare flops are on a chain" + (f": {', '.join(on_chain[:4])}" if on_chain else ""))

@@ -727,3 +727,12 @@ reason:
      - bench run ``test=apb``, whose APB reset trials fail on the old
        gating (``make bench-cases``, case ``apb_reset_ungated``) and pass
        on the new
+   * - the data synchronizers of the APB handshake (u_regs.u_sync_request
+       and u_apb.u_sync_acknowledge) on the scan chains, and the scan
+       check's exemption narrowed to the reset synchronizers (layout flow)
+     - defect report against the specification (Test mode: every flip-flop
+       except those of the reset synchronizers forms 16 chains): the flow
+       left the four flops off every chain, and the check exempted them
+     - ``make check-floorplan`` (scan/full), which fails on the layout
+       before the change; ``make check-scan-shift``; sign-off ``crossings``
+       and ``equiv``

@@ -370,7 +370,10 @@ them open is caught by no bench at the ports.
 Full scan uses muxed-D flops in 16 chains,
 15 on clk_core and one on pclk, never mixed, so no lockup latches are
 needed. Reset synchronizer flops are not scanned, and scan_mode passes the
-reset pins straight to the logic. Each chain leaves through an AND gate on
+reset pins straight to the logic. The two data synchronizers of the APB
+handshake are scanned, each on a chain of its own clock with its first stage
+directly in front of its second, so that the first stage drives the second
+alone and no chain ends on it. Each chain leaves through an AND gate on
 scan_en, so scan_out is 0 in functional operation, as the RTL ties it.
 
 Physical plan

@@ -111,6 +111,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
             lappend order [lindex $member 1]
         }
     }
+    set order [lmap entry [dict get [synchronizer_pairs [dict create $chain [lmap flop $order {list $flop}]]] $chain] {lindex $entry 0}]
     incr steps_after [expr {[dict size $leaves] - 1}]
 
     # stitch again, from the chain's scan input net to its output gate

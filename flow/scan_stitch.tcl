@@ -46,6 +46,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     dict set chains $chain [concat [lsort -integer -decreasing -index 2 $down] [lsort -integer -index 2 $up]]
 }
 dict set chains $pclk_chain [lsort -integer -index 1 $pclk_flops]
+set chains [synchronizer_pairs $chains]
 
 # scan input nets, made where a port has none
 proc port_net {block port} {

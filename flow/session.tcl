@@ -170,3 +170,36 @@ proc extract_and_annotate {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# A data synchronizer's first stage goes on its chain directly in front of its
+# second stage, so that in every mode it drives the second stage alone, and no
+# chain ends on it. Entries are lists whose first element is the instance.
+proc synchronizer_pairs {chains} {
+    set first {}
+    dict for {chain entries} $chains {
+        foreach entry $entries {
+            set name [string map {\\ {}} [[lindex $entry 0] getName]]
+            if {[regexp {^(.*u_sync[^./]*[./])stage1(\$.*)?$} $name -> prefix]} {
+                dict set first $prefix [list $chain $entry]
+            }
+        }
+    }
+    set paired {}
+    dict for {chain entries} $chains {
+        set order {}
+        foreach entry $entries {
+            set name [string map {\\ {}} [[lindex $entry 0] getName]]
+            if {[regexp {^(.*u_sync[^./]*[./])stage1(\$.*)?$} $name]} continue
+            if {[regexp {^(.*u_sync[^./]*[./])stage2(\$.*)?$} $name -> prefix] && [dict exists $first $prefix]} {
+                lappend order [lindex [dict get $first $prefix] 1]
+                dict unset first $prefix
+            }
+            lappend order $entry
+        }
+        dict set paired $chain $order
+    }
+    if {[dict size $first]} {
+        error "synchronizer first stages with no second stage on a chain: [dict keys $first]"
+    }
+    return $paired
+}

@@ -82,7 +82,8 @@ set m7_pin_distance 4
 
 # scan
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_skip_patterns {*u_sync* *u_reset*}
+# the reset synchronizers stay off the chains; the data synchronizers are scanned
+set scan_skip_patterns {*u_reset*}
 set core_chains 15
 set pclk_chain 15
 set scan_out_gate AND2x2_ASAP7_75t_L
