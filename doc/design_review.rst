@@ -736,3 +736,18 @@ reason:
      - ``make check-floorplan`` (scan/full), which fails on the layout
        before the change; ``make check-scan-shift``; sign-off ``crossings``
        and ``equiv``
+   * - twelve statements of the specification: the core reset's minimum
+       length in pclk cycles, uncounted format errors before the first
+       trailer after a core reset, the crossings that OVERFLOW and
+       DEGENERATE count and the edges of their events, bits 31:16 of the
+       counters and of a weight entry, the APB accesses refused in a core
+       reset, the ninth header of a frame, a fifth stub, an access while
+       clk_core is stopped, the window in which a refit reads its tables
+       and DET_FLOOR, and the stub at the edge at which the waiting frame
+       is discarded (left free)
+     - report on the specification from its ports: "30 ns (27 cycles of
+       clk_core)" was false, and eleven places left a reader who verifies
+       the unit from its ports to guess
+     - text only, each statement the design's behaviour as the report gives
+       it; the RTL, bench and layout are unchanged by it, and no bench run
+       was added for it

@@ -236,7 +236,8 @@ the next crossing. The one exception needs eight lost crossings: when a
 stream's waiting frame has the same number as both open frames, the open
 frames become partners only once the waiting frame is discarded, and the
 comparisons that they missed until then are not made again, so that crossing
-may miss duplicates.
+may miss duplicates. Whether a stub sampled at the edge at which the waiting
+frame is discarded is compared with the new partner is free.
 
 Merges are formed between the two frames that are partners. When one of the
 two is discarded, their merges are dissolved and merge numbering starts
@@ -277,7 +278,7 @@ For each used hit the unit reads two 32-bit table entries of its lane:
        phi alignment (signed)
    * - weight
      - {station, pt bin, stub quality} (2 + 3 + 3 bits)
-     - bits 15:0 weight w (unsigned); bits 31:16 unused
+     - bits 15:0 weight w (unsigned); bits 31:16 unused, stored and read back
 
 The pt bin is bits 8:6 of the A candidate's pt. The hit's phi is
 phi = (stub phi + alignment - A header phi) mod 65536, read as a signed 16-bit
@@ -420,14 +421,14 @@ FORMAT counter, and leaves the schedule of every crossing unchanged.
      - ignored; a candidate that is open is discarded
    * - header while a candidate is open
      - the open candidate is discarded and the header opens a new one
-   * - header beyond the eighth of a frame
-     - ignored, with the stubs that follow it up to the next header or
-       trailer (these stubs are not counted again)
+   * - header beyond the eighth of a frame, with the last bit 0
+     - ignored, and a candidate that is open is discarded; every later stub
+       of the frame is ignored and not counted again
    * - stub with no open candidate
      - ignored
    * - fifth or later stub of a candidate
-     - not stored; if its last bit is set, the candidate completes with its
-       first four stubs
+     - not stored or compared; if its last bit is set, the candidate
+       completes with its first four stubs
    * - trailer while a candidate is open
      - the open candidate is discarded and the frame closes
 
@@ -490,12 +491,12 @@ All registers are 32 bits wide and live in the clk_core domain. paddr bits
      - OVERFLOW
      - RC
      - 0
-     - merges beyond 2 x LANES in a crossing
+     - merges beyond 2 x LANES in a scheduled crossing
    * - 0x0024
      - DEGENERATE
      - RC
      - 0
-     - merges with a degenerate fit
+     - merges of scheduled crossings with a degenerate fit
    * - 0x4000 + 0x400 lane + 4 entry
      - GEOMETRY
      - RW
@@ -527,10 +528,12 @@ and software can read which revision it runs on.
      - 0x4F520003
      - CONFIG bit 8, CLEAR_ON_READ, and clear-on-read counters
 
-The counters (RC) are 16 bits wide, read in bits 15:0, and stop at 0xFFFF. A
-write of any value clears a counter; an event at the edge of the clear is not
-counted. Counter events are counted per edge: two format errors at one edge
-(one in each stream) add two. Each lane has its own copy of both tables, and
+The counters (RC) are 16 bits wide, read in bits 15:0 (bits 31:16 read 0),
+and stop at 0xFFFF. A write of any value clears a counter; an event at the
+edge of the clear is not counted. Counter events are counted per edge: two
+format errors at one edge (one in each stream) add two. OVERFLOW counts a
+crossing's merges at one edge, and DEGENERATE each degenerate merge at an
+edge of its own, between the crossing's reference and its output. Each lane has its own copy of both tables, and
 software loads every lane's copy.
 
 From revision 3, CONFIG bit 8 (CLEAR_ON_READ) can be written and is cleared
@@ -558,7 +561,8 @@ revisions 1 and 2). Every completion with PSLVERR, those caused by a core
 reset included, has read data 0.
 
 A table entry that is written while a refit reads it gives that refit either
-the old or the new value. A write of DET_FLOOR while refits are in flight
+the old or the new value. A refit reads its table entries and DET_FLOOR after
+its crossing's reference and before its first word. A write of DET_FLOOR while refits are in flight
 applies to each of them either before or after the write. Table contents
 survive every reset; they are undefined after power-up until written.
 
@@ -570,7 +574,8 @@ at the first pclk edge at which apb_psel is 1, with or without a setup cycle
 before it, and captures command, address and write data at that edge. Every access is carried to
 the clk_core domain by a four-phase request and acknowledge, and apb_pready
 is 1 only in the last cycle of an access, for at most 16 pclk cycles after
-the access phase starts with both clocks running. The core copies the
+the access phase starts with both clocks running. While clk_core is stopped,
+an access waits and completes once it runs again. The core copies the
 command, address and write data of a transfer when it first sees the
 request, and performs the access from that copy. apb_pslverr and apb_prdata
 are 0 except in that cycle. A table access waits, inside that bound, for a
@@ -594,7 +599,7 @@ that edge or at the next.
      - minimum length
      - what it clears
    * - core_rst_n
-     - 30 ns (27 cycles of clk_core)
+     - 30 ns (3 cycles of pclk)
      - the finder inputs, matching, lanes, solver, ranker, output, the core
        registers and counters, and the core side of the APB crossing
    * - presetn
@@ -614,12 +619,14 @@ ignored, and the output ports are 0 from edge A + 3 on (an output word due
 at edge A + 2 or earlier is sent as normal). A crossing scheduled before the
 reset has no output after it. After the pin rises, the first word that can
 be taken is the one sampled at edge R + 2. From then on each stream is
-ignored up to and including its first trailer, so a reset that ends between
-the trailers of a crossing cannot shift the pairing.
+ignored up to and including its first trailer, and format errors in those
+words are not counted, so a reset that ends between the trailers of a
+crossing cannot shift the pairing.
 
 The pclk side learns of the core reset through its own synchronizer, from
-pclk edge A + 2 to pclk edge R + 2 of that domain. In that time every APB
-access completes in its first access cycle with PSLVERR and has no effect.
+pclk edge A + 2 to pclk edge R + 2 of that domain. Every APB access taken at
+pclk edges A + 2 to R + 1 of that domain completes in its first access cycle
+with PSLVERR and has no effect, and one taken at R + 2 is served normally.
 An access that is waiting at pclk edge A + 2 drops its request at that edge,
 completes with PSLVERR in the next cycle and is never replayed. If it was a
 table write, the entry holds either the old or the new value, while

@@ -143,9 +143,6 @@ Open points and weaknesses of the block:
   DRC run, so the router's rule check is the only one on the chip straps
   and their M6 bridges. The top's own check does not require that one chip
   net spans both copies; that was seen in the DEF.
-- The specification leaves open whether a stub sampled at the edge where
-  the waiting frame of the eight-lost-crossings exception is discarded is
-  compared with the new partner; the bench does not test that edge.
 - Three control mutants survived the closing run (the bars, 85% and 70%,
   are met at 100% and 85%). Mutant 102 is caught by the bench of commit
   f533dc8 and mutant 109 (bank 1 dropping its best held entry when two
