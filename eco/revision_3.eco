@@ -9,25 +9,28 @@
 #
 # base nets and what they carry, in the RTL's terms (core_regs); on a new
 # base, eco/anchor_match.py finds the cells that carry the same logic
-#   rebuffer4532/Y    ~rst_n
-#   _121882_/Y        state == DECODE (start)
-#   _106228_/Y        copy_address[15:6] == 0 and copy_address[5:2] a known register
-#   _121922_/Y        register_write (a write of a writable register in DECODE)
-#   _106231_/Y        copy_address[5:3] == 0
-#   _105486_/Y        copy_address[2]
-#   _106143_/Y        copy_write
-#   _106244_/Y, _106249_/Y, _106251_/Y, _106242_/Y, _106239_/Y, _106238_/Y
+#   rebuffer4536/Y    ~rst_n
+#   _105839_/Y        state == DECODE (start)
+#   _105832_/Y        copy_address[15:6] == 0 and copy_address[5:2] a known register
+#   _105928_/Y        register_write (a write of a writable register in DECODE)
+#   _105835_/Y        copy_address[5:3] == 0
+#   _105087_/Y        copy_address[2]
+#   _105742_/Y        copy_write
+#   _105855_/Y, _105859_/Y, _105861_/Y, _105853_/Y, _105851_/Y, _105849_/Y
 #                     copy_address[5:2] == 4, 5, 6, 7, 8, 9 (a counter's address)
-#   _122235_, _122252_, _122271_, _122290_, _122309_, _122329_
-#                     each counter's clear term, (address & A2) | ~rst_n; the
+#   _120543_, _120560_, _120579_, _120598_, _120299_, _120633_
+#                     each counter's clear term, (address & register_write) | ~rst_n; the
 #                     crossing counter's is inverted
 #   .../D of a register   its next state in revision 1
+# The matcher compares a cell's inputs as a set, so each move names the pin
+# of the new cell that carries the shared register write: A1 in the crossing
+# counter's AOI21, A2 in the other counters' AO21.
 
 # reset, from its strongest inverter
-gate reset_n inv_strong A=@rebuffer4532/Y Y=reset_n
+gate reset_n inv_strong A=@rebuffer4536/Y Y=reset_n
 
 # read or write of a known register, aligned, in DECODE
-gate start_known_n nand2 A=@_121882_/Y B=@_106228_/Y Y=start_known_n
+gate start_known_n nand2 A=@_105839_/Y B=@_105832_/Y Y=start_known_n
 gate misaligned nand2 A=@u_regs.copy_address[1]$_DFFE_PP_/QN B=@u_regs.copy_address[0]$_DFFE_PP_/QN Y=misaligned
 gate access nor2 A=start_known_n B=misaligned Y=access
 
@@ -37,24 +40,24 @@ gate read_armed nor2 A=write_or_reset B=clear_on_read_n Y=read_armed
 
 # The counters share one select, a register write, into their clear terms;
 # the read clear joins it there, so each counter's own address decode picks it.
-gate clear_select_n aoi21 A1=access A2=read_armed B=@_121922_/Y Y=clear_select_n
+gate clear_select_n aoi21 A1=access A2=read_armed B=@_105928_/Y Y=clear_select_n
 gate clear_select inv_strong A=clear_select_n Y=clear_select
-move _122235_/A2 clear_select
-move _122252_/A2 clear_select
-move _122271_/A2 clear_select
-move _122290_/A2 clear_select
-move _122309_/A2 clear_select
-move _122329_/A2 clear_select
+move _120543_/A1 clear_select
+move _120560_/A2 clear_select
+move _120579_/A2 clear_select
+move _120598_/A2 clear_select
+move _120299_/A2 clear_select
+move _120633_/A2 clear_select
 
 # read clear of each counter, for its low bits
 gate read_clear_n nand2 A=access B=read_armed Y=read_clear_n
 gate read_clear inv_strong A=read_clear_n Y=read_clear
-gate crossing_read_n nand2 A=read_clear B=@_106244_/Y Y=crossing_read_n
-gate unpaired_read_n nand2 A=read_clear B=@_106249_/Y Y=unpaired_read_n
-gate dropped_read_n nand2 A=read_clear B=@_106251_/Y Y=dropped_read_n
-gate format_read_n nand2 A=read_clear B=@_106242_/Y Y=format_read_n
-gate overflow_read_n nand2 A=read_clear B=@_106239_/Y Y=overflow_read_n
-gate degenerate_read_n nand2 A=read_clear B=@_106238_/Y Y=degenerate_read_n
+gate crossing_read_n nand2 A=read_clear B=@_105855_/Y Y=crossing_read_n
+gate unpaired_read_n nand2 A=read_clear B=@_105859_/Y Y=unpaired_read_n
+gate dropped_read_n nand2 A=read_clear B=@_105861_/Y Y=dropped_read_n
+gate format_read_n nand2 A=read_clear B=@_105853_/Y Y=format_read_n
+gate overflow_read_n nand2 A=read_clear B=@_105851_/Y Y=overflow_read_n
+gate degenerate_read_n nand2 A=read_clear B=@_105849_/Y Y=degenerate_read_n
 
 # low bits: the event of the read's edge is loaded after the clear
 gate crossing_0_n inv A=@u_regs.u_crossing.count[0]$_SDFF_PP0_/D Y=crossing_0_n
@@ -92,8 +95,8 @@ gate degenerate_0 oai21 A1=degenerate_read_n A2=@u_regs.event_stage[10]$_SDFF_PP
 move u_regs.u_degenerate.count[0]$_SDFF_PP0_/D degenerate_0
 
 # CONFIG write: address 1, aligned, write, out of reset
-gate config_n nand2 A=@_106231_/Y B=@_105486_/Y Y=config_n
-gate write_n nand2 A=@_106143_/Y B=reset_n Y=write_n
+gate config_n nand2 A=@_105835_/Y B=@_105087_/Y Y=config_n
+gate write_n nand2 A=@_105742_/Y B=reset_n Y=write_n
 gate config_write_armed nor2 A=config_n B=write_n Y=config_write_armed
 gate config_write_n nand2 A=access B=config_write_armed Y=config_write_n
 gate config_hold_n nand2 A=config_write_n B=reset_n Y=config_hold_n
