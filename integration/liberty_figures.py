@@ -55,6 +55,8 @@ FIGURES = [
     ("mu_* clock to output", "range", r"mu_.*", "rising_edge", DELAYS, None),
     ("apb_prdata clock to output", "range", r"apb_prdata\[\d+\]", "rising_edge", DELAYS, None),
     ("apb_penable to apb_pready", "range", r"apb_pready", "combinational", DELAYS, "apb_penable"),
+    ("apb_penable to apb_prdata and apb_pslverr", "range", r"apb_(prdata\[\d+\]|pslverr)", "combinational", DELAYS,
+     "apb_penable"),
 ]
 
 if len(sys.argv) != 3:
