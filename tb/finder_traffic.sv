@@ -198,7 +198,7 @@ package finder_traffic_pkg;
       return slot_queue[0].size() == 0 && slot_queue[1].size() == 0 && drive_count >= last_reference + 52;
     endfunction
 
-    // Queues are popped in statements of their own, because Verilator may evaluate both arms of a wide conditional.
+    // Queues are popped in statements of their own, because a simulator may evaluate both arms of a wide conditional.
     function void next_slot(output logic [72:0] a, output logic [72:0] b, output bit reset_change, output bit reset_level);
       reset_change = core_reset_plan.exists(drive_count);
       reset_level = 1'b0;

@@ -334,7 +334,7 @@ module overlap_refit_tb;
     end
   endfunction
 
-  // One process serves every APB transfer, which keeps the call sites that Verilator inlines small. A request
+  // One process serves every APB transfer, which keeps the call sites that a compiling simulator inlines small. A request
   // is {start in the access phase, address, write, data}.
   logic [49:0] apb_requests [$];
   logic [31:0] apb_result_data [int];
