@@ -23,9 +23,13 @@ one for one. Everything below holds for both.
 Release 1.4 keeps Pad in the stack (see the stack script). The block's and
 the derivative's outlines, pins and abstracts are those of release 1.3.
 The power recovery after release 1.4 added clock gates in the RTL and
-changed the clock tree, placement and routing, but not the abstracts, so
-the Liberty views and the figures below are of runs 23 and D6. Metal
-revisions 2 and 3 were made again on the new block. The ID register reads
+changed the clock tree, placement and routing, but not the abstracts.
+After release 1.5, apb_prdata and apb_pslverr follow apb_penable through
+the completing term, as apb_pready does, so the Liberty views carry
+combinational arcs from apb_penable to them, and the data synchronizers of
+the APB handshake are on the scan chains; the abstracts are unchanged, and
+the Liberty views and the figures below are of runs 24, D7 and C8. Metal
+revisions 2 and 3 were made again on run 24. The ID register reads
 the same values on the release 1.4 base and on the new one, so software
 can't tell the two apart. The compact build, the block in a smaller
 outline, is described under Compact outline.
@@ -159,8 +163,8 @@ through them is an estimate with a 10% derate.
 
 The committed Liberty views carry the following figures, in ps, over the
 input slews and output loads of their tables (``make liberty-figures``
-prints this table from the views; the block's views are those of run 23,
-commit 288a430). Insertion delays are from the clock pin to the earliest
+prints this table from the views; the block's views are those of run 24,
+commit 1a44046). Insertion delays are from the clock pin to the earliest
 and the latest register, and input constraints and output delays are taken
 at the block's clock pin, so they include the insertion delay. The
 derivative's and the compact build's figures are under their own headings.
@@ -172,47 +176,51 @@ derivative's and the compact build's figures are under their own headings.
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 157 to 201
-     - 95 to 117
+     - 155 to 199
+     - 93 to 116
    * - clk_core insertion delay, latest register
-     - 303 to 347
-     - 170 to 192
+     - 303 to 348
+     - 171 to 194
    * - pclk insertion delay, earliest register
-     - 61 to 107
-     - 37 to 60
+     - 59 to 105
+     - 36 to 59
    * - pclk insertion delay, latest register
-     - 66 to 111
+     - 65 to 110
      - 41 to 64
    * - clk_core minimum period
-     - 1,115
-     - 686
+     - 1,110
+     - 681
    * - fa_data and fb_data setup, worst
-     - 107
-     - 70
+     - 148
+     - 80
    * - fa_data and fb_data hold, worst
-     - 222
-     - 136
+     - 216
+     - 131
    * - fa_valid and fb_valid setup, worst
-     - 158
-     - 100
+     - 175
+     - 90
    * - apb_psel setup, worst
-     - 236
-     - 137
+     - 254
+     - 145
    * - mu_* clock to output
-     - 324 to 683
-     - 189 to 360
+     - 322 to 663
+     - 189 to 351
    * - apb_prdata clock to output
-     - 165 to 559
-     - 91 to 293
+     - 167 to 595
+     - 91 to 306
    * - apb_penable to apb_pready
-     - 54 to 333
-     - 28 to 165
+     - 109 to 412
+     - 58 to 205
+   * - apb_penable to apb_prdata and apb_pslverr
+     - 100 to 444
+     - 52 to 222
 
-The closing sign-off (run 23) read 55.0 ps of clk_core skew at the port
-registers (52.3 ps in functional mode, where 5% of the period, 56.7 ps, is
-allowed), 68.0 ps over all registers, and a mean latency of 266 ps at SS
-and 155 ps at FF; pclk's mean latency is 80 ps at SS and 47 ps at FF. The
-port register farthest from the mean is the first flop of a scan chain.
+The closing sign-off (run 24) read 51.8 ps of clk_core skew at the port
+registers in both modes (5% of the period, 56.7 ps, is allowed in
+functional mode), 66.6 ps over all registers, and a mean latency of 268 ps
+at SS and 157 ps at FF; pclk's mean latency is 78 ps at SS and 45 ps at FF.
+The port register farthest from the mean is the first flop of a scan
+chain.
 On the port paths,
 which the chip times flat, the block keeps the following hold margin in
 functional mode (``make closing-report``):
@@ -224,21 +232,21 @@ functional mode (``make closing-report``):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +14.6 ps
-     - +39.8 ps
+     - +13.5 ps
+     - +37.9 ps
    * - finder inputs to their first registers
      - +19.5 ps
-     - +45.3 ps
-   * - apb_penable to apb_pready
-     - +26.1 ps
-     - +57.8 ps
+     - +57.6 ps
+   * - apb_penable to apb_pready, apb_prdata and apb_pslverr
+     - +49.4 ps
+     - +101.4 ps
    * - last registers to mu_* and APB outputs
-     - +25.8 ps
-     - +60.5 ps
+     - +31.3 ps
+     - +56.8 ps
 
-The block's own static drop at the workload's 22.5 mW (15.0 mW of it the
-SRAMs' power, 12 mW of which is the specification's 2 mW each) is 1.39%
-(9.8 mV) on the worst rail (VDD, inside the core, run 23), fed ideally at the 164 VDD and 168 VSS strap
+The block's own static drop at the workload's 22.4 mW (15.0 mW of it the
+SRAMs' power, 12 mW of which is the specification's 2 mW each) is 1.32%
+(9.2 mV) on the worst rail (VDD, inside the core, run 24), fed ideally at the 164 VDD and 168 VSS strap
 ends that ``signoff/power_sources.toml`` lists; the chip's drop down to
 those points adds to it.
 
@@ -251,6 +259,9 @@ both are 1 and the 16 chains run from scan_in to scan_out at up to
 100 MHz: chains 0 to 14 on clk_core and chain 15 on pclk. The chains
 invert (the scan flop has only an inverting output), so a shift pattern
 comes out complemented when its chain holds an odd number of flops.
+Every flip-flop but the six of the three reset synchronizers is on a
+chain, the two data synchronizers of the APB handshake included, each
+first stage directly in front of its second; the spare flops are on none.
 
 Three-lane derivative
 ---------------------
@@ -282,7 +293,7 @@ that track and track 1,865, and the track farther from a strap was taken.
 The west and east pins lie below the stub buffers, whose bottoms are at
 y = 63.936 um.
 
-*Timing.* The derivative's committed Liberty views (run D6) carry the
+*Timing.* The derivative's committed Liberty views (run D7) carry the
 following figures, in ps, as for the block (``make liberty-figures
 LANES=3``):
 
@@ -293,44 +304,47 @@ LANES=3``):
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 126 to 169
-     - 79 to 100
+     - 126 to 168
+     - 82 to 102
    * - clk_core insertion delay, latest register
-     - 316 to 359
-     - 193 to 214
+     - 314 to 357
+     - 189 to 210
    * - pclk insertion delay, earliest register
-     - 53 to 99
-     - 32 to 56
+     - 54 to 100
+     - 33 to 57
    * - pclk insertion delay, latest register
-     - 57 to 103
+     - 58 to 103
      - 35 to 59
    * - clk_core minimum period
-     - 1,107
-     - 710
+     - 1,114
+     - 689
    * - fa_data and fb_data setup, worst
-     - 111
-     - 64
+     - 162
+     - 87
    * - fa_data and fb_data hold, worst
      - 229
-     - 138
+     - 136
    * - fa_valid and fb_valid setup, worst
-     - 212
-     - 115
+     - 267
+     - 138
    * - apb_psel setup, worst
-     - 217
-     - 128
+     - 229
+     - 133
    * - mu_* clock to output
-     - 354 to 705
-     - 209 to 375
+     - 335 to 691
+     - 194 to 362
    * - apb_prdata clock to output
-     - 160 to 560
-     - 88 to 290
+     - 158 to 626
+     - 86 to 326
    * - apb_penable to apb_pready
-     - 65 to 349
-     - 34 to 173
+     - 58 to 340
+     - 30 to 168
+   * - apb_penable to apb_prdata and apb_pslverr
+     - 123 to 442
+     - 65 to 229
 
 The port paths keep this hold margin in functional mode (``make
-closing-report LANES=3`` on run D6):
+closing-report LANES=3`` on run D7):
 
 .. list-table::
    :header-rows: 1
@@ -339,23 +353,23 @@ closing-report LANES=3`` on run D6):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +14.8 ps
-     - +39.1 ps
+     - +11.6 ps
+     - +35.6 ps
    * - finder inputs to their first registers
-     - +22.7 ps
-     - +57.1 ps
-   * - apb_penable to apb_pready
-     - +33.5 ps
-     - +71.6 ps
+     - +22.3 ps
+     - +50.3 ps
+   * - apb_penable to apb_pready, apb_prdata and apb_pslverr
+     - +29.2 ps
+     - +63.4 ps
    * - last registers to mu_* and APB outputs
-     - +37.3 ps
-     - +72.6 ps
+     - +25.9 ps
+     - +59.2 ps
 
-The derivative's sign-off run D6 read 36.4 ps of clk_core skew at the port
-registers, 53.8 ps over all registers, and a mean latency of 291 ps at SS.
+The derivative's sign-off run D7 read 22.9 ps of clk_core skew at the port
+registers, 37.7 ps over all registers, and a mean latency of 285 ps at SS.
 Its own static drop at the workload's 27.2 mW (19.5 mW of it the eight
-SRAMs' power, 16 mW of which is the specification's allowance) is 1.66%
-(11.6 mV) on VDD and 1.47% on VSS, fed ideally at the strap ends. Both
+SRAMs' power, 16 mW of which is the specification's allowance) is 1.38%
+(9.7 mV) on VSS and 1.38% (9.65 mV) on VDD, fed ideally at the strap ends. Both
 worst points are inside the core; with every rail end tied to the grid
 within 1.5 um, no rail end is among them, where release 1.1 read 2.82% at
 one.
@@ -390,7 +404,7 @@ strap ends.
 seven tracks from the strap of period 31. The west and east pins lie below
 the stub buffers, whose bottoms are at y = 35.040 um.
 
-*Timing.* The compact build's committed Liberty views (run C7) carry the
+*Timing.* The compact build's committed Liberty views (run C8) carry the
 following figures, in ps, as for the block (``make liberty-figures
 OUTLINE=compact``):
 
@@ -401,44 +415,47 @@ OUTLINE=compact``):
      - SS
      - FF
    * - clk_core insertion delay, earliest register
-     - 156 to 200
-     - 93 to 116
+     - 107 to 151
+     - 64 to 87
    * - clk_core insertion delay, latest register
-     - 276 to 321
-     - 160 to 182
+     - 261 to 306
+     - 156 to 180
    * - pclk insertion delay, earliest register
-     - 61 to 106
-     - 37 to 60
+     - 62 to 107
+     - 38 to 61
    * - pclk insertion delay, latest register
-     - 65 to 111
-     - 40 to 64
+     - 67 to 112
+     - 43 to 65
    * - clk_core minimum period
-     - 1,116
-     - 681
+     - 1,119
+     - 668
    * - fa_data and fb_data setup, worst
-     - 148
-     - 77
+     - 254
+     - 137
    * - fa_data and fb_data hold, worst
-     - 209
-     - 126
+     - 225
+     - 127
    * - fa_valid and fb_valid setup, worst
-     - 141
-     - 80
+     - 180
+     - 116
    * - apb_psel setup, worst
-     - 202
-     - 119
+     - 233
+     - 136
    * - mu_* clock to output
-     - 312 to 647
-     - 180 to 339
+     - 371 to 780
+     - 211 to 417
    * - apb_prdata clock to output
-     - 165 to 570
-     - 91 to 304
+     - 168 to 657
+     - 94 to 341
    * - apb_penable to apb_pready
-     - 54 to 333
-     - 28 to 166
+     - 86 to 361
+     - 45 to 182
+   * - apb_penable to apb_prdata and apb_pslverr
+     - 105 to 485
+     - 55 to 257
 
 The port paths keep this hold margin in functional mode (``make
-closing-report OUTLINE=compact`` on run C7):
+closing-report OUTLINE=compact`` on run C8):
 
 .. list-table::
    :header-rows: 1
@@ -447,25 +464,26 @@ closing-report OUTLINE=compact`` on run C7):
      - hold at FF
      - hold at SS
    * - APB inputs to their first registers
-     - +12.5 ps
-     - +35.7 ps
+     - +14.0 ps
+     - +37.8 ps
    * - finder inputs to their first registers
-     - +19.4 ps
-     - +49.6 ps
-   * - apb_penable to apb_pready
-     - +26.5 ps
-     - +58.8 ps
+     - +18.2 ps
+     - +47.1 ps
+   * - apb_penable to apb_pready, apb_prdata and apb_pslverr
+     - +41.2 ps
+     - +89.6 ps
    * - last registers to mu_* and APB outputs
-     - +30.5 ps
-     - +63.9 ps
+     - +52.6 ps
+     - +107.8 ps
 
-The compact build's sign-off run C7 read 40.6 ps of clk_core skew at the
-port registers, 49.6 ps over all registers, and a mean latency of 253 ps
-at SS and 148 ps at FF; pclk's mean latency is 78 ps at SS and 46 ps at
-FF. Its own static drop at the workload's 22.2 mW (14.9 mW of it the SRAMs'
-power, 12 mW of which is the specification's allowance) is 1.32% (9.3 mV)
-on VDD and 1.08% on VSS, fed ideally at the strap ends. The worst points
-are clock buffers inside the core.
+The compact build's sign-off run C8 read 13.0 ps of clk_core skew at the
+port registers in functional mode (16.8 ps in shift), 31.7 ps over all
+registers, and a mean latency of 256 ps at SS and 149 ps at FF; pclk's
+mean latency is 83 ps at SS and 49 ps at FF. Its own static drop at the
+workload's 22.3 mW (15.0 mW of it the SRAMs' power, 12 mW of which is the
+specification's allowance) is 1.36% (9.5 mV) on VSS and 1.32% on VDD, fed
+ideally at the strap ends. The worst points are logic cells inside the
+core.
 
 Placing the abstract
 --------------------

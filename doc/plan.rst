@@ -590,12 +590,13 @@ level beside it (spare_revision_N). A new revision moves the load of each
 changed bit from one tie to its neighbour, a change of the metal layers
 alone.
 
-*Metal revisions.* Each revision is made from the base metal of release
-1.2, not from the revision before it, and its RTL holds the whole new
-revision number. Revision 2 changes ID only. Revision 3 adds
-CLEAR_ON_READ from 47 spare gates of nine islands around the register block
+*Metal revisions.* Each revision is made from the base metal of the
+block's current base, not from the revision before it, and its RTL holds
+the whole new revision number. Revision 2 changes ID only. Revision 3 adds
+CLEAR_ON_READ from 47 spare gates of the islands around the register block
 and one spare flop, clocked from the nearest clk_core leaf and stitched
-into scan chain 8 (runs/metal_rev3.rst). Its ECO is written as gates of
+into the scan chain that passes nearest (chain 7 on run 24's base,
+runs/apb_scan.rst). Its ECO is written as gates of
 island kinds in ``eco/revision_3.eco``; ``eco/spare_pick.py`` chooses the
 spares and writes the change list that the ECO stage follows. A spare
 report after an ECO (``--used``) lists the spares used and gives the reach

@@ -406,6 +406,50 @@ beside this file.
      - 110,691
      - 56.2%
      - power.rst
+   * - 24
+     - 6b48552 (read data and error gated by the completing cycle, data synchronizers scanned), clean clone
+     - GDS, sign-off PASS
+     - +24.0
+     - 0
+     - +12.3
+     - 171
+     - 0
+     - 109,618
+     - 55.9%
+     - apb_scan.rst
+   * - R3-8
+     - anchors matched anew, crossing counter moved on A2 (not committed), working build of run 24
+     - ECO, equiv failed
+     - +23.9
+     - 0
+     - +12.3
+     - 
+     - 0
+     - 109,618
+     - 55.9%
+     - apb_scan.rst
+   * - R3-9
+     - 6b48552 (crossing counter moved on A1), clean clone of run 24's rebuild, ``make signoff-rev3``
+     - GDS, sign-off PASS, frozen base layers
+     - +23.9
+     - 0
+     - +12.3
+     - 
+     - 0
+     - 109,618
+     - 55.9%
+     - apb_scan.rst
+   * - E5
+     - 6b48552, clean clone of run 24, ``make signoff-rev2``
+     - sign-off PASS, frozen base layers
+     - +24.0
+     - 0
+     - +12.3
+     - 
+     - 0
+     - 109,618
+     - 55.9%
+     - apb_scan.rst
 
 Release 1.0 is commit 59e0c86 on the layout of run 18; its sign-off run
 with the release bars passed (release.rst). Release 1.1 is commit d580f2d,
@@ -423,7 +467,10 @@ in a clean clone (release.rst). Runs 23, D6 and C7 are the builds
 with the power recovery's clock gates, and E4 and R3-7 revisions 2 and 3
 on run 23 (power.rst). Release 1.5 is commit 8cd3b9d, on that base, whose
 five release runs passed, each after a rebuild in a clean clone
-(release.rst).
+(release.rst). Runs 24, D7 and C8 are the builds with APB read data
+and error gated by the completing cycle and the data synchronizers of the
+APB handshake scanned, and E5, R3-8 and R3-9 revisions 2 and 3 on run 24
+(apb_scan.rst).
 
 Three-lane derivative
 ---------------------
@@ -534,6 +581,17 @@ configuration, by name.
      - 122,776
      - 56.7%
      - power.rst
+   * - D7
+     - 6b48552 (read data and error gated by the completing cycle, data synchronizers scanned), clean clone
+     - GDS, sign-off PASS
+     - +20.3
+     - 0
+     - +11.6
+     - 295
+     - 0
+     - 122,651
+     - 56.7%
+     - apb_scan.rst
 
 Compact outline
 ---------------
@@ -645,3 +703,14 @@ figures are given in the order of the outlines.
      - 106,143
      - 78.2%
      - power.rst
+   * - C8
+     - 6b48552 (read data and error gated by the completing cycle, data synchronizers scanned), clean clone
+     - GDS, sign-off PASS
+     - +15.5
+     - 0
+     - +10.1
+     - 351
+     - 0
+     - 107,894
+     - 78.3%
+     - apb_scan.rst

@@ -23,14 +23,14 @@ Where this README names no build, it speaks of the block.
 
 ![layout](doc/layout.png)
 
-The picture is drawn by `make picture` from the final DEF of run 23 and
+The picture is drawn by `make picture` from the final DEF of run 24 and
 shows the M7 bands reserved for chip nets in orange and the spare-cell
 islands in red. The router's congestion map of the same run,
 [doc/congestion.png](doc/congestion.png), comes from `make congestion`.
-The derivative's layout of run D6,
+The derivative's layout of run D7,
 [doc/layout_lanes3.png](doc/layout_lanes3.png), and its congestion map,
 [doc/congestion_lanes3.png](doc/congestion_lanes3.png), come from the same
-targets with `LANES=3`. The compact build's layout of run C7,
+targets with `LANES=3`. The compact build's layout of run C8,
 [doc/layout_compact.png](doc/layout_compact.png), and its congestion map,
 [doc/congestion_compact.png](doc/congestion_compact.png), come from the
 same targets with `OUTLINE=compact`.
@@ -43,6 +43,42 @@ floorplan and clocking [doc/plan.rst](doc/plan.rst), the review findings
 
 ## Status
 
+### APB completer and scanned synchronizers (after release 1.5)
+
+apb_prdata and apb_pslverr are gated by the completing cycle, as
+apb_pready is, so a read answer or an error that the completer holds when
+an APB reset drops the access stays off the ports; and the two data
+synchronizers of the APB handshake are on the scan chains of their clocks,
+each first stage directly in front of its second. Both changed the
+netlist, so every build was laid out again from synthesis (runs 24, D7 and
+C8), and revisions 2 and 3 were made again on run 24 (E5 and R3-9, with
+revision 3's anchors matched anew), at unchanged ports, outlines,
+floorplans, pins, abstracts and limits. Every configuration in `signoff/`
+then passed a whole sign-off run with `--record` in a clean clone of
+commit 6b48552, and every own check passed on each layout but the open
+starting utilization. doc/design_review.rst gives the reason and the
+covering test of each change, and [runs/apb_scan.rst](runs/apb_scan.rst)
+the runs. Later commits change documents and two bench comments only.
+This base is not released; release 1.5 keeps its commit and tag.
+
+Open points and weaknesses of this change:
+
+- apb_penable now drives the gates of apb_prdata and apb_pslverr too, so
+  its arc to apb_pready grew from 54 to 333 ps to 109 to 412 ps at SS in
+  the block, and its arcs to read data and error take 100 to 444 ps, well
+  inside the APB budget of 4.0 ns; a chip that times the block flat sees
+  the longer arcs.
+- `eco/anchor_match.py` compares a cell's inputs as a set, not pin by
+  pin. Revision 3's first remake on the new base (R3-8) moved the wrong
+  pin of the crossing counter's clear term and failed equivalence; the
+  pin of every move was then read from the netlist, and sign-off's
+  equivalence is the check of it.
+- Sign-off reads the hold slack at FF as +9.4 ps in the block (run 24;
+  +11.1 ps in run 23) and +9.9 ps in the compact build (run C8; +10.3 ps
+  in C7), below the 10 ps that the ECO keeps on the flow's own extraction
+  (+12.3 and +10.1 ps there). The limit is 0 ps beyond the 8 ps
+  uncertainty.
+
 ### Power recovery (after release 1.4)
 
 Clock gates now stop the registers that hold their value in most cycles
@@ -53,7 +89,8 @@ are in [runs/power.rst](runs/power.rst); the plan was reviewed before the
 RTL changed (R64, R65). Sign-off's workload power at TT fell from 37.70 to
 22.47 mW in the block (run 23), from 42.95 to 27.21 mW in the derivative
 (run D6) and from 37.21 to 22.18 mW in the compact build (run C7),
-so each build meets its goal of 10% less, which its own configuration
+so each build meets its goal of 10% less (runs 24, D7 and C8 read 22.39,
+27.23 and 22.27 mW), which its own configuration
 holds as a `[[goal]]`. The compact build's three flow options and its hold
 floor of 10 ps now apply to every build: the block's hold buffers went from
 8,014 to 5,432 and its hold slack at FF from +3.9 to +11.1 ps. Revisions 2
@@ -65,20 +102,21 @@ release bars on the gated base (see Release).
 
 Open points and weaknesses of the power recovery:
 
-- The block's starting utilization is 49.5% of its released outline, below
-  the requirements' 52% within 2%, because the gates took the enable
-  multiplexers of about 3,000 flops out of the netlist and the outline
-  stays as released. `make check-floorplan` lists the item as OPEN from
-  `signoff/pending`. The compact build's 70.8% misses its planned 73%
-  within 2% for the same cause and is listed too; the derivative's 50.3%
+- The block's starting utilization is 49.7% of its released outline (run
+  24), below the requirements' 52% within 2%, because the gates took the
+  enable multiplexers of about 3,000 flops out of the netlist and the
+  outline stays as released. `make check-floorplan` lists the item as OPEN
+  from `signoff/pending`. The compact build's 70.9% misses its planned 73%
+  within 2% for the same cause and is listed too; the derivative's 50.7%
   passes.
-- Port-register skew rose in the block from 7.8 ps to 52.3 ps in
-  functional mode at SS (55.0 ps over both modes), against 56.7 ps
-  allowed, at the first flop of a scan chain that the chain order by
-  clock leaf put on a late leaf. The derivative reads 36.4 ps.
-- Setup slack at SS fell from +86.5 to +28.3 ps in the block and from
-  +79.1 to +37.5 ps in the derivative, because the ECO now returns SLVT
-  cells to LVT while the routed setup slack stays above 15 ps.
+- Port-register skew in the block is 51.8 ps at SS in both modes (run 24;
+  7.8 ps in release 1.4), against 56.7 ps allowed in functional mode, at
+  the first flop of a scan chain that the chain order by clock leaf put on
+  a late leaf. The derivative reads 22.9 ps.
+- Setup slack at SS is +34.9 ps in the block and +33.6 ps in the
+  derivative (runs 24 and D7; +86.5 and +79.1 ps in release 1.4), because
+  the ECO returns SLVT cells to LVT while the routed setup slack stays
+  above 15 ps.
 - Held open, the gates of the solver stages, the ranker's entry stage,
   banks and output register, the matcher's merge lists, the lane gate, the
   queue's second entry and the SRAMs change no port (R64), so a mutant
@@ -87,19 +125,18 @@ Open points and weaknesses of the power recovery:
 - The finder word registers, the valid and complete bits, the matcher's
   share matrix and pairing state, the solver's output registers and the
   register block stay on the free clock (1.18 mW in run 23).
-- Two comments in `tb/` name an open simulator; the bench is locked in this
-  work, so they stay until it next changes.
 - The power figures rest on the SRAMs' typical-only views and on a
   workload run without cell delays, as sign-off notes.
 
 ### Block (two lanes, six SRAMs)
 
-The block is signed off on run 23 (commit 288a430), the gated base:
-`make signoff SIGNOFF_ARGS=--record` in a clean clone rebuilt it from
-synthesis to GDS and views and ended in SIGNOFF PASS (30 checks passed;
-frozen, antenna and levels had nothing to judge, and record wrote
-`runs/signoff.csv`), and every own check passed on the same layout but the
-starting utilization, listed as open. Its outline, floorplan, pins and
+The block is signed off on run 24 (commit 6b48552): `make signoff
+SIGNOFF_ARGS=--record` in a clean clone rebuilt it from synthesis to GDS
+and views and ended in SIGNOFF PASS (30 checks passed; frozen, antenna and
+levels had nothing to judge, and record wrote `runs/signoff.csv`), and
+every own check passed on the same layout but the starting utilization,
+listed as open. Release 1.5 signed it off on run 23 (commit 288a430), the
+gated base before the APB and scan changes. Its outline, floorplan, pins and
 abstract are those of run 20 (release 1.2), whose base layers release 1.3
 kept under metal revision 3. Release 1.4 signed it off on run 21 (commit
 2ca554a), on the stack with Pad, whose global route and repairs took
@@ -110,15 +147,17 @@ The RTL was frozen at commit ca03d27 and changed after it only for review
 findings R19 to R22, the findings of their review, R46 (the revision
 ties), and three changes with a reason of their own (the unreached second
 write-queue entry, the lane counts that miss the schedule, and the lane
-count taken from a macro), all listed in doc/design_review.rst.
+count taken from a macro), after release 1.5 for two defect reports (read
+data and error gated by the completing cycle; the data synchronizers
+scanned, in the flow), all listed in doc/design_review.rst.
 
 The block is flat, so no timing across levels is needed: sign-off times
 the whole block with its SRAMs.
 
 Open points and weaknesses of the block:
 
-- The cell count is about twice the planned 50,000 (92,757 after
-  synthesis, 110,952 placed in run 23), because the solver forms its numerators
+- The cell count is about twice the planned 50,000 (92,532 after
+  synthesis, 109,879 placed in run 24), because the solver forms its numerators
   exactly (about 49,000 cells); it is within the specification's ceiling
   and the size check. The plan's rule then set two lanes, so the block
   has six SRAMs, not eight, and refits four merges per crossing.
@@ -150,25 +189,28 @@ Open points and weaknesses of the block:
   than that run and shown on hand-mutated copies; mutant 104 holds a
   ranker bank's clock gate open, which changes no value at the ports, so
   no bench at the ports can catch it. The runs of releases 1.1 and 1.2
-  caught every mutant but 104 (100% and 95%), and so did run 23 and the
-  derivative's D6, where the same bank-gate mutant is numbered 105.
+  caught every mutant but 104 (100% and 95%), and so did runs 23 and 24
+  and the derivative's D6 and D7, where the same bank-gate mutant is
+  numbered 105.
 - Revision 3 used 47 spare gates and a spare flop near the register
-  block, so the spares left there reach less far: up to 50.3 um from a row
-  position to the nearest free NAND2 and 48.5 um to an OAI21, against the
-  planned 25 um (`make rev3-checks`, spare report). A later ECO in that
+  block, so the spares left there reach less far: up to 58.9 um from a row
+  position to the nearest free NAND2 and 50.4 um to an OAI21 on run 24's
+  base (run R3-9), against the planned 25 um (`make rev3-checks`, spare
+  report). A later ECO in that
   area takes spares from farther islands.
 - Revision 3's clock-gate cells and buffers of the islands were not used,
   so no run has shown a spare clock gate or a hold fix with spare buffers;
   the spare flop needed none.
 - The revision ties moved synthesis from 99,380 to 96,965 cells with no
   change of function (equivalence and the RTL check pass); the clock gates
-  then took it to 92,757. SLVT cells that a routed path does not need go
-  back to LVT in every build since the power recovery (2,156 of 2,159 in
-  run 23), so the SLVT share is 0%.
-- Run 23's worst hold slack is +11.1 ps at FF (run 21: +3.9 ps), on a
-  table write path into a lane SRAM; the ECO holds every routed end to the
-  10 ps margin. The port paths keep +14.6 ps or more (`make
-  closing-report`). Timing of a chip top that reads both copies flat,
+  then took it to 92,757, and the APB and scan changes to 92,532. SLVT
+  cells that a routed path does not need go back to LVT in every build
+  since the power recovery (1,261 of 1,261 in run 24), so the SLVT share
+  is 0%.
+- Run 24's worst hold slack at sign-off is +9.4 ps at FF (run 23: +11.1
+  ps, run 21: +3.9 ps), on a table write path into a lane SRAM; the ECO holds every routed end to the 10 ps margin
+  on the flow's extraction, where the worst end reads +12.3 ps. The port
+  paths keep +13.5 ps or more (`make closing-report`). Timing of a chip top that reads both copies flat,
   with its own clock tree, can find hold inside a block a few ps worse
   than the block alone; no such flat run of a chip top was made here (the
   integration top has no clock tree).
@@ -177,10 +219,11 @@ Open points and weaknesses of the block:
 
 Revision 3 adds CLEAR_ON_READ (CONFIG bit 8) and clear-on-read counters
 in the metal layers alone, on the block's base layers, and reads ID
-0x4F520003 (runs R3-1 to R3-4, runs/metal_rev3.rst). On the gated base it
-is signed off on run R3-7 (commit 3ff4b8e, runs/power.rst), described
-under Revisions and metal-only changes; the paragraph below is release
-1.4's. Release 1.3 made it
+0x4F520003 (runs R3-1 to R3-4, runs/metal_rev3.rst). On run 24's base it
+is signed off on run R3-9 (commit 6b48552, runs/apb_scan.rst), and on the
+gated base of release 1.5 it was signed off on run R3-7 (commit 3ff4b8e,
+runs/power.rst), both described under Revisions and metal-only changes;
+the paragraph below is release 1.4's. Release 1.3 made it
 on run 20's base. On the stack with Pad the change list was written again
 on run 21's base, where it differs only in the name of the scan net that
 the spare flop joins, and the revision is signed off on run R3-5 (commit
@@ -195,8 +238,9 @@ and three lanes (`make bench-rev3`).
 
 Open points and weaknesses of revision 3:
 
-- The spare flop joined scan chain 8, which is now one flop longer and
-  inverts once more (R52). The chain list of the revision says so, and the
+- The spare flop joins a scan chain of the base (chain 7 on run 24's
+  base, chain 8 before), which is then one flop longer and inverts once
+  more (R52). The chain list of the revision says so, and the
   scan check shifts through it; any test patterns made for the base's
   chains do not fit revision 3.
 - With CLEAR_ON_READ at 1, a counter read whose completion an APB reset
@@ -213,14 +257,16 @@ Open points and weaknesses of revision 3:
 
 ### Three-lane derivative (three lanes, eight SRAMs)
 
-The derivative is signed off on run D6 (commit 288a430), the gated base:
-`make signoff-lanes3 SIGNOFF_ARGS=--record` in a clean clone rebuilt it
-and ended in SIGNOFF PASS (30 checks passed; frozen, antenna and levels
-had nothing to judge, and record wrote `runs/signoff.csv`), and every own
-check passed on its layout. Its floorplan, pins and abstract are those of
+The derivative is signed off on run D7 (commit 6b48552): `make
+signoff-lanes3 SIGNOFF_ARGS=--record` in a clean clone rebuilt it and
+ended in SIGNOFF PASS (30 checks passed; frozen, antenna and levels had
+nothing to judge, and record wrote `runs/signoff.csv`), and every own
+check passed on its layout. Release 1.5 signed it off on run D6 (commit
+288a430). Its floorplan, pins and abstract are those of
 run D4 (release 1.2); its routing, timing and Liberty views changed with
-the stack in release 1.4 (run D5, runs/stack_pad.rst) and with the clock
-gates (runs/power.rst). It carries the block's spare islands, revision
+the stack in release 1.4 (run D5, runs/stack_pad.rst), with the clock
+gates (runs/power.rst) and with the APB and scan changes
+(runs/apb_scan.rst). It carries the block's spare islands, revision
 ties and tied grid. Its outline was fixed from its first synthesis
 (doc/plan.rst, Three-lane derivative), its floorplan was reviewed before
 the first layout (R42 to R45), and its views in `views/lanes3` are proved
@@ -230,7 +276,7 @@ chip straps, passed (doc/integration.rst).
 Open points and weaknesses of the derivative:
 
 - Control mutant 105 (a ranker bank's clock gate held open) survived its
-  sign-off runs D5 and D6; like the block's mutant 104 it changes no value
+  sign-off runs D5, D6 and D7; like the block's mutant 104 it changes no value
   at the ports.
 - What the block lists about the SRAM views, the DRC sample, the
   integration trial and the unused logic spares holds for the derivative
@@ -247,8 +293,8 @@ handed off from `views/compact`. The outline was chosen from placement
 and routing trials at 68 to 60 M7 periods (runs C1 to C5), and its outline,
 floorplan, grid and pins were reviewed before its first layout (R59 to
 R63). Release 1.4 signed it off on run C6 (commit 2c56713,
-runs/compact.rst). With the clock gates it is signed off on run C7
-(commit 228c243, whose compact inputs are those of 288a430): `make
+runs/compact.rst), and release 1.5, with the clock gates, on run C7
+(commit 228c243). It is signed off on run C8 (commit 6b48552): `make
 signoff-compact SIGNOFF_ARGS=--record` in a clean clone rebuilt it and
 ended in SIGNOFF PASS (30 checks passed; frozen, antenna and levels had
 nothing to judge, and record wrote `runs/signoff.csv`), and every own
@@ -267,11 +313,11 @@ routing had left a scan input's port path at +3.3 ps; that added 379 cells.
 
 Open points and weaknesses of the compact build:
 
-- It starts at 70.8% utilization with the clock gates (72.9% in release
-  1.4), below its planned 73% within 2%, which `make check-floorplan`
-  lists as OPEN, and against the 52% of the requirements' outline rule,
-  which the area bound replaces (R59); the final layout
-  holds 78.2% in run C7 (79.8% in C6). Hold and repair buffers of a later ECO find less room than
+- It starts at 70.9% utilization (run C8; 72.9% in release 1.4, before
+  the clock gates), below its planned 73% within 2%, which `make
+  check-floorplan` lists as OPEN, and against the 52% of the requirements'
+  outline rule, which the area bound replaces (R59); the final layout
+  holds 78.3% in run C8 (79.8% in C6). Hold and repair buffers of a later ECO find less room than
   in the block.
 - Its pins were placed afresh in the smaller outline, so a chip that
   swaps it for the block must wire them anew; sides and track rules are
@@ -289,52 +335,53 @@ Open points and weaknesses of the compact build:
 
 ## Targets and results
 
-Block figures are of run 23 and derivative figures of run D6 (commit
-288a430), compact figures of run C7 and revision 2's of run E4 (commit
-228c243, with the same inputs), and revision 3's of run R3-7 (commit
-3ff4b8e), all on the gated base, from their whole sign-off runs (`make signoff`,
+Block figures are of run 24, derivative figures of run D7, compact
+figures of run C8, revision 2's of run E5 and revision 3's of run R3-9,
+all on commit 6b48552, from their whole sign-off runs (`make signoff`,
 `make signoff-lanes3`, `make signoff-compact`, `make signoff-rev2` and
 `make signoff-rev3`, with `SIGNOFF_ARGS=--record`, each in a clean clone,
 recorded in `runs/signoff.csv`) and the project's own checks on the same
-layouts. The power row gives release 1.4's figure beside each. The
+layouts; the own checks' figures and `make closing-report` were read on
+the working builds, whose final DEFs equal the clean clones' byte for byte.
+The power row gives release 1.4's figure beside each. The
 integration rows name the commit of the views they placed; the abstracts
 have not changed since. runs/compact.rst compares the block and the
 compact build of release 1.4 in full, runs/power.rst the builds before and
 after the clock gates.
 
-| target | limit | block, run 23 | derivative, run D6 | compact, run C7 | check |
+| target | limit | block, run 24 | derivative, run D7 | compact, run C8 | check |
 |---|---|---|---|---|---|
-| workload power at TT | block 33.9 mW, derivative 38.6 mW, compact 33.4 mW (10% below release 1.4) | 22.47 mW (37.70 in run 21) | 27.21 mW (42.95 in run D5) | 22.18 mW (37.21 in run C6) | sign-off power and goals |
-| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +28.3 ps setup slack | +37.5 ps setup slack | +26.5 ps setup slack | sign-off slack, every mode and corner |
-| hold at FF | 0 ps, 8 ps uncertainty; 10 ps kept by the ECO | +11.1 ps; port paths +14.6 ps in, +25.8 ps out | +12.4 ps; port paths +14.8 ps in, +33.5 ps out | +10.3 ps; port paths +12.5 ps in, +26.5 ps out | sign-off slack; `make closing-report` |
+| workload power at TT | block 33.9 mW, derivative 38.6 mW, compact 33.4 mW (10% below release 1.4) | 22.39 mW (37.70 in run 21) | 27.23 mW (42.95 in run D5) | 22.27 mW (37.21 in run C6) | sign-off power and goals |
+| clk_core at SS, 0.63 V, 100 C | 881.7 MHz (1.134 ns) | +34.9 ps setup slack | +33.6 ps setup slack | +23.2 ps setup slack | sign-off slack, every mode and corner |
+| hold at FF | 0 ps, 8 ps uncertainty; 10 ps kept by the ECO | +9.4 ps (+12.3 ps on the flow's extraction); port paths +13.5 ps in, +31.3 ps out | +11.4 ps; port paths +11.6 ps in, +25.9 ps out | +9.9 ps (+10.1 ps on the flow's extraction); port paths +14.0 ps in, +52.6 ps out | sign-off slack; `make closing-report` |
 | port budgets | fa/fb 510 ps in, mu 620 ps out, APB 4.0 ns | met | met | met | sign-off sdc and slack |
-| skew at port registers | 5% or 30 ps | 52.3 ps in functional mode (55.0 ps in shift, 0.5 ns allowed) | 35.1 ps in functional mode (36.4 ps in shift) | 40.6 ps in both modes | sign-off clocks |
-| clock-pin slew at TT | 60 ps | 25.2 ps | 25.6 ps | 30.0 ps | sign-off clocks |
+| skew at port registers | 5% or 30 ps | 51.8 ps in both modes (0.5 ns allowed in shift) | 22.9 ps in both modes | 13.0 ps in functional mode (16.8 ps in shift) | sign-off clocks |
+| clock-pin slew at TT | 60 ps | 23.4 ps | 24.4 ps | 26.9 ps | sign-off clocks |
 | output latency | exactly 44 cycles | 44 to 44 | 44 to 44 | 44 to 44 | bench workload |
 | refits per lane per crossing | 2 | 2 (two lanes) | 2 (three lanes) | 2 (two lanes) | bench workload |
 | die aspect | 1.49 to 1.51 | 1.4926 (227.296 x 152.280 um) | 1.4989 (239.584 x 159.840 um) | 1.5012 (196.576 x 130.950 um) | sign-off goals |
 | die area | block 34,520 to 34,700 um2; derivative 38,205 to 38,385 um2; compact at most 29,400 um2 | 34,612.6 um2 | 38,295.1 um2 | 25,741.6 um2 (25.6% below the block) | sign-off goals |
-| starting utilization | block and derivative 52% (fixed outline); compact set by its area bound (R59) | 49.5% synthesized cells, open (listed in `signoff/pending`), spares 0.72% beside them | 50.3% synthesized cells, spares 0.71% beside them | 70.8% synthesized cells (73% planned), open (listed in `signoff/pending`), spares 0.83% beside them | `make check-floorplan` |
-| SLVT share | at most 28% | 0% (3 of 110,952) | 0% (0 of 123,067) | 0% (0 of 106,370) | `make check-vt` |
-| static IR drop per rail | at most 3% | 1.39% (9.8 mV) at 22.5 mW | 1.66% (11.6 mV) at 27.2 mW | 1.32% (9.3 mV) at 22.2 mW | sign-off ir |
+| starting utilization | block and derivative 52% (fixed outline); compact set by its area bound (R59) | 49.7% synthesized cells, open (listed in `signoff/pending`), spares 0.72% beside them | 50.7% synthesized cells, spares 0.71% beside them | 70.9% synthesized cells (73% planned), open (listed in `signoff/pending`), spares 0.83% beside them | `make check-floorplan` |
+| SLVT share | at most 28% | 0% (0 of 109,879) | 0% (0 of 122,942) | 0% (0 of 108,121) | `make check-vt` |
+| static IR drop per rail | at most 3% | 1.32% (9.2 mV) at 22.4 mW | 1.39% (9.7 mV) at 27.2 mW | 1.36% (9.5 mV) at 22.3 mW | sign-off ir |
 | rail end to its first via stack | at most 1.5 um (plan) | 1.317 um | 1.287 um | 1.311 um | `make check-rail-ends` |
-| spare cells | every row position within about 25 um of each kind; 1 to 2% of the cell area | 84 islands, 22.4 um at most, 212.2 um2 (1.40% of the placed cells) | 90 islands, 22.6 um at most, 227.4 um2 (1.36% of the placed cells) | 67 islands, 22.1 um at most, 169.3 um2 (1.13% of the placed cells) | `make spare-report` |
+| spare cells | every row position within about 25 um of each kind; 1 to 2% of the cell area | 84 islands, 22.4 um at most, 212.2 um2 (1.40% of the placed cells) | 90 islands, 22.6 um at most, 227.4 um2 (1.34% of the placed cells) | 67 islands, 22.1 um at most, 169.3 um2 (1.13% of the placed cells) | `make spare-report` |
 | M6 and M7 strap shares | at most 20% each | 19.3% and 18.5% | 19.1% and 18.5% | 19.3% and 18.5% | `make check-straps` |
 | M7 reservation | a third, unbroken | 1,184 of 3,552 tracks free in DEF, GDS and abstract | 1,248 of 3,744 | 1,024 of 3,072 | `make check-m7`, `make check-abstract` |
 | mirrored copy | every pin and band on the chip's tracks | 335 of 335 pins, 1,184 chip nets straight (views of 2ca554a) | 335 of 335 pins, 1,248 chip nets straight (views of 2ca554a) | 335 of 335 pins, 1,024 chip nets straight (views of 2c56713) | `make integration` |
 | chip M7 straps in the trial | router clean, none on a band or in a notch | 0 violations, every strap end met | 0 violations, every strap end met | 0 violations, every strap end met | `make integration`, strap check |
 | reduced stack | only M8, M9, V7 to V9 removed | those alone, 161 entries; Pad kept, its extraction patterns at level 8 | the same | the same | `make check-stack` |
-| scan | 16 chains, 15 on clk_core, 1 on pclk | all shift through; no spare flop on a chain; each chain visiting its clock leaves in turn | the same | the same | `make check-scan-shift`, `make check-floorplan` |
+| scan | 16 chains, 15 on clk_core, 1 on pclk; every flop but the reset synchronizers' | all shift through; the data synchronizers on their chains, each first stage before its second; no spare flop on a chain; each chain visiting its clock leaves in turn | the same | the same | `make check-scan-shift`, `make check-floorplan` |
 | control outputs after reset | no unknown | none | none | none | `make check-control` |
 | coverage | 90% lines and branches | 100% and 99.7% | 100% and 100% | 100% and 99.7% | sign-off coverage |
 | mutants | 85% and 70% | 100% and 95% | 100% and 95% | 100% and 95% | sign-off mutants |
-| cells (specification's plan) | block and compact 100,000, derivative 112,000; 1.5x for synthesis | 92,757 synthesized | 104,065 synthesized | 92,757 synthesized | sign-off size |
-| revision 2, metal only | base layers, placement, pins and outline unchanged; ID reads 0x4F520002 | run E4: 0 changes to each, the loads of bits 0 and 1 moved to their spare ties with no router violation, ID 0x4F520002 in every bench run | not made | not made | sign-off of `signoff/overlap_refit_rev2.toml` |
-| revision 3, metal only | base layers, placement, pins and outline unchanged; spares only; ID reads 0x4F520003 | run R3-7: 0 changes to each, 104 nets routed by the ECO, 49 spare cells with the spare flop among them, ID 0x4F520003 | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml` |
-| revision 3, the block's limits on its layout | as the block | setup +28.3 ps, hold +11.1 ps, port skew 55.0 ps (52.3 ps in functional mode), drop 1.39%, every own check but the open starting utilization | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks` |
+| cells (specification's plan) | block and compact 100,000, derivative 112,000; 1.5x for synthesis | 92,532 synthesized | 104,684 synthesized | 92,532 synthesized | sign-off size |
+| revision 2, metal only | base layers, placement, pins and outline unchanged; ID reads 0x4F520002 | run E5: 0 changes to each, the loads of bits 0 and 1 moved to their spare ties with no router violation, ID 0x4F520002 in every bench run | not made | not made | sign-off of `signoff/overlap_refit_rev2.toml` |
+| revision 3, metal only | base layers, placement, pins and outline unchanged; spares only; ID reads 0x4F520003 | run R3-9: 0 changes to each, 103 nets routed by the ECO, 49 spare cells with the spare flop among them, ID 0x4F520003 | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml` |
+| revision 3, the block's limits on its layout | as the block | setup +34.8 ps, hold +9.4 ps, port skew 52.2 ps, drop 1.32%, every own check but the open starting utilization | not made | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make rev3-checks` |
 | revision 3 bench and mutants | 85% and 70%; the bench at two and three lanes | 100% and 95% (106 survived, the bank gate); the bench at two lanes in sign-off and at three in CI | bench of revision 3 at three lanes | not made | sign-off of `signoff/overlap_refit_rev3.toml`, `make bench-rev3` |
 
-Closed: every row above for the three builds and both revisions on the gated base, the power goals among them, each from a whole run that passed. Open: the block's and the compact build's starting utilization (listed in `signoff/pending`), and the weaknesses listed under Status. The release runs of release 1.5 gave the same figures again (record 21 of 21 in each; see Release).
+Closed: every row above for the three builds and both revisions on run 24's base, the power goals among them, each from a whole run with `--record` that passed. Open: the block's and the compact build's starting utilization (listed in `signoff/pending`), and the weaknesses listed under Status. No release run was made on this base; release 1.5's release runs gave its figures (runs 23, D6, C7, E4 and R3-7) again (see Release).
 
 ## Building
 
@@ -507,6 +554,28 @@ commit 3ff4b8e) ended in SIGNOFF PASS (31 checks) with 0 changes to base
 layers, placement, pins and outline, every register proved equal to the
 patched copy's synthesis, and every own check passing but the starting
 utilization, listed as open.
+
+On run 24's base, with read data and error gated by the completing cycle
+and the data synchronizers scanned, both revisions were made again
+(runs/apb_scan.rst). The new synthesis renamed the anchor cells once more;
+`eco/anchor_match.py` matched them against release 1.5's routed netlist.
+Because it compares a cell's inputs as a set, the first remake (R3-8)
+moved the wrong input of the crossing counter's clear term, whose new
+AOI21 carries the register write on A1, and failed equivalence on that
+counter's 16 bits; the change now moves A1 there. The spare picker chose
+49 spares around the register block, the spare flop
+`spare_c04_r07_flop_0` joins scan chain 7 in front of
+`u_regs.copy_write_data[7]`, and the ECO routed 103 nets with no router
+violation. Revision 3's whole run (R3-9, commit 6b48552) ended in SIGNOFF
+PASS (31 checks) with 0 changes to base layers, placement, pins and
+outline, every register proved equal to the patched copy's synthesis, and
+every own check passing but the starting utilization, listed as open.
+Revision 2's ECO moved the loads of bits 0 and 1 to their spare ties with
+no router violation, and its whole run (E5) ended in SIGNOFF PASS (30
+checks) with frozen base layers, placement, pins and outline. The patches,
+change and scripts serve the current base; the change lists of the
+earlier bases run at their commits (release 1.5's base at 8cd3b9d,
+release 1.4's at dcdbeb3).
 
 ## Repository
 
