@@ -292,4 +292,5 @@ CI
 
 ``.ci/run`` in a third clean clone, of commit 1950349 (6b48552 with two
 bench comments changed), with an empty HOME, passed all 18 steps in 12.8
-minutes beside the compact build's record run.
+minutes beside the compact build's record run, and again on commit
+ed64069, which adds these records, in 17.3 minutes.
